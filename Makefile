@@ -1,0 +1,245 @@
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+THREADS ?= 4
+QUEUE_DEPTH ?=
+
+# kit
+PDK_ROOT ?= /opt/pdk
+PDK := $(PDK_ROOT)/ihp-sg13g2
+CELLS := $(PDK)/libs.ref/sg13g2_stdcell
+SRAM := $(PDK)/libs.ref/sg13g2_sram
+SRAM_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
+export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
+export CELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
+export SRAM_LEF := $(SRAM)/lef/$(SRAM_NAME).lef
+export LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_TYPICAL := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_SLOW := $(SRAM)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export SRAM_LIB_TYPICAL := $(SRAM)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export SRAM_LIB_FAST := $(SRAM)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export THREADS
+
+include tools/tools.mk
+
+# sources
+PACKAGE := rtl/fdb_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+BANK_RTL := $(PACKAGE) $(sort $(wildcard rtl/fdb_bank*.sv) $(wildcard rtl/fdb_sram_*.sv) $(wildcard rtl/fdb_clock_gate.sv))
+TOP_RTL := $(RTL)
+LEVELS := fdb_bank fdb_top
+TB := $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+SIM_MODELS := $(addprefix -v ,$(SRAM)/verilog/$(SRAM_NAME).v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v)
+level_sdc = constraints/$(1).sdc constraints/$(1).shift.sdc
+
+# content stamps: a rule reruns when an input's content changes, not its date
+HASH := $(BUILD)/.hash
+hashes = $(patsubst %,$(HASH)/%.md5,$(1))
+
+.PHONY: FORCE
+FORCE:
+
+$(HASH)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: all synth synth-fdb_bank synth-fdb_top
+all: synth
+
+# synthesis
+#   make synth                    build/LEVEL/1_synth.v, the netlist that layout reads
+#   make synth QUEUE_DEPTH=3      a trial in build/LEVEL/1_synth_depth3/, with a copy of the package
+synth: synth-fdb_bank synth-fdb_top
+
+SYNTH_TAG := $(if $(QUEUE_DEPTH),_depth$(QUEUE_DEPTH))
+
+fdb_bank_SYNTH_RTL := $(BANK_RTL)
+fdb_bank_BLACKBOX :=
+fdb_bank_LIBS := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+fdb_top_SYNTH_RTL := $(TOP_RTL)
+fdb_top_BLACKBOX := fdb_bank
+fdb_top_LIBS := $(LIB_SLOW)
+
+define synth_rule
+synth-$(1): $(BUILD)/$(1)/1_synth$(SYNTH_TAG).v
+
+$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv: $(call hashes,$(PACKAGE))
+	@mkdir -p $$(@D)
+	sed -E 's/(localparam int QUEUE_DEPTH = )[0-9]+;/\1$(QUEUE_DEPTH);/' $(PACKAGE) > $$@
+	grep -q 'localparam int QUEUE_DEPTH = $(QUEUE_DEPTH);' $$@
+
+$(BUILD)/$(1)/1_synth$(SYNTH_TAG).v: $(call hashes,$($(1)_SYNTH_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk) \
+    $(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv)
+	@mkdir -p $(BUILD)/$(1)/1_synth$(SYNTH_TAG)
+	$$(call SYNTH,$(1),$(BUILD)/$(1)/1_synth$(SYNTH_TAG),$$@,$(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv) $(filter-out $(if $(QUEUE_DEPTH),$(PACKAGE)),$($(1)_SYNTH_RTL)),constraints/$(1).sdc,$($(1)_LIBS),$($(1)_BLACKBOX))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# layout stages
+#   Stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell. The script reads
+#   $env(STAGE_INPUT), the previous checkpoint (the netlist for the first stage), and writes
+#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. Every other file under flow/LEVEL/ and
+#   flow/common/ counts as the level's settings, and a change there reruns every stage.
+fdb_bank_STAGES := 2_floorplan 3_pdn 4_place 5_scan 6_cts 7_route 8_finish
+fdb_top_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
+fdb_bank_CI_STAGE := 5_scan
+
+stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
+stage_scripts = $(foreach stage,$($(1)_STAGES),flow/$(1)/$(call stage_name,$(stage)).tcl)
+level_settings = $(filter-out $(call stage_scripts,$(1)),$(sort $(wildcard flow/$(1)/*) $(wildcard flow/common/*)))
+
+flow/%.tcl:
+	@echo "$@ is missing: the stage has no script yet"
+	@exit 1
+
+# the bank as a macro of the top
+BANK_VIEWS_DIR := $(BUILD)/fdb_bank/views
+export BANK_LEF := $(BANK_VIEWS_DIR)/fdb_bank.lef
+export BANK_GDS := $(BANK_VIEWS_DIR)/fdb_bank.gds
+export BANK_LIB_SLOW := $(BANK_VIEWS_DIR)/fdb_bank_slow.lib
+export BANK_LIB_TYPICAL := $(BANK_VIEWS_DIR)/fdb_bank_typ.lib
+export BANK_LIB_FAST := $(BANK_VIEWS_DIR)/fdb_bank_fast.lib
+BANK_VIEWS := $(BANK_LEF) $(BANK_GDS) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST)
+fdb_bank_VIEWS :=
+fdb_top_VIEWS := $(BANK_VIEWS)
+
+# $(1) level, $(2) stage, $(3) previous checkpoint
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $(call hashes,$(3) flow/$(1)/$(call stage_name,$(2)).tcl $(call level_settings,$(1)) \
+    $(call level_sdc,$(1)) $($(1)_VIEWS) tools/tools.mk)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ NETLIST=$(BUILD)/$(1)/1_synth.v \
+	SDC=constraints/$(1).sdc SDC_SHIFT=constraints/$(1).shift.sdc REPORTS=$(BUILD)/$(1)/reports \
+	$$(call PNR,$(BUILD)/$(1)/logs/$(2).log) flow/$(1)/$(call stage_name,$(2)).tcl
+	test -s $$@
+
+.PHONY: $(1)-$(call stage_name,$(2))
+$(1)-$(call stage_name,$(2)): $(BUILD)/$(1)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),$(firstword $($(level)_STAGES)),$(BUILD)/$(level)/1_synth.v)))
+$(foreach level,$(LEVELS),\
+  $(foreach index,$(wordlist 2,$(words $($(level)_STAGES)),$(shell seq 1 $(words $($(level)_STAGES)))),\
+    $(eval $(call stage_rule,$(level),$(word $(index),$($(level)_STAGES)),$(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$($(level)_STAGES)).odb))))
+
+fdb_bank_FINAL := $(BUILD)/fdb_bank/$(lastword $(fdb_bank_STAGES))
+fdb_top_FINAL := $(BUILD)/fdb_top/$(lastword $(fdb_top_STAGES))
+
+# views of a checkpoint
+GDS_TECH := $(PDK)/libs.tech/klayout/tech/sg13g2.lyt
+export GDS_CELLS := $(CELLS)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_NAME).gds
+$(BUILD)/fdb_top/%.gds: GDS_CELLS += $(BANK_GDS)
+$(fdb_top_FINAL).gds: $(BANK_GDS)
+
+VIEW_SCRIPT := scripts/write_views.tcl
+view = VIEW_INPUT=$(1) $(2) $(call PNR,$(3)) $(VIEW_SCRIPT)
+
+$(BUILD)/%.def: $(call hashes,$(BUILD)/%.odb $(VIEW_SCRIPT))
+	$(call view,$(BUILD)/$*.odb,VIEW_DEF=$@,$@.log)
+	test -s $@
+
+$(BUILD)/%.net.v: $(call hashes,$(BUILD)/%.odb $(VIEW_SCRIPT))
+	$(call view,$(BUILD)/$*.odb,VIEW_NETLIST=$@,$@.log)
+	test -s $@
+
+$(BUILD)/%.gds: $(call hashes,$(BUILD)/%.odb tools/write_gds.tcl)
+	VIEW_INPUT=$(BUILD)/$*.odb VIEW_GDS=$@ GDS_TECH=$(GDS_TECH) $(call PNR,$@.log) tools/write_gds.tcl
+	test -s $@
+
+$(BANK_GDS): $(call hashes,$(fdb_bank_FINAL).gds)
+	@mkdir -p $(@D)
+	cp $(fdb_bank_FINAL).gds $@
+
+$(BANK_LEF): $(call hashes,$(fdb_bank_FINAL).odb $(VIEW_SCRIPT))
+	@mkdir -p $(@D)
+	$(call view,$(fdb_bank_FINAL).odb,VIEW_LEF=$@,$@.log)
+	test -s $@
+
+# one corner a session, from constraints without the slow library's drivers
+$(BANK_VIEWS_DIR)/fdb_bank_%.lib: $(call hashes,$(fdb_bank_FINAL).odb $(VIEW_SCRIPT) constraints/fdb_bank.sdc)
+	@mkdir -p $(@D)
+	$(call view,$(fdb_bank_FINAL).odb,VIEW_LIB=$@ VIEW_CORNER=$* VIEW_SDC=constraints/fdb_bank.sdc SDC_TIMING_VIEW=1,$@.log)
+	test -s $@
+
+.PHONY: layout layout-fdb_bank layout-fdb_top views
+layout: layout-fdb_bank layout-fdb_top
+layout-fdb_bank: $(fdb_bank_FINAL).def $(fdb_bank_FINAL).gds
+layout-fdb_top: $(fdb_top_FINAL).def $(fdb_top_FINAL).gds
+views: $(BANK_VIEWS)
+
+# placed bank: legal macros, connected supplies, every endpoint constrained
+BANK_CI := $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE)
+
+.PHONY: placed-check
+placed-check: $(BUILD)/fdb_bank/placed_check.ok
+
+$(BUILD)/fdb_bank/placed_check.ok: $(call hashes,$(BANK_CI).odb scripts/check_placed.tcl $(call level_sdc,fdb_bank))
+	@mkdir -p $(BUILD)/fdb_bank/logs
+	rm -f $@
+	for sdc in $(call level_sdc,fdb_bank); do \
+	  log=$(BUILD)/fdb_bank/logs/placed_check.$$(basename $$sdc).log; \
+	  CHECK_INPUT=$(BANK_CI).odb CHECK_SDC=$$sdc CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	    $(call PNR,$$log) scripts/check_placed.tcl > /dev/null; \
+	  grep '^FAULT\|^PLACED CHECK\|not found' $$log || true; \
+	  if grep -q 'not found' $$log; then echo "$$sdc names objects that the placed bank lacks"; exit 1; fi; \
+	  grep -q '^PLACED CHECK PASS$$' $$log; \
+	done
+	touch $@
+
+# equivalence of the bank's last CI netlist with its RTL
+.PHONY: equiv
+equiv: $(BUILD)/eq/fdb_bank.ok
+
+$(BUILD)/eq/fdb_bank.ok: $(call hashes,$(BANK_CI).net.v $(BANK_RTL) $(BUILD)/fdb_bank/1_synth.v tools/equiv.sh tools/tools.mk)
+	rm -f $@
+	$(call EQUIV,fdb_bank,$(BUILD)/eq/fdb_bank,$(BANK_CI).net.v,$(BUILD)/fdb_bank/1_synth/stages,$(BANK_RTL),$(LIB_SLOW) $(SRAM_LIB_SLOW))
+	touch $@
+
+# testbench on the RTL, outside sign-off
+PLUSARGS ?= +test=workload
+
+.PHONY: sim
+sim:
+	$(call SIM,$(SIM_MODELS) $(TOP_RTL) $(TB),fdb_tb,$(PLUSARGS))
+
+# sign-off
+SIGNOFF := signoff
+EARLY_fdb_bank := $(BANK_CI).def
+EARLY_fdb_top := $(BUILD)/fdb_top/1_synth.v
+
+.PHONY: validate function early-fdb_bank early-fdb_top early signoff signoff-fdb_bank signoff-fdb_top ci clean
+validate:
+	$(SIGNOFF) validate signoff/fdb_bank.toml
+	$(SIGNOFF) validate signoff/fdb_top.toml
+
+function:
+	$(SIGNOFF) run signoff/fdb_bank.toml --only lock,design,bench --out $(BUILD)/signoff_bank_fn
+	$(SIGNOFF) run signoff/fdb_top.toml --only lock,design,bench --out $(BUILD)/signoff_top_fn
+
+define early_rule
+early-$(1): $(EARLY_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff_$(1)_early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+early: early-fdb_bank early-fdb_top
+
+signoff-fdb_bank: synth-fdb_bank layout-fdb_bank
+	$(SIGNOFF) run signoff/fdb_bank.toml --out $(BUILD)/signoff_bank
+
+signoff-fdb_top: synth-fdb_top layout-fdb_top signoff-fdb_bank
+	$(SIGNOFF) run signoff/fdb_top.toml --out $(BUILD)/signoff_top
+
+signoff: signoff-fdb_bank signoff-fdb_top
+
+ci:
+	python3 scripts/ci.py
+
+clean:
+	rm -rf $(BUILD)/fdb_bank $(BUILD)/fdb_top $(BUILD)/eq $(BUILD)/signoff_* $(HASH)

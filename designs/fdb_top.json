@@ -1,0 +1,35 @@
+{
+  "top": "fdb_top",
+  "files": [
+    "rtl/fdb_pkg.sv",
+    "rtl/fdb_sram_512x64.sv",
+    "rtl/fdb_clock_gate.sv",
+    "rtl/fdb_bank_queue.sv",
+    "rtl/fdb_bank_arbiter.sv",
+    "rtl/fdb_bank_pipe.sv",
+    "rtl/fdb_bank.sv",
+    "rtl/fdb_reset_sync.sv",
+    "rtl/fdb_fb_station.sv",
+    "rtl/fdb_port.sv",
+    "rtl/fdb_xbar.sv",
+    "rtl/fdb_mgmt.sv",
+    "rtl/fdb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.0, "target_ns": 8.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fdb_tb",
+    "files": ["tb/fdb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fdb_bank", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/fdb_top.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,38 @@
+# timing views need the corner's libraries before the database
+if {[info exists ::env(VIEW_LIB)]} {
+  set corner $::env(VIEW_CORNER)
+  set suffix [dict get {slow SLOW typ TYPICAL fast FAST} $corner]
+  read_liberty $::env(LIB_$suffix)
+  read_liberty $::env(SRAM_LIB_$suffix)
+}
+read_db $::env(VIEW_INPUT)
+
+if {[info exists ::env(VIEW_DEF)]} {
+  write_def $::env(VIEW_DEF)
+}
+
+# physical cells carry no logic
+if {[info exists ::env(VIEW_NETLIST)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
+}
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+if {[info exists ::env(VIEW_LIB)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_timing_model -library_name fdb_bank_$corner -cell_name fdb_bank $::env(VIEW_LIB)
+}

@@ -1,0 +1,59 @@
+include = "signoff/fdb_bank.limits.toml"
+design = "designs/fdb_bank.json"
+
+[files]
+synth = "build/fdb_bank/1_synth.v"
+def = "build/fdb_bank/8_finish.def"
+gds = "build/fdb_bank/8_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdb_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdb_bank.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc).
+# req_*: the top's request register (0.5 ns clock to output), the crossbar's bank decode and up to
+# 1.4 mm of buffered wire take 3.2 ns, which leaves 4.6 ns for the queue capture.
+# rsp_*: combinational from the capture register. The top takes 4.0 ns for the wire to the farthest
+# port, the requester decode and the response register's load enable, which leaves 3.8 ns here.
+# req_credit: registered here. The top's credit counters take 5.0 ns with the wire.
+# rst_n and scan: a quarter of the period in each mode.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["req_valid", "req_op", "req_index", "req_mask", "req_data", "req_id"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["rsp_*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["req_credit"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 25.0]
+
+[timing]
+max_fanout = 8
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and scan_out is tied low in the RTL"

@@ -1,0 +1,60 @@
+include = "signoff/fdb_top.limits.toml"
+design = "designs/fdb_top.json"
+
+[files]
+synth = "build/fdb_top/1_synth.v"
+def = "build/fdb_top/7_finish.def"
+gds = "build/fdb_top/7_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdb_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "fdb_bank"
+lef = "build/fdb_bank/views/fdb_bank.lef"
+gds = "build/fdb_bank/views/fdb_bank.gds"
+lib = { slow = "build/fdb_bank/views/fdb_bank_slow.lib", typical = "build/fdb_bank/views/fdb_bank_typ.lib", fast = "build/fdb_bank/views/fdb_bank_fast.lib" }
+report = "build/signoff_bank/report.json"
+
+# test and scan ports: a quarter of the period in each mode
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_bank_in", "scan_top_in"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_bank0_out", "scan_bank1_out", "scan_bank2_out", "scan_bank3_out", "scan_top_out"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
+[timing]
+max_fanout = 8
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_top_in", "scan_top_out", "scan_bank_in", "scan_bank0_out", "scan_bank1_out", "scan_bank2_out", "scan_bank3_out"]
+stage = "layout"
+reason = "the top's chains are stitched after placement, and scan_top_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and is sampled by the two registers of u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the bypass multiplexers take the pin straight to every reset; the tester drives it with the clock and holds it inactive while the chains shift"
