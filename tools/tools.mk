@@ -2,6 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 
 # cells that synthesis leaves to layout and scan, or that serve no logic; the clock gate is
 # instantiated through its wrapper
