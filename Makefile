@@ -50,8 +50,11 @@ $(HASH)/%.md5: % FORCE
 	@mkdir -p $(@D)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
-.PHONY: all synth synth-fdb_bank synth-fdb_top
+.PHONY: all tools synth synth-fdb_bank synth-fdb_top
 all: synth
+
+tools:
+	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "$$command is not on PATH"; exit 1; }; done
 
 # synthesis
 #   make synth                    build/LEVEL/1_synth.v, the netlist that layout reads

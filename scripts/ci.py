@@ -10,8 +10,8 @@ BUILD = os.path.join(ROOT, 'build')
 LOGS = os.path.join(BUILD, 'ci')
 PENDING = os.path.join(ROOT, 'signoff', 'pending')
 
-# commands from the machine image; a missing one fails the run
-TOOLS = ['gatesyn', 'laypnr', 'poppy', 'eqcheck', 'signoff', 'verilator', 'openroad', 'klayout']
+# commands from the machine image; a missing one fails the run, and 'make tools' checks the flow's own
+TOOLS = ['signoff', 'verilator', 'openroad', 'klayout']
 # commands from Debian's packages
 PACKAGES = {'make': 'make', 'md5sum': 'coreutils', 'cmp': 'diffutils', 'sed': 'sed', 'grep': 'grep'}
 
@@ -52,7 +52,8 @@ def install():
     absent = [name for name in TOOLS + list(PACKAGES) if shutil.which(name) is None]
     for name in absent:
         print(f'ci: {name} is not on PATH')
-    return not absent
+    flow = subprocess.run(['make', '--no-print-directory', 'tools'], cwd=ROOT, stdin=subprocess.DEVNULL)
+    return not absent and flow.returncode == 0
 
 
 def signoff_verdict(log):
