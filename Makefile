@@ -68,7 +68,11 @@ fdb_bank_BLACKBOX :=
 fdb_bank_LIBS := $(LIB_SLOW) $(SRAM_LIB_SLOW)
 fdb_top_SYNTH_RTL := $(TOP_RTL)
 fdb_top_BLACKBOX := fdb_bank
-fdb_top_LIBS := $(LIB_SLOW)
+fdb_top_LIBS := $(LIB_SLOW) $(BUILD)/fdb_top/fdb_bank_budget.lib
+
+# the bank's share of each cycle as a timing model, so that the top is synthesized against its budgets
+$(BUILD)/fdb_top/fdb_bank_budget.lib: $(call hashes,$(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml signoff/fdb_bank.limits.toml scripts/bank_budget_lib.py)
+	python3 scripts/bank_budget_lib.py $(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml $@
 
 define synth_rule
 synth-$(1): $(BUILD)/$(1)/1_synth$(SYNTH_TAG).v
@@ -78,7 +82,7 @@ $(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv: $(call hashes,$(PACKAGE))
 	sed -E 's/(localparam int QUEUE_DEPTH = )[0-9]+;/\1$(QUEUE_DEPTH);/' $(PACKAGE) > $$@
 	grep -q 'localparam int QUEUE_DEPTH = $(QUEUE_DEPTH);' $$@
 
-$(BUILD)/$(1)/1_synth$(SYNTH_TAG).v: $(call hashes,$($(1)_SYNTH_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk) \
+$(BUILD)/$(1)/1_synth$(SYNTH_TAG).v: $(call hashes,$($(1)_SYNTH_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(filter $(BUILD)/%,$($(1)_LIBS))) \
     $(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv)
 	@mkdir -p $(BUILD)/$(1)/1_synth$(SYNTH_TAG)
 	$$(call SYNTH,$(1),$(BUILD)/$(1)/1_synth$(SYNTH_TAG),$$@,$(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv) $(filter-out $(if $(QUEUE_DEPTH),$(PACKAGE)),$($(1)_SYNTH_RTL)),constraints/$(1).sdc,$($(1)_LIBS),$($(1)_BLACKBOX))
@@ -88,15 +92,14 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # layout stages
 #   Stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell. The script reads
 #   $env(STAGE_INPUT), the previous checkpoint (the netlist for the first stage), and writes
-#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. Every other file under flow/LEVEL/ and
-#   flow/common/ counts as the level's settings, and a change there reruns every stage.
-fdb_bank_STAGES := 2_floorplan 3_pdn 4_place 5_scan 6_cts 7_route 8_finish
-fdb_top_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
-fdb_bank_CI_STAGE := 5_scan
+#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. flow/LEVEL/settings.tcl and flow/common/
+#   are the level's settings, and a change there reruns every stage.
+fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
+fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
+fdb_bank_CI_STAGE := 7_place
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
-stage_scripts = $(foreach stage,$($(1)_STAGES),flow/$(1)/$(call stage_name,$(stage)).tcl)
-level_settings = $(filter-out $(call stage_scripts,$(1)),$(sort $(wildcard flow/$(1)/*) $(wildcard flow/common/*)))
+level_settings = flow/$(1)/settings.tcl $(sort $(wildcard flow/common/*))
 
 flow/%.tcl:
 	@echo "$@ is missing: the stage has no script yet"
@@ -111,7 +114,7 @@ export BANK_LIB_TYPICAL := $(BANK_VIEWS_DIR)/fdb_bank_typ.lib
 export BANK_LIB_FAST := $(BANK_VIEWS_DIR)/fdb_bank_fast.lib
 BANK_VIEWS := $(BANK_LEF) $(BANK_GDS) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST)
 fdb_bank_VIEWS :=
-fdb_top_VIEWS := $(BANK_VIEWS)
+fdb_top_VIEWS := $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST)
 
 # $(1) level, $(2) stage, $(3) previous checkpoint
 define stage_rule

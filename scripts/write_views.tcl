@@ -33,6 +33,20 @@ if {[info exists ::env(VIEW_LIB)]} {
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+  # a placed bank gives estimates until it is routed
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  } else {
+    puts "views of an unrouted layout: wire parasitics are estimates"
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name fdb_bank_$corner -cell_name fdb_bank $::env(VIEW_LIB)
 }

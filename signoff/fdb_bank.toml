@@ -14,8 +14,13 @@ sdc = ["constraints/fdb_bank.sdc"]
 name = "shift"
 sdc = ["constraints/fdb_bank.shift.sdc"]
 
+# the layout reads the kit's own LEF files, whose TopMetal1 pitch and via rules differ from the flow platform's copies
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 # Port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc).
 # req_*: the top's request register (0.5 ns clock to output), the crossbar's bank decode and up to
