@@ -21,12 +21,21 @@
       "rtl/fdb_xbar.sv",
       "rtl/fdb_mgmt.sv",
       "rtl/fdb_top.sv",
+      "tb/fdb_tb_pkg.sv",
       "tb/fdb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=instep",
+      "+test=ordering",
+      "+test=short",
+      "+test=reset",
+      "+test=host",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -20,10 +20,21 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "fdb_tb",
-    "files": ["tb/fdb_tb.sv"],
+    "files": [
+      "tb/fdb_tb_pkg.sv",
+      "tb/fdb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=instep",
+      "+test=ordering",
+      "+test=short",
+      "+test=reset",
+      "+test=host",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
