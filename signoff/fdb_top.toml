@@ -3,8 +3,8 @@ design = "designs/fdb_top.json"
 
 [files]
 synth = "build/fdb_top/1_synth.v"
-def = "build/fdb_top/7_finish.def"
-gds = "build/fdb_top/7_finish.gds"
+def = "build/fdb_top/7_place.def"
+gds = "build/fdb_top/7_place.gds"
 
 [[mode]]
 name = "func"
