@@ -53,11 +53,14 @@ set_output_delay {*}$outside -max 5.0 [get_ports req_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports req_credit]
 
 # reset and scan
-# rst_n comes from the top's bank reset register in function and from the pin in test mode,
-# scan from the shared top pins: a quarter of the period either way
+# rst_n comes from the top's bank reset register in function and from the pin in test mode, and
+# scan_en from the pin: a quarter of the period. The chains pass the top's pins (a quarter each)
+# and the wire across the band, so scan_in and scan_out leave the bank a quarter of the period.
 set test_budget [expr {0.25 * $period}]
-set test_inputs [get_ports {rst_n scan_en scan_in}]
-set_input_delay {*}$outside -max $test_budget $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $test_budget [get_ports scan_out]
+set chain_budget [expr {0.75 * $period}]
+set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $chain_budget [get_ports scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
+set_output_delay {*}$outside -max $chain_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

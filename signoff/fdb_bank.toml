@@ -28,7 +28,8 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_
 # rsp_*: combinational from the capture register. The top takes 4.0 ns for the wire to the farthest
 # port, the requester decode and the response register's load enable, which leaves 3.8 ns here.
 # req_credit: registered here. The top's credit counters take 5.0 ns with the wire.
-# rst_n and scan: a quarter of the period in each mode.
+# rst_n and scan_en: a quarter of the period. scan_in and scan_out: the chains pass the top's pins
+# (a quarter each) and the wire across the band, which leaves the bank a quarter of the period.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
@@ -47,12 +48,16 @@ name = ["req_credit"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["rst_n", "scan_en", "scan_in"]
+name = ["rst_n", "scan_en"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
+name = ["scan_in"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
 name = ["scan_out"]
-output_pct = [0.0, 25.0]
+output_pct = [0.0, 75.0]
 
 [timing]
 max_fanout = 8
