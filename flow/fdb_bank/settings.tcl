@@ -1,0 +1,78 @@
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+# input and output checkpoints of a stage, from make or else by stage name.
+proc stage_files {previous current} {
+  return [list [setting STAGE_INPUT $::bank_build/$previous] [setting STAGE_OUTPUT $::bank_build/$current.odb]]
+}
+
+set bank_build [setting BANK_BUILD build/fdb_bank]
+set reports [setting REPORTS $bank_build/reports]
+set bank_sdc [setting SDC constraints/fdb_bank.sdc]
+set bank_lef $bank_build/fdb_bank.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# outline
+# sized for 52% of the core by cells and macros: the synthesized bank has
+# 199,081 um2 of cells, and with the three SRAMs (450,307 um2) that asks for
+# a core of 1,248,823 um2. Its shape makes the top 1.25:1 wide, since the top
+# is two banks and a 40 um channel wide and two banks and the 340 um band
+# high: 244 rows (922.32 um) by 2,821 sites (1,354.08 um) give 1,248,915 um2,
+# 52.0%, and a top of 2,767.36 x 2,211.52 um.
+set die_area {0 0 1363.68 935.76}
+set core_area {4.80 7.56 1358.88 929.88}
+set target_utilization 52
+
+# macros
+# one column on the west edge, from the north edge down: image0 with its pins
+# to the south, the read-data channel, image1 with its pins to the north, and
+# the table with its pins to the logic strip along the south edge.
+set macro_column {
+  u_image0 south
+  u_image1 north
+  u_table  south
+}
+set channel_height 70.0
+set macro_gap 3.78
+set macro_halo 5.0
+
+# corridor
+# TopMetal1 stays out of this stretch of x over the SRAM column, which the
+# top's frame-buffer bus crosses.
+set corridor {157.04 637.04}
+
+# pins
+# order from the south-east corner (nearest the die's center) westwards.
+set pin_edge bottom
+set pin_layers {Metal2 Metal4}
+set pin_corner_x 1353.60
+set pin_pitch 0.96
+set pin_group_gap 4.80
+set control_pitch 2.88
+set requesters 9
+
+# power grid
+set rail_width 0.44
+set metal4_strap {width 2.0 pitch 40.0}
+set metal5_strap {width 2.0 pitch 24.0}
+set topmetal1_strap {width 5.0 pitch 75.6}
+
+# placement and routing
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# scan
+# chains follow a serpentine over bands of this height, and no chain may end
+# on the first stage of a synchronizer.
+set scan_chains 4
+set scan_band 40.0
+set scan_end_avoid {*sync*}
+set scan_flops {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
