@@ -228,8 +228,10 @@ function:
 	$(SIGNOFF) run signoff/fdb_bank.toml --only lock,design,bench --out $(BUILD)/signoff_bank_fn
 	$(SIGNOFF) run signoff/fdb_top.toml --only lock,design,bench --out $(BUILD)/signoff_top_fn
 
+EARLY_VIEWS_fdb_top := $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST)
+
 define early_rule
-early-$(1): $(EARLY_$(1))
+early-$(1): $(EARLY_$(1)) $(EARLY_VIEWS_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff_$(1)_early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))

@@ -29,6 +29,29 @@ gds = "build/fdb_bank/views/fdb_bank.gds"
 lib = { slow = "build/fdb_bank/views/fdb_bank_slow.lib", typical = "build/fdb_bank/views/fdb_bank_typ.lib", fast = "build/fdb_bank/views/fdb_bank_fast.lib" }
 report = "build/signoff_bank/report.json"
 
+# functional ports keep their budgets in shift
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["tx_*", "egress_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["fbs_*", "fbn_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["host_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
 # test and scan ports: a quarter of the period in each mode
 [[timing.port]]
 name = ["test_mode", "scan_en", "scan_bank_in", "scan_top_in"]
