@@ -198,6 +198,27 @@ $(BUILD)/fdb_bank/placed_check.ok: $(call hashes,$(BANK_CI).odb scripts/check_pl
 	done
 	touch $@
 
+# floorplan and scan targets of the placed bank, and a case that must fail on its pins
+FLOORPLAN_CHECK = FLOORPLAN_DEF=$(BUILD)/fdb_bank/2_floorplan.def PLACED_DEF=$(BANK_CI).def BANK_BUILD=$(BUILD)/fdb_bank \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check
+floorplan-check: $(BUILD)/fdb_bank/2_floorplan.def $(BANK_CI).def
+	@mkdir -p $(BUILD)/fdb_bank/logs
+	$(FLOORPLAN_CHECK) > $(BUILD)/fdb_bank/logs/floorplan_check.log 2>&1 || { grep -v '^\[' $(BUILD)/fdb_bank/logs/floorplan_check.log | tail -30; exit 1; }
+	grep -v '^\[' $(BUILD)/fdb_bank/logs/floorplan_check.log | tail -1
+	CASE=tests/cases/fdb_bank_pin_north.tcl $(FLOORPLAN_CHECK) > $(BUILD)/fdb_bank/logs/floorplan_case.log 2>&1 \
+	  && { echo "the floorplan check passed a bank with a crossbar pin on the north edge"; exit 1; } || true
+	grep '^FAIL  pins:crossbar_side' $(BUILD)/fdb_bank/logs/floorplan_case.log
+
+# pictures of the placed levels
+.PHONY: pictures
+pictures: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).png
+
+$(BUILD)/fdb_bank/%.png: $(call hashes,$(BUILD)/fdb_bank/%.def flow/fdb_bank/picture.tcl)
+	PICTURE_DEF=$(BUILD)/fdb_bank/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/fdb_bank/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 # equivalence of the bank's last CI netlist with its RTL
 .PHONY: equiv
 equiv: $(BUILD)/eq/fdb_bank.ok

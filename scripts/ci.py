@@ -26,6 +26,7 @@ STEPS = [
                       '--out', 'build/signoff_top_ci'], 900),
     ('synthesis', ['make', 'synth'], 600),
     ('bank_placed', ['make', 'placed-check'], 1200),
+    ('bank_floorplan', ['make', 'floorplan-check'], 600),
     ('bank_equiv', ['make', 'equiv'], 1800),
     ('bank_early', ['make', 'early-fdb_bank'], 900),
     ('top_early', ['make', 'early-fdb_top'], 900),
