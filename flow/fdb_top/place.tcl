@@ -1,0 +1,159 @@
+source flow/common/kit.tcl
+source flow/fdb_top/settings.tcl
+source flow/fdb_top/queries.tcl
+
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+read_lef $bank_lef
+read_liberty [lindex [kit_libraries slow {}] 0]
+read_liberty $bank_lib_slow
+read_db $stage_input
+read_sdc $top_sdc
+kit_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [band_extent] band_y0 band_y1
+
+# electrical repair, the scan enable's tree among it
+repair_design
+
+# antenna protection
+# The bank's abstract states no antenna areas, so the router cannot see what
+# its pins add. A diode stands beside every bank input, in the band's row at
+# the pin, and beside every gate that a bank output drives. The stations'
+# first registers get one too, behind a millimetre of bus from the pin.
+set diode [$db findMaster $antenna_master]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode "antenna_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+
+set row_dbu [expr {round(3.78 * $dbu)}]
+foreach name $bank_instances {
+  set bank [$block findInst $name]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set x [[$iterm getBBox] xCenter]
+    if {[$iterm isInputSignal]} {
+      set y [[$iterm getBBox] yCenter]
+      set y [expr {min(max($y, round($band_y0 * $dbu)), round($band_y1 * $dbu) - $row_dbu)}]
+      add_diode $net $x $y
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+set bank_diodes $diodes
+foreach {station where} $stations {
+  set bus [dict get $where bus]
+  if {![string match *_in $bus]} {
+    continue
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match "$bus\\\[*" [$bterm getName]]} {
+      foreach load [[$bterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode [$bterm getNet] $x $y
+        }
+      }
+    }
+  }
+}
+global_connect
+puts "antenna diodes: $bank_diodes at the banks, [expr {$diodes - $bank_diodes}] at the stations"
+
+# legal places
+detailed_placement
+check_placement
+
+# judgement at placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+global_route -congestion_report_file $reports/congestion_place.rpt -allow_congestion -verbose
+
+# Routes across the band's center line, where the crossbar's wires pass, and
+# across the middle of each channel, counted from the global route's guides
+# on the layers that run across the line.
+proc line_crossings {direction position lower upper} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set at [expr {round($position * $dbu)}]
+  set crossings {}
+  foreach net [$block getNets] {
+    set layers {}
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set box [$guide getBox]
+      if {$direction eq "vertical"} {
+        set across [expr {[$box xMin] < $at && [$box xMax] > $at && [$box yMin] >= $lower * $dbu && [$box yMax] <= $upper * $dbu}]
+      } else {
+        set across [expr {[$box yMin] < $at && [$box yMax] > $at && [$box xMin] >= $lower * $dbu && [$box xMax] <= $upper * $dbu}]
+      }
+      if {$across && [$layer getDirection] ne [string toupper $direction]} {
+        dict set layers [$layer getName] 1
+      }
+    }
+    foreach layer [dict keys $layers] {
+      dict incr crossings $layer
+    }
+  }
+  return $crossings
+}
+proc tracks_across {layer_name length} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  return [expr {int($length / ([$layer getPitch] / double([[ord::get_db_block] getDbUnitsPerMicron])))}]
+}
+set banks [lmap name $bank_instances {$block findInst $name}]
+lassign [channel_extent [lindex $banks 0] [lindex $banks 1]] channel_x0 channel_x1
+set center_x [expr {($channel_x0 + $channel_x1) / 2.0}]
+set bank_height [microns [[[lindex $banks 2] getBBox] dy]]
+set die_y1 [microns [[$block getDieArea] yMax]]
+set lines [list \
+  "band center line" vertical $center_x $band_y0 $band_y1 {Metal3 Metal5} \
+  "south channel" horizontal [expr {$bank_height / 2}] $channel_x0 $channel_x1 {Metal2 Metal4 TopMetal1} \
+  "north channel" horizontal [expr {$die_y1 - $bank_height / 2}] $channel_x0 $channel_x1 {Metal2 Metal4 TopMetal1}]
+set crossing_report [open $reports/crossings_place.rpt w]
+foreach {name direction position lower upper layers} $lines {
+  set crossings [line_crossings $direction $position $lower $upper]
+  set wires 0
+  set tracks 0
+  foreach layer $layers {
+    set count [expr {[dict exists $crossings $layer] ? [dict get $crossings $layer] : 0}]
+    set capacity [tracks_across $layer [expr {$upper - $lower}]]
+    set wires [expr {$wires + $count}]
+    set tracks [expr {$tracks + $capacity}]
+    puts $crossing_report [format "%-17s %-10s %5d wires on %5d tracks" $name $layer $count $capacity]
+  }
+  set line [format "%-17s %-10s %5d wires on %5d tracks (%.0f%%)" $name all $wires $tracks [expr {100.0 * $wires / $tracks}]]
+  puts $crossing_report $line
+  puts $line
+}
+close $crossing_report
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > $reports/endpoints_place.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/paths_place.rpt
+
+write_db $stage_output

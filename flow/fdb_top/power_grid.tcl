@@ -1,0 +1,69 @@
+source flow/common/kit.tcl
+source flow/fdb_top/settings.tcl
+source flow/fdb_top/queries.tcl
+
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+read_lef $bank_lef
+read_db $stage_input
+
+set block [ord::get_db_block]
+set banks [lmap name $bank_instances {$block findInst $name}]
+lassign [band_extent] band_y0 band_y1
+lassign [channel_extent [lindex $banks 0] [lindex $banks 1]] channel_x0 channel_x1
+set die_x1 [microns [[$block getDieArea] xMax]]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band grid
+# The core spans the die, so the grid's TopMetal2 straps cross the banks too;
+# TopMetal1 straps are cut over the banks, which use that layer.
+define_pdn_grid -name band -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid band -layer Metal1 -width $rail_width -followpins
+
+# TopMetal1 straps stand between the corridors and the channel, with a
+# strap's width of clearance at each end of a stretch.
+set width [dict get $band_strap width]
+set pitch [dict get $band_strap pitch]
+set stretches [list 0.0]
+foreach column {0 1} {
+  lassign [bank_corridor [lindex $banks $column] TopMetal1] x0 x1
+  if {$column == 1} {
+    lappend stretches $channel_x0 $channel_x1
+  }
+  lappend stretches $x0 $x1
+}
+lappend stretches $die_x1
+foreach {x0 x1} $stretches {
+  set pairs [expr {int(($x1 - $x0 - 2 * $width) / $pitch)}]
+  if {$pairs < 1} {
+    continue
+  }
+  add_pdn_stripe -grid band -layer TopMetal1 -width $width -pitch $pitch \
+    -offset [expr {$x0 + $width}] -number_of_straps $pairs
+  puts [format "TopMetal1 straps from x %.2f, %d pairs" [expr {$x0 + $width}] $pairs]
+}
+
+set width [dict get $die_strap width]
+set pitch [dict get $die_strap pitch]
+add_pdn_stripe -grid band -layer TopMetal2 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+
+add_pdn_connect -grid band -layers {Metal1 TopMetal1}
+add_pdn_connect -grid band -layers {TopMetal1 TopMetal2}
+
+# bank grid
+# Each bank's supply pins are TopMetal1 straps; the die's TopMetal2 straps
+# cross them and take vias only.
+define_pdn_grid -name bank -macro -cells $bank_master -grid_over_boundary
+add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_output

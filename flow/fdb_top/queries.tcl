@@ -1,0 +1,62 @@
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Widest stretch of x, in the master's own coordinates (dbu), that no shape
+# of the layer covers.
+proc master_gap {master layer_name} {
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set gap {0 0}
+  set reach 0
+  set width [$master getWidth]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list $width $width]]] {
+    lassign $span x0 x1
+    if {$x0 - $reach > [lindex $gap 1] - [lindex $gap 0]} {
+      set gap [list $reach $x0]
+    }
+    set reach [expr {max($reach, $x1)}]
+  }
+  return $gap
+}
+
+# The bank's corridor in die coordinates (um), after its placement.
+proc bank_corridor {inst layer_name} {
+  set master [$inst getMaster]
+  lassign [master_gap $master $layer_name] x0 x1
+  if {[$inst getOrient] in {MY R180}} {
+    lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+  }
+  set origin [[$inst getBBox] xMin]
+  return [list [microns [expr {$origin + $x0}]] [microns [expr {$origin + $x1}]]]
+}
+
+# The band is where the rows stand.
+proc band_extent {} {
+  set y0 {}
+  set y1 {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend y0 [$box yMin]
+    lappend y1 [$box yMax]
+  }
+  return [list [microns [tcl::mathfunc::min {*}$y0]] [microns [tcl::mathfunc::max {*}$y1]]]
+}
+
+# The channels lie between the west and the east banks.
+proc channel_extent {west_inst east_inst} {
+  return [list [microns [[$west_inst getBBox] xMax]] [microns [[$east_inst getBBox] xMin]]]
+}

@@ -1,0 +1,86 @@
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set top_build [setting TOP_BUILD build/fdb_top]
+set stage_input [setting STAGE_INPUT ""]
+set stage_output [setting STAGE_OUTPUT ""]
+set reports [setting REPORTS $top_build/reports]
+set top_netlist [setting NETLIST $top_build/1_synth.v]
+set top_sdc [setting SDC constraints/fdb_top.sdc]
+set bank_lef [setting BANK_LEF build/fdb_bank/views/fdb_bank.lef]
+set bank_lib_slow [setting BANK_LIB_SLOW build/fdb_bank/views/fdb_bank_slow.lib]
+set bank_master fdb_bank
+set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# outline
+# The width is two banks and the channel between them. The band's height is
+# the larger of what the crossbar's wires and the band's cells need:
+# about 1,170 wires cross the band's center line on Metal3 and Metal5
+# (0.42 um tracks) at up to 72% of the tracks, and the cells, with their scan
+# flops, fill at most 55% of the band at the floorplan.
+set channel_width_max 40.0
+set bank_clearance 1.0
+set crossbar_wires 1170
+set crossbar_layers 2
+set crossbar_track_pitch 0.42
+set crossbar_fill 0.72
+set band_utilization 0.55
+
+# pins
+# Ports run north to south in the band, port 0 at the north. Edge pins
+# alternate Metal3 and Metal5; the south channel stacks Metal2 and Metal4 on
+# each track, and the clock takes TopMetal1 at the channel's center.
+set ports 8
+set edge_layers {Metal3 Metal5}
+set edge_pitch 1.26
+set channel_layers {Metal2 Metal4}
+set channel_pitch 0.48
+set clock_layer TopMetal1
+set bus_layer TopMetal1
+set bus_width 136
+
+# The global router counts two TopMetal1 tracks (3.28 um) in each 7.2 um
+# gcell, so a bus on every track overflows it over the banks. The bus is
+# spread over the whole corridor, at least 3.6 um a wire (490 um in all), and
+# each wire takes the nearest track.
+set bus_spacing 3.6
+
+# stations
+# Bit i of a station sits under track i of its bus; the bits share as many
+# rows as keep neighbours in a row apart by the widest scan flop.
+set stations {
+  u_station_south0 {bus fbs_in  column west side north}
+  u_station_south1 {bus fbs_out column west side south}
+  u_station_north0 {bus fbn_in  column east side south}
+  u_station_north1 {bus fbn_out column east side north}
+}
+
+# power grid
+# TopMetal1 straps stand in the band outside the corridors, which the bus
+# needs on TopMetal1; the rails bridge each corridor (about 480 um) between
+# them. TopMetal2 straps run across the whole die, over the banks'
+# TopMetal1 supply pins.
+set rail_width 0.44
+set band_strap {width 4.0 pitch 75.6}
+set die_strap {width 10.0 pitch 60.0}
+
+# placement and routing
+set place_density 0.62
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set ocv_derate 0.05
+
+# scan
+set scan_chains 8
+set scan_flops {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_end_avoid {u_reset_sync*sync_first_q*}
+set scan_strip_height 30.0
+
+# antenna protection
+set antenna_master sg13g2_antennanp
