@@ -112,6 +112,20 @@ foreach {name x y facing column} $bank_places {
   puts [format "bank %s %-4s at (%.2f, %.2f), pins face %s" $name $orientation $x $y $facing]
 }
 
+# The top routes no signal across a bank below TopMetal1, whatever gaps the
+# bank's abstract leaves. The blockages stop short of the pin edge, so that
+# the router still reaches the pins from the band.
+set tech [$db getTech]
+foreach {name x y facing column} $bank_places {
+  set box [[$block findInst $name] getBBox]
+  set margin [expr {round($bank_pin_margin * $dbu)}]
+  set y0 [expr {$facing eq "north" ? [$box yMin] : [$box yMin] + $margin}]
+  set y1 [expr {$facing eq "north" ? [$box yMax] - $margin : [$box yMax]}]
+  foreach layer $bank_blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 # corridors in die coordinates, by column
 set corridors [dict create]
 foreach {name x y facing column} $bank_places {

@@ -10,4 +10,4 @@ read_lef $bank_lef
 read_def $layout
 
 # cells, banks and pins; the supply straps would cover everything
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -48,11 +48,26 @@ foreach {x0 x1} $stretches {
   puts [format "TopMetal1 straps from x %.2f, %d pairs" [expr {$x0 + $width}] $pairs]
 }
 
+# Under the corridors, where the bus keeps TopMetal1, Metal4 straps take the
+# rails' current and rise to TopMetal2 through via stacks. The rails alone
+# dropped 66 mV across a corridor of 500 um.
+set width [dict get $corridor_strap width]
+set pitch [dict get $corridor_strap pitch]
+foreach column {0 1} {
+  lassign [bank_corridor [lindex $banks $column] TopMetal1] x0 x1
+  set pairs [expr {int(($x1 - $x0) / $pitch)}]
+  add_pdn_stripe -grid band -layer Metal4 -width $width -pitch $pitch \
+    -offset [expr {($x0 + $x1 - ($pairs - 0.5) * $pitch) / 2}] -number_of_straps $pairs
+  puts [format "Metal4 straps under the corridor from x %.2f to %.2f, %d pairs" $x0 $x1 $pairs]
+}
+
 set width [dict get $die_strap width]
 set pitch [dict get $die_strap pitch]
 add_pdn_stripe -grid band -layer TopMetal2 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 
 add_pdn_connect -grid band -layers {Metal1 TopMetal1}
+add_pdn_connect -grid band -layers {Metal1 Metal4}
+add_pdn_connect -grid band -layers {Metal4 TopMetal2}
 add_pdn_connect -grid band -layers {TopMetal1 TopMetal2}
 
 # bank grid

@@ -21,6 +21,8 @@ set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 # flops, fill at most 55% of the band at the floorplan.
 set channel_width_max 40.0
 set bank_clearance 1.0
+set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set bank_pin_margin 2.0
 set crossbar_wires 1170
 set crossbar_layers 2
 set crossbar_track_pitch 0.42
@@ -58,11 +60,11 @@ set stations {
 
 # power grid
 # TopMetal1 straps stand in the band outside the corridors, which the bus
-# needs on TopMetal1; the rails bridge each corridor (about 480 um) between
-# them. TopMetal2 straps run across the whole die, over the banks'
-# TopMetal1 supply pins.
+# needs on TopMetal1, and Metal4 straps under them. TopMetal2 straps run
+# across the whole die, over the banks' TopMetal1 supply pins.
 set rail_width 0.44
 set band_strap {width 4.0 pitch 75.6}
+set corridor_strap {width 2.0 pitch 40.0}
 set die_strap {width 10.0 pitch 60.0}
 
 # placement and routing
