@@ -53,12 +53,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
 # requester r owns slice r of every req_ bus and bit r of req_credit.
-set control_ports [concat [port_bits clk] [port_bits rst_n] [port_bits scan_en] [port_bits scan_in] [port_bits scan_out]]
-set response_ports [port_bits rsp_*]
+set groups [dict create response [port_bits rsp_*]]
 set request_buses [lsort -unique [lmap bit [port_bits req_*] {regsub {\[.*} $bit ""}]]
-set x [place_pin_row $control_ports $pin_edge $pin_corner_x -$control_pitch $pin_layers]
-set x [expr {$x - $pin_group_gap}]
-set x [place_pin_row $response_ports $pin_edge $x -$pin_pitch $pin_layers]
 for {set requester 0} {$requester < $requesters} {incr requester} {
   set group {}
   foreach bus $request_buses {
@@ -66,8 +62,13 @@ for {set requester 0} {$requester < $requesters} {incr requester} {
     set width [expr {[llength $bits] / $requesters}]
     lappend group {*}[lrange $bits [expr {$requester * $width}] [expr {($requester + 1) * $width - 1}]]
   }
+  dict set groups requester$requester $group
+}
+set control_ports [concat [port_bits clk] [port_bits rst_n] [port_bits scan_en] [port_bits scan_in] [port_bits scan_out]]
+set x [place_pin_row $control_ports $pin_edge $pin_corner_x -$control_pitch $pin_layers]
+foreach group $pin_order {
   set x [expr {$x - $pin_group_gap}]
-  set x [place_pin_row $group $pin_edge $x -$pin_pitch $pin_layers]
+  set x [place_pin_row [dict get $groups $group] $pin_edge $x -$pin_pitch $pin_layers]
 }
 puts [format "pins span x %.2f to %.2f on the %s edge" $x $pin_corner_x $pin_edge]
 

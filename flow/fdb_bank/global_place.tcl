@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # read-data capture registers
 # read data arrives late in the cycle, so each capture register is put in
-# the rows in front of its A_DOUT pin before the rest is placed, two rows
+# the rows in front of its A_DOUT pin and held there while the rest is placed, two rows
 # deep because the pins stand closer than a scan flop is wide.
 set block [ord::get_db_block]
 set dbu [block_dbu]
@@ -72,12 +72,6 @@ foreach sram [insts_of_master $sram_master] {
 puts "capture registers placed: $captured"
 
 # global placement
-global_placement -timing_driven -density $place_density
-
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 write_db $checkpoint

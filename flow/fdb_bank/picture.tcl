@@ -9,4 +9,5 @@ read_lef $kit_cell_lef
 read_lef [kit_sram_lef $sram_master]
 read_def $layout
 
-save_image -width 1400 $picture
+# cells and macros over the supply straps, without the rails and vias
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

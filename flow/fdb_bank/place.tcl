@@ -25,6 +25,8 @@ foreach port {rst_n scan_en} {
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement
 

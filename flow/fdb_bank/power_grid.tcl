@@ -23,22 +23,29 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
 # each set is a VSS strap at its offset and a VDD strap half a pitch on;
-# offsets count from the die's origin.
+# offsets run from the core's corner to a strap's middle.
 set pitch [dict get $metal4_strap pitch]
 add_pdn_stripe -grid core -layer Metal4 -width [dict get $metal4_strap width] -pitch $pitch \
-  -offset [expr {$corridor_x0 + $pitch / 4}] -number_of_straps [expr {int(($corridor_x1 - $corridor_x0) / $pitch)}]
+  -offset [expr {$corridor_x0 - $core_x0 + $pitch / 4}] -number_of_straps [expr {int(($corridor_x1 - $corridor_x0) / $pitch)}]
 
-set pitch [dict get $metal5_strap pitch]
-add_pdn_stripe -grid core -layer Metal5 -width [dict get $metal5_strap width] -pitch $pitch -offset [expr {$pitch / 4}]
+# Metal5 straps run midway between two rails. One on a rail would leave that
+# rail without a stack to TopMetal1 along the whole row.
+set block [ord::get_db_block]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer Metal5 -width [dict get $metal5_strap width] -pitch [dict get $metal5_strap pitch] \
+  -offset [expr {$row_height / 2}]
 
+# TopMetal1 sets fill each side of the corridor with the spare room split
+# evenly at both ends.
 set width [dict get $topmetal1_strap width]
 set pitch [dict get $topmetal1_strap pitch]
-set west_offset [expr {$pitch / 4}]
-set west_sets [expr {int(($corridor_x0 - $width - $west_offset - $pitch / 2 - $width) / $pitch) + 1}]
-set east_offset [expr {$corridor_x1 + $width}]
-set east_sets [expr {int(($core_x1 - $east_offset - $pitch / 2 - $width) / $pitch) + 1}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $west_offset -number_of_straps $west_sets
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $east_offset -number_of_straps $east_sets
+foreach {from to} [list $core_x0 [expr {$corridor_x0 - $width}] [expr {$corridor_x1 + $width}] $core_x1] {
+  set sets [expr {int(($to - $from - $pitch / 2 - $width) / $pitch) + 1}]
+  set spare [expr {$to - $from - ($sets - 1) * $pitch - $pitch / 2 - $width}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch \
+    -offset [expr {$from - $core_x0 + ($width + $spare) / 2}] \
+    -number_of_straps $sets
+}
 
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}

@@ -43,24 +43,34 @@ set macro_halo 5.0
 set corridor {157.04 637.04}
 
 # pins
-# order from the south-east corner (nearest the die's center) westwards.
+# clock, reset and scan pins stand at the south-east corner, nearest the
+# die's center, and the crossbar groups follow westwards in this order.
+set pin_order {response requester0 requester1 requester2 requester3 requester4 requester5 requester6 requester7 requester8}
 set pin_edge bottom
 set pin_layers {Metal2 Metal4}
 set pin_corner_x 1353.60
-set pin_pitch 0.96
-set pin_group_gap 4.80
+set pin_pitch 0.48
+set pin_group_gap 2.88
 set control_pitch 2.88
 set requesters 9
 
 # power grid
 set rail_width 0.44
 set metal4_strap {width 2.0 pitch 40.0}
-set metal5_strap {width 2.0 pitch 24.0}
+set metal5_strap {width 2.0 pitch 22.68}
 set topmetal1_strap {width 5.0 pitch 75.6}
+
+# drop estimate
+# The share of the IR-drop limit that the bank holds is 2% of the typical
+# supply. Activity is a flat estimate until the workload gives one.
+set ir_supply 1.2
+set ir_activity 0.1
+set ir_source_step 20.0
 
 # placement and routing
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60
+set place_seed [setting PLACE_SEED 1]
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
