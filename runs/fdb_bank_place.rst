@@ -91,6 +91,9 @@ placement repairs off       -0.76 ns        -39.64 ns
 trees rebuilt, seed 1       -0.28 ns        -1.70 ns
 trees rebuilt, seed 2       -0.81 ns        -16.25 ns
 final flow, seed 1          +0.01 ns        0.00 ns         0.68% / 0.53%
+final flow, seed 2          +0.19 ns        0.00 ns         0.65% / 0.31%
+final flow, seed 3          +0.14 ns        0.00 ns
+final flow, seed 4          +0.31 ns        0.00 ns
 ==========================  ==============  ==============  ==============
 
 The final flow, in ``build/fdb_bank``, places 12,988 cells (701 repair
