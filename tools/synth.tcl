@@ -16,8 +16,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
-# units stay as groups of cells so that they can be counted and found in layout
-set_keep_hierarchy -all -across
+# units stay as groups of cells so that they can be counted and found in layout; with "*" every
+# module is a group and logic still moves across the borders, which loses time at the top's
+# eight port variants, so the top keeps only its first level
+if {$::env(SYNTH_UNITS) eq "*"} {
+  set_keep_hierarchy -all -across
+} else {
+  set_keep_hierarchy {*}$::env(SYNTH_UNITS)
+}
 set_thread_count $threads
 
 set blackbox {}
