@@ -63,8 +63,11 @@ synth: synth-fdb_bank synth-fdb_top
 
 SYNTH_TAG := $(if $(QUEUE_DEPTH),_depth$(QUEUE_DEPTH))
 
+# units whose cells are counted and grouped: every module of the bank, the top's first level
 fdb_bank_SYNTH_RTL := $(BANK_RTL)
 fdb_bank_BLACKBOX :=
+fdb_bank_UNITS := *
+fdb_top_UNITS := fdb_port fdb_mgmt fdb_xbar fdb_fb_station fdb_reset_sync
 fdb_bank_LIBS := $(LIB_SLOW) $(SRAM_LIB_SLOW)
 fdb_top_SYNTH_RTL := $(TOP_RTL)
 fdb_top_BLACKBOX := fdb_bank
@@ -85,21 +88,22 @@ $(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv: $(call hashes,$(PACKAGE))
 $(BUILD)/$(1)/1_synth$(SYNTH_TAG).v: $(call hashes,$($(1)_SYNTH_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(filter $(BUILD)/%,$($(1)_LIBS))) \
     $(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv)
 	@mkdir -p $(BUILD)/$(1)/1_synth$(SYNTH_TAG)
-	$$(call SYNTH,$(1),$(BUILD)/$(1)/1_synth$(SYNTH_TAG),$$@,$(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv) $(filter-out $(if $(QUEUE_DEPTH),$(PACKAGE)),$($(1)_SYNTH_RTL)),constraints/$(1).sdc,$($(1)_LIBS),$($(1)_BLACKBOX))
+	$$(call SYNTH,$(1),$(BUILD)/$(1)/1_synth$(SYNTH_TAG),$$@,$(if $(QUEUE_DEPTH),$(BUILD)/$(1)/1_synth$(SYNTH_TAG)/fdb_pkg.sv) $(filter-out $(if $(QUEUE_DEPTH),$(PACKAGE)),$($(1)_SYNTH_RTL)),constraints/$(1).sdc,$($(1)_LIBS),$($(1)_BLACKBOX),$($(1)_UNITS))
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # layout stages
 #   Stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell. The script reads
 #   $env(STAGE_INPUT), the previous checkpoint (the netlist for the first stage), and writes
-#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. flow/LEVEL/settings.tcl and flow/common/
-#   are the level's settings, and a change there reruns every stage.
+#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. The other scripts of flow/LEVEL/ and flow/common/,
+#   the picture's aside, are the level's settings, and a change there reruns every stage.
 fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
 fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
 fdb_bank_CI_STAGE := 7_place
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
-level_settings = flow/$(1)/settings.tcl $(sort $(wildcard flow/common/*))
+stage_scripts = $(foreach stage,$($(1)_STAGES),flow/$(1)/$(call stage_name,$(stage)).tcl)
+level_settings = $(sort $(filter-out $(call stage_scripts,$(1)) flow/$(1)/picture.tcl,$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/common/*.tcl))
 
 flow/%.tcl:
 	@echo "$@ is missing: the stage has no script yet"
@@ -211,13 +215,29 @@ floorplan-check: $(BUILD)/fdb_bank/2_floorplan.def $(BANK_CI).def
 	  && { echo "the floorplan check passed a bank with a crossbar pin on the north edge"; exit 1; } || true
 	grep '^FAIL  pins:crossbar_side' $(BUILD)/fdb_bank/logs/floorplan_case.log
 
+# the top's floorplan targets, and a case that must fail on an unmirrored bank
+FLOORPLAN_CHECK_TOP = CHECK_DEF=$(fdb_top_FINAL).def BANK_LEF=$(BANK_LEF) openroad -no_init -exit scripts/check_floorplan_top.tcl
+
+.PHONY: floorplan-check-top
+floorplan-check-top: $(fdb_top_FINAL).def $(BANK_LEF)
+	@mkdir -p $(BUILD)/fdb_top/logs
+	$(FLOORPLAN_CHECK_TOP) > $(BUILD)/fdb_top/logs/floorplan_check.log 2>&1 || { grep -v '^\[' $(BUILD)/fdb_top/logs/floorplan_check.log | tail -30; exit 1; }
+	grep -v '^\[' $(BUILD)/fdb_top/logs/floorplan_check.log | tail -1
+	CASE=tests/cases/fdb_top_bank_unmirrored.tcl $(FLOORPLAN_CHECK_TOP) > $(BUILD)/fdb_top/logs/floorplan_case.log 2>&1 \
+	  && { echo "the top's floorplan check passed an unmirrored bank"; exit 1; } || true
+	grep '^FLOORPLAN TOP CHECK FAIL' $(BUILD)/fdb_top/logs/floorplan_case.log
+
 # pictures of the placed levels
 .PHONY: pictures
-pictures: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).png
+pictures: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).png $(fdb_top_FINAL).png
 
-$(BUILD)/fdb_bank/%.png: $(call hashes,$(BUILD)/fdb_bank/%.def flow/fdb_bank/picture.tcl)
-	PICTURE_DEF=$(BUILD)/fdb_bank/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/fdb_bank/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+define picture_rule
+$(BUILD)/$(1)/%.png: $(call hashes,$(BUILD)/$(1)/%.def flow/$(1)/picture.tcl)
+	PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ BANK_LEF=$(BANK_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
+$(fdb_top_FINAL).png: $(BANK_LEF)
 
 # equivalence of the bank's last CI netlist with its RTL
 .PHONY: equiv
