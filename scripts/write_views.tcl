@@ -25,7 +25,7 @@ if {[info exists ::env(VIEW_NETLIST)]} {
 }
 
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  write_abstract_lef $::env(VIEW_LEF)
 }
 
 if {[info exists ::env(VIEW_LIB)]} {
