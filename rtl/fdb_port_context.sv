@@ -1,0 +1,220 @@
+module fdb_port_context
+  import fdb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  output logic              context_free,
+  output logic              context_next,
+
+  input  logic              lookup_new,
+  input  logic              lookup_profinet,
+  input  logic [1:0]        lookup_command,
+  input  logic              lookup_first,
+  input  logic [1:0]        lookup_bank,
+  input  logic [8:0]        lookup_row,
+  input  logic [21:0]       lookup_tag,
+  input  logic              length_valid,
+  input  logic [10:0]       length_value,
+
+  input  logic              new_sent,
+  input  logic              pending_sent,
+  input  logic [2:0]        sent_id,
+  output logic              pending_valid,
+  output logic [1:0]        pending_bank,
+  output logic [8:0]        pending_row,
+  output logic [21:0]       pending_tag,
+
+  input  logic [3:0]        response_valid,
+  input  logic [3:0][2:0]   response_id,
+  input  logic [3:0][35:0]  response_entry,
+  input  logic [3:0]        response_hit,
+
+  input  logic              due_valid,
+  input  logic              due_context,
+  input  logic              check_valid,
+  input  logic              check_last,
+  input  logic              check_count_low,
+  input  logic              check_context,
+  input  logic              splice_valid,
+  input  logic              splice_last,
+  input  logic              splice_count_high,
+  input  logic              splice_context,
+  input  logic [1:0]        fail,
+
+  output logic              end_valid,
+  output logic              end_context,
+  output logic              start_valid,
+  output logic              start_context,
+  output logic [14:0]       start_offset,
+  output logic [10:0]       start_length,
+  output logic [1:0]        start_command,
+  output logic [1:0]        processed,
+  output logic [1:0]        on_time,
+  output logic [1:0][1:0]   increment,
+  output logic [1:0][2:0]   lane,
+  output logic [1:0][11:0]  word,
+  output logic [1:0][1:0]   command,
+  output logic              mask_set,
+  output logic [7:0]        mask_value,
+  output logic              lookup_late,
+  output logic              length_event
+);
+
+  // response_entry holds entry bits 40:5
+
+  // two datagram contexts, one in the splice while the next looks up
+  logic              current;
+  logic [1:0]        busy;
+  logic [1:0]        ended;
+  logic [1:0]        profinet;
+  logic [1:0]        first;
+
+  assign context_next = !current;
+  assign context_free = !busy[context_next];
+
+  // only one lookup is open at a time, because a lookup is made after the deadline of the one before it
+  logic        pending;
+  logic        sent;
+  logic        owner;
+  logic [2:0]  id;
+  logic [10:0] lookup_length;
+  logic [15:0] limit;
+
+  // end of a datagram or of the frame at the deadline stage
+  logic count_end;
+  logic frame_end;
+
+  assign count_end = check_count_low && busy[check_context] && !ended[check_context];
+  assign frame_end = check_valid && check_last && busy[current] && !ended[current];
+  assign end_valid = count_end || frame_end;
+  assign end_context = check_count_low ? check_context : current;
+
+  // release at the splice stage
+  logic [1:0] release_now;
+
+  always_comb begin
+    release_now = '0;
+    if (splice_count_high) begin
+      release_now[splice_context] = 1'b1;
+    end
+    if (splice_valid && splice_last) begin
+      release_now[current] = 1'b1;
+    end
+  end
+
+  // lookup response
+  logic        match;
+  logic        hit;
+  logic        length_ok;
+  logic        due;
+  logic [35:0] entry;
+  logic [10:0] entry_length;
+  logic [14:0] entry_offset;
+
+  assign entry = response_entry[pending_bank];
+  assign hit = response_hit[pending_bank];
+  assign match = sent && response_valid[pending_bank] && response_id[pending_bank] == id;
+  assign entry_length = entry[ENTRY_LENGTH_HIGH-5:ENTRY_LENGTH_LOW-5];
+  assign entry_offset = entry[ENTRY_OFFSET_HIGH-5:ENTRY_OFFSET_LOW-5];
+  assign length_ok = lookup_length <= entry_length && {1'b0, entry_offset} <= limit;
+  assign due = (due_valid && due_context == owner) || (end_valid && end_context == owner);
+  assign pending_valid = pending && !due;
+
+  assign start_context = owner;
+  assign start_offset = entry_offset;
+  assign start_length = lookup_length;
+  assign start_command = command[owner];
+  assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0
+                       && lookup_length != 11'd0;
+
+  assign mask_set = match && hit && first[owner];
+  assign mask_value = entry[ENTRY_MASK_HIGH-5:ENTRY_MASK_LOW-5];
+
+  assign lookup_late = due && (pending || sent) && !match;
+  assign length_event = match && hit && !length_ok && !profinet[owner];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= 1'b0;
+      busy <= '0;
+      ended <= '0;
+      profinet <= '0;
+      first <= '0;
+      command <= '0;
+      processed <= '0;
+      on_time <= '0;
+      increment <= '0;
+      lane <= '0;
+      word <= '0;
+      pending <= 1'b0;
+      sent <= 1'b0;
+      owner <= 1'b0;
+      id <= '0;
+      lookup_length <= '0;
+      limit <= '0;
+      pending_bank <= '0;
+      pending_row <= '0;
+      pending_tag <= '0;
+    end else begin
+      if (pending_sent) begin
+        pending <= 1'b0;
+        sent <= 1'b1;
+        id <= sent_id;
+      end
+
+      if (match) begin
+        sent <= 1'b0;
+        processed[owner] <= hit && length_ok && !profinet[owner];
+        increment[owner] <= entry[ENTRY_INCREMENT_HIGH-5:ENTRY_INCREMENT_LOW-5];
+        lane[owner] <= entry_offset[2:0];
+        word[owner] <= entry_offset[14:3];
+      end else if (due) begin
+        pending <= 1'b0;
+        sent <= 1'b0;
+      end
+
+      for (int c = 0; c < 2; c++) begin
+        if (fail[c]) begin
+          on_time[c] <= 1'b0;
+        end
+        if (end_valid && end_context == 1'(c)) begin
+          ended[c] <= 1'b1;
+        end
+        if (release_now[c]) begin
+          busy[c] <= 1'b0;
+        end
+      end
+
+      // the length arrives after the lookup of its datagram was made
+      if (length_valid) begin
+        lookup_length <= length_value;
+        limit <= 16'h8000 - {5'd0, length_value};
+      end
+
+      if (lookup_new) begin
+        current <= context_next;
+        busy[context_next] <= 1'b1;
+        ended[context_next] <= 1'b0;
+        profinet[context_next] <= lookup_profinet;
+        command[context_next] <= lookup_command;
+        first[context_next] <= lookup_first;
+        processed[context_next] <= 1'b0;
+        on_time[context_next] <= 1'b1;
+        pending <= !new_sent;
+        sent <= new_sent;
+        owner <= context_next;
+        id <= sent_id;
+        lookup_length <= '0;
+        limit <= 16'h8000;
+        pending_bank <= lookup_bank;
+        pending_row <= lookup_row;
+        pending_tag <= lookup_tag;
+      end
+    end
+  end
+
+  // a new lookup never overtakes an open one
+  assert property (@(posedge clk) lookup_new |-> (!pending && !sent) || due || match);
+
+endmodule
