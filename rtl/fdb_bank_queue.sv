@@ -1,0 +1,226 @@
+module fdb_bank_queue
+  import fdb_pkg::*;
+#(
+  parameter int REQUESTER = 0,
+  parameter int DEPTH = QUEUE_DEPTH
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // request of this requester
+  input  logic                                   in_valid,
+  input  logic [OP_WIDTH-1:0]                    in_op,
+  input  logic [INDEX_WIDTH-1:0]                 in_index,
+  input  logic [MASK_WIDTH-1:0]                  in_mask,
+  input  logic [DATA_WIDTH-1:0]                  in_data,
+  input  logic [ID_WIDTH-1:0]                    in_id,
+
+  // own state, seen by the other queues
+  output logic [10:0]                            arrival_target,
+  output logic [DEPTH-1:0]                       tail,
+  output logic [DEPTH-1:0]                       enqueue,
+  output logic [DEPTH-1:0]                       slot_valid,
+  output logic [DEPTH-1:0][10:0]                 slot_target,
+
+  // state of every queue
+  input  logic [REQUESTERS-1:0]                  all_arrival_valid,
+  input  logic [REQUESTERS-1:0][10:0]            all_arrival_target,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_tail,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_enqueue,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_slot_valid,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0][10:0] all_slot_target,
+
+  // head
+  input  logic                                   pop,
+  output logic [DEPTH-1:0]                       head,
+  output logic                                   head_valid,
+  output logic                                   head_pending,
+  output logic                                   head_write,
+  output logic [2:0]                             head_sram,
+  output logic [8:0]                             head_row,
+  output logic [OP_WIDTH-1:0]                    head_op,
+  output logic [ID_WIDTH-1:0]                    head_id,
+
+  // read of a granted slot two edges after its grant
+  input  logic [DEPTH-1:0]                       read_slot,
+  output logic [DATA_WIDTH-1:0]                  read_data,
+  output logic [MASK_WIDTH-1:0]                  read_lanes
+);
+
+  // a target is {space, row}: space 0 none, 1 table, 2 and 3 the image SRAMs
+  function automatic logic [10:0] target_of(input logic [OP_WIDTH-1:0] op,
+                                            input logic [INDEX_WIDTH-1:0] index);
+    logic [1:0] space;
+    case (op)
+      OP_LOOKUP, OP_ENTRY_READ, OP_ENTRY_WRITE: space = 2'd1;
+      OP_IMAGE_READ, OP_IMAGE_WRITE: space = {1'b1, index[9]};
+      default: space = 2'd0;
+    endcase
+    return {space, index[8:0]};
+  endfunction
+
+  logic [MASK_WIDTH-1:0] in_lanes;
+  logic                  arrival_live;
+
+  always_comb begin
+    case (in_op)
+      OP_IMAGE_WRITE: in_lanes = in_mask;
+      OP_ENTRY_WRITE: in_lanes = '1;
+      default: in_lanes = '0;
+    endcase
+  end
+
+  assign arrival_target = target_of(in_op, in_index);
+  assign arrival_live = |arrival_target[10:9];
+
+  // pointers
+  assign enqueue = {DEPTH{in_valid}} & tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+      slot_valid <= '0;
+    end else begin
+      if (pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      if (in_valid) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      slot_valid <= (slot_valid & ~({DEPTH{pop}} & head)) | enqueue;
+    end
+  end
+
+  // older queued or same-cycle entries of other queues that target the same word
+  logic [REQUESTERS-1:0][DEPTH-1:0] depend_set;
+
+  for (genvar q = 0; q < REQUESTERS; q++) begin : g_compare
+    if (q < REQUESTER) begin : g_earlier
+      logic arrival_match;
+
+      assign arrival_match = all_arrival_valid[q] && all_arrival_target[q] == arrival_target;
+
+      for (genvar t = 0; t < DEPTH; t++) begin : g_entry
+        logic stored_match;
+        assign stored_match = all_slot_valid[q][t] && all_slot_target[q][t] == arrival_target;
+        assign depend_set[q][t] = arrival_live && (stored_match || (arrival_match && all_tail[q][t]));
+      end
+    end else if (q > REQUESTER) begin : g_later
+      for (genvar t = 0; t < DEPTH; t++) begin : g_entry
+        assign depend_set[q][t] = arrival_live && all_slot_valid[q][t] && all_slot_target[q][t] == arrival_target;
+      end
+    end else begin : g_own
+      assign depend_set[q] = '0;
+    end
+  end
+
+  // slots
+  logic [DEPTH-1:0][OP_WIDTH-1:0]    slot_op;
+  logic [DEPTH-1:0][MASK_WIDTH-1:0]  slot_lanes;
+  logic [DEPTH-1:0][DATA_WIDTH-1:0]  slot_data;
+  logic [DEPTH-1:0][ID_WIDTH-1:0]    slot_id;
+  logic [DEPTH-1:0]                  slot_pending;
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    logic                   slot_clk;
+    logic [OP_WIDTH-1:0]    op_q;
+    logic [INDEX_WIDTH-1:0] index_q;
+    logic [MASK_WIDTH-1:0]  lanes_q;
+    logic [DATA_WIDTH-1:0]  data_q;
+    logic [ID_WIDTH-1:0]    id_q;
+    logic [REQUESTERS-1:0][DEPTH-1:0] waiting;
+
+    fdb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enqueue[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_q <= '0;
+        index_q <= '0;
+        lanes_q <= '0;
+        data_q <= '0;
+        id_q <= '0;
+      end else begin
+        op_q <= in_op;
+        index_q <= in_index;
+        lanes_q <= in_lanes;
+        data_q <= in_data;
+        id_q <= in_id;
+      end
+    end
+
+    // dependency bits, cleared when the slot they name is refilled
+    for (genvar q = 0; q < REQUESTERS; q++) begin : g_queue
+      for (genvar t = 0; t < DEPTH; t++) begin : g_entry
+        if (q == REQUESTER) begin : g_own
+          assign waiting[q][t] = 1'b0;
+        end else begin : g_other
+          logic depend_q;
+
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              depend_q <= 1'b0;
+            end else if (enqueue[s]) begin
+              depend_q <= depend_set[q][t];
+            end else if (all_enqueue[q][t]) begin
+              depend_q <= 1'b0;
+            end
+          end
+
+          assign waiting[q][t] = depend_q && all_slot_valid[q][t];
+        end
+      end
+    end
+
+    assign slot_op[s] = op_q;
+    assign slot_lanes[s] = lanes_q;
+    assign slot_data[s] = data_q;
+    assign slot_id[s] = id_q;
+    assign slot_target[s] = target_of(op_q, index_q);
+    assign slot_pending[s] = |waiting;
+  end
+
+  // head
+  logic [10:0] head_target;
+
+  always_comb begin
+    head_op = '0;
+    head_id = '0;
+    head_target = '0;
+    for (int s = 0; s < DEPTH; s++) begin
+      head_op |= {OP_WIDTH{head[s]}} & slot_op[s];
+      head_id |= {ID_WIDTH{head[s]}} & slot_id[s];
+      head_target |= {11{head[s]}} & slot_target[s];
+    end
+  end
+
+  assign head_valid = |(head & slot_valid);
+  assign head_pending = |(head & slot_pending);
+  assign head_write = head_op == OP_IMAGE_WRITE || head_op == OP_ENTRY_WRITE;
+  assign head_row = head_target[8:0];
+  assign head_sram[0] = head_target[10:9] == 2'd1;
+  assign head_sram[1] = head_target[10:9] == 2'd2;
+  assign head_sram[2] = head_target[10:9] == 2'd3;
+
+  // late read
+  always_comb begin
+    read_data = '0;
+    read_lanes = '0;
+    for (int s = 0; s < DEPTH; s++) begin
+      read_data |= {DATA_WIDTH{read_slot[s]}} & slot_data[s];
+      read_lanes |= {MASK_WIDTH{read_slot[s]}} & slot_lanes[s];
+    end
+  end
+
+  // inputs that this queue does not compare against
+  logic unused_inputs;
+  assign unused_inputs = ^{all_arrival_valid, all_arrival_target, all_tail, all_enqueue[REQUESTER],
+                           all_slot_valid[REQUESTER], all_slot_target[REQUESTER], depend_set[REQUESTER]};
+
+endmodule
