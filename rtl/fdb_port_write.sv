@@ -7,7 +7,10 @@ module fdb_port_write
 
   input  logic              ring_valid,
   input  logic              ring_first,
+  input  logic              ring_context,
   input  logic [7:0]        ring_byte,
+  input  logic              lookup_new,
+  input  logic              lookup_context,
 
   input  logic              start_valid,
   input  logic              start_context,
@@ -38,11 +41,26 @@ module fdb_port_write
 
   assign ring_index = ring_first ? 4'd0 : ring_count[3:0];
 
+  // the ring belongs to the datagram of its last first byte, until that context is taken again
+  logic ring_owner;
+  logic ring_live;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_count <= '0;
-    end else if (ring_valid) begin
-      ring_count <= ring_first ? 11'd1 : ring_count + 11'd1;
+      ring_owner <= 1'b0;
+      ring_live <= 1'b0;
+    end else begin
+      if (lookup_new && lookup_context == ring_owner) begin
+        ring_live <= 1'b0;
+      end
+      if (ring_valid) begin
+        ring_count <= ring_first ? 11'd1 : ring_count + 11'd1;
+      end
+      if (ring_valid && ring_first) begin
+        ring_owner <= ring_context;
+        ring_live <= 1'b1;
+      end
     end
   end
 
@@ -86,6 +104,7 @@ module fdb_port_write
   // next_end is 8 * (next + 1) minus the first lane, the end of word next in a long enough datagram
   logic [8:0]  words;
   logic [11:0] second_end;
+  logic        mine;
   logic        arrived;
   logic        have_next;
   logic        have_second;
@@ -97,16 +116,17 @@ module fdb_port_write
   assign words = 9'(({8'd0, first_lane} + {1'b0, length} + 12'd7) >> 3);
   assign last_lane = first_lane + length[2:0] - 3'd1;
   assign second_end = {next_end[11:3] + 9'd1, next_end[2:0]};
-  assign arrived = ring_count == length;
+  assign mine = ring_live && ring_owner == write_context;
+  assign arrived = mine && ring_count == length;
 
   assign have_next = active && !counting && left != 9'd0;
   assign have_second = active && !counting && left > 9'd1 && !skip;
-  assign complete_next = arrived || {1'b0, ring_count} >= next_end;
-  assign complete_second = arrived || {1'b0, ring_count} >= second_end;
+  assign complete_next = arrived || (mine && {1'b0, ring_count} >= next_end);
+  assign complete_second = arrived || (mine && {1'b0, ring_count} >= second_end);
   assign end_now = end_valid && end_context == write_context;
 
   // a word whose ring bytes are about to be overwritten is given up
-  assign drop = have_next && ring_valid && !ring_first && {1'b0, ring_count} == second_end && !sent[0];
+  assign drop = have_next && mine && ring_valid && !ring_first && {1'b0, ring_count} == second_end && !sent[0];
 
   assign candidate_valid[0] = have_next && complete_next && !end_now && !(lrw && order_block[0]);
   assign candidate_valid[1] = have_second && complete_second && !end_now && !(lrw && order_block[1]);
