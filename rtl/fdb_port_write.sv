@@ -104,6 +104,7 @@ module fdb_port_write
   // next_end is 8 * (next + 1) minus the first lane, the end of word next in a long enough datagram
   logic [8:0]  words;
   logic [11:0] second_end;
+  logic [11:0] third_end;
   logic        mine;
   logic        arrived;
   logic        have_next;
@@ -116,6 +117,7 @@ module fdb_port_write
   assign words = 9'(({8'd0, first_lane} + {1'b0, length} + 12'd7) >> 3);
   assign last_lane = first_lane + length[2:0] - 3'd1;
   assign second_end = {next_end[11:3] + 9'd1, next_end[2:0]};
+  assign third_end = {second_end[11:3] + 9'd1, second_end[2:0]};
   assign mine = ring_live && ring_owner == write_context;
   assign arrived = mine && ring_count == length;
 
@@ -203,7 +205,7 @@ module fdb_port_write
           next <= next + 9'd2;
           left <= left - 9'd2;
           next_word <= word_plus_two;
-          next_end <= {next_end[11:3] + 9'd2, next_end[2:0]};
+          next_end <= third_end;
         end else begin
           next <= next + 9'd1;
           left <= left - 9'd1;
