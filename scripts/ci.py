@@ -3,6 +3,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -18,18 +19,19 @@ PACKAGES = {'make': 'make', 'md5sum': 'coreutils', 'cmp': 'diffutils', 'sed': 's
 # the function checks gain mutants once the bench passes on both levels
 FUNCTION_CHECKS = 'lock,design,bench'
 
-STEPS = [
-    ('validate', ['make', 'validate'], 60),
-    ('bank_function', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', FUNCTION_CHECKS,
-                       '--out', 'build/signoff_bank_ci'], 900),
-    ('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
-                      '--out', 'build/signoff_top_ci'], 900),
-    ('synthesis', ['make', 'synth'], 600),
-    ('bank_placed', ['make', 'placed-check'], 1200),
-    ('bank_floorplan', ['make', 'floorplan-check'], 600),
-    ('bank_equiv', ['make', 'equiv'], 1800),
-    ('bank_early', ['make', 'early-fdb_bank'], 900),
-    ('top_early', ['make', 'early-fdb_top'], 900),
+# each lane runs in order, the lanes side by side
+LANES = [
+    [('validate', ['make', 'validate'], 60),
+     ('bank_function', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', FUNCTION_CHECKS,
+                        '--out', 'build/signoff_bank_ci'], 1500)],
+    [('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
+                       '--out', 'build/signoff_top_ci'], 1500)],
+    [('synthesis', ['make', 'synth'], 600),
+     ('bank_placed', ['make', 'placed-check'], 1200),
+     ('bank_floorplan', ['make', 'floorplan-check'], 600),
+     ('bank_equiv', ['make', 'equiv'], 1800),
+     ('bank_early', ['make', 'early-fdb_bank'], 900),
+     ('top_early', ['make', 'early-fdb_top'], 900)],
 ]
 
 
@@ -88,26 +90,36 @@ def main():
         return 1
     listed = pending_keys()
     passed, failed, opened = [], [], []
+    lock = threading.Lock()
     total_start = time.time()
-    for name, command, limit in STEPS:
-        ok, status, seconds, log, note = run(name, command, limit)
-        if ok and name in listed:
-            failed.append(name)
-            state = 'FAIL (passes, but signoff/pending still lists it)'
-        elif ok:
-            passed.append(name)
-            state = 'pass'
-        elif name in listed:
-            opened.append(name)
-            state = f'open, listed in signoff/pending (exit {status})'
-        else:
-            failed.append(name)
-            state = f'FAIL (exit {status})'
-        print(f'ci: {name:14s} {state}, {seconds:.0f} s {note}'.rstrip(), flush=True)
-        if not ok:
-            with open(log, errors='replace') as text:
-                tail = text.readlines()[-15:]
-            print(''.join('    ' + line for line in tail), end='', flush=True)
+
+    def lane(steps):
+        for name, command, limit in steps:
+            ok, status, seconds, log, note = run(name, command, limit)
+            with lock:
+                if ok and name in listed:
+                    failed.append(name)
+                    state = 'FAIL (passes, but signoff/pending still lists it)'
+                elif ok:
+                    passed.append(name)
+                    state = 'pass'
+                elif name in listed:
+                    opened.append(name)
+                    state = f'open, listed in signoff/pending (exit {status})'
+                else:
+                    failed.append(name)
+                    state = f'FAIL (exit {status})'
+                print(f'ci: {name:14s} {state}, {seconds:.0f} s {note}'.rstrip(), flush=True)
+                if not ok:
+                    with open(log, errors='replace') as text:
+                        tail = text.readlines()[-15:]
+                    print(''.join('    ' + line for line in tail), end='', flush=True)
+
+    threads = [threading.Thread(target=lane, args=(steps,)) for steps in LANES]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
     print(f'ci: {time.time() - total_start:.0f} s in all; open: {" ".join(opened) or "none"}')
     print(f'ci: {len(passed)} passed, {len(failed)} failed')
     return 1 if failed else 0
