@@ -11,6 +11,14 @@
     "rtl/fdb_reset_sync.sv",
     "rtl/fdb_fb_station.sv",
     "rtl/fdb_port.sv",
+    "rtl/fdb_port_context.sv",
+    "rtl/fdb_port_counters.sv",
+    "rtl/fdb_port_delay.sv",
+    "rtl/fdb_port_issue.sv",
+    "rtl/fdb_port_output.sv",
+    "rtl/fdb_port_parser.sv",
+    "rtl/fdb_port_readbuf.sv",
+    "rtl/fdb_port_write.sv",
     "rtl/fdb_xbar.sv",
     "rtl/fdb_mgmt.sv",
     "rtl/fdb_top.sv"
