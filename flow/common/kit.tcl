@@ -7,12 +7,13 @@ proc kit_sram_lef {name} {
   return $::kit_root/sg13g2_sram/lef/$name.lef
 }
 
+# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C.
 proc kit_libraries {corner macros} {
   set cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-  set suffix [dict get $cells $corner]
-  set files [list $::kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib]
+  set srams {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+  set files [list $::kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cells $corner].lib]
   foreach macro $macros {
-    lappend files $::kit_root/sg13g2_sram/lib/${macro}_$suffix.lib
+    lappend files $::kit_root/sg13g2_sram/lib/${macro}_[dict get $srams $corner].lib
   }
   return $files
 }

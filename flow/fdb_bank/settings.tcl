@@ -74,6 +74,23 @@ set place_seed [setting PLACE_SEED 1]
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
+# routing
+# Global routing keeps part of each layer back for what detailed routing
+# needs around pins and vias, most on Metal2. No decap among the fillers,
+# because decap cells break the kit's Metal1 rules.
+set route_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# clock tree and hold
+# Registers on port paths must sit within 240 ps of the mean clock arrival,
+# so the tree may not buy timing with more skew than that. The SRAM inputs
+# ask up to 1.0 ns of hold at the slow corner, which the margin covers with
+# room for routing.
+set clock_max_skew 0.20
+set clock_cluster 8
+set hold_margin 0.10
+set hold_buffer_percent 40
+
 # scan
 # chains follow a serpentine over bands of this height, and no chain may end
 # on the first stage of a synchronizer.
