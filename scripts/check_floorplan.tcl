@@ -132,11 +132,11 @@ judge utilization [expr {abs($utilization - $target_utilization) <= 1.0 && $targ
     $utilization $cells $macros $core_um2]
 set placed_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
+  if {[[$inst getMaster] getType] eq "CORE"} {
     set placed_cells [expr {$placed_cells + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
   }
 }
-puts [format "note  utilization after placement: %.1f%% (cells %.0f um2)" \
+puts [format "note  utilization of the placed layout: %.1f%% (cells %.0f um2, no fillers)" \
   [expr {100.0 * ($placed_cells + $macros) / $core_um2}] $placed_cells]
 
 # macros
@@ -456,16 +456,17 @@ judge routing:settings [expr {$signal_top eq $routing_top && [layer_level $clock
     && [layer_level $signal_bottom] >= 1}] \
   "signal $signal_layers, clock $clock_layers, top layer $routing_top"
 set wired_above 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [layer_level $routing_top]} {
-        incr wired_above
-      }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $routing_top]} {
+      incr wired_above
     }
   }
 }
