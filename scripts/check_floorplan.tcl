@@ -45,18 +45,6 @@ proc box_overlaps {a b} {
   return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
-# pin edge of an instance in die coordinates: south, north, west or east.
-proc macro_pin_side {inst} {
-  set edge [master_pin_edge [$inst getMaster]]
-  set turned {
-    R0 {bottom south top north left west right east}
-    MX {bottom north top south left west right east}
-    MY {bottom south top north left east right west}
-    R180 {bottom north top south left east right west}
-  }
-  return [dict get [dict get $turned [$inst getOrient]] $edge]
-}
-
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 

@@ -58,6 +58,18 @@ proc facing_orientation {pin_edge facing} {
   return [dict get $table $key]
 }
 
+# pin edge of an instance in die coordinates: south, north, west or east.
+proc macro_pin_side {inst} {
+  set edge [master_pin_edge [$inst getMaster]]
+  set turned {
+    R0 {bottom south top north left west right east}
+    MX {bottom north top south left west right east}
+    MY {bottom south top north left east right west}
+    R180 {bottom north top south left east right west}
+  }
+  return [dict get [dict get $turned [$inst getOrient]] $edge]
+}
+
 # places ports in order along the bottom or top edge from x_start, one every
 # pitch microns (a negative pitch runs west), on the layers in turn.
 proc place_pin_row {ports edge x_start pitch layers} {

@@ -9,8 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # read-data capture registers
 # read data arrives late in the cycle, so each capture register is put in
-# the rows in front of its A_DOUT pin and held there while the rest is placed, two rows
-# deep because the pins stand closer than a scan flop is wide.
+# the rows in front of its A_DOUT pin and held there while the rest is
+# placed, two rows deep because the pins stand closer than a scan flop is
+# wide. A read-data bit without a register on its net stops the stage.
 set block [ord::get_db_block]
 set dbu [block_dbu]
 set site [[lindex [$block getRows] 0] getSite]
@@ -23,9 +24,14 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 set captured 0
+set missing {}
 foreach sram [insts_of_master $sram_master] {
   set box [$sram getBBox]
-  if {[$sram getOrient] eq "R0"} {
+  set side [macro_pin_side $sram]
+  if {$side ni {south north}} {
+    error "[$sram getName] has its pins on the $side edge"
+  }
+  if {$side eq "south"} {
     set first [expr {($core_y0 + (([$box yMin] - $halo - $core_y0) / $row_height) * $row_height) - $row_height}]
     set step [expr {-$row_height}]
   } else {
@@ -44,7 +50,7 @@ foreach sram [insts_of_master $sram_master] {
       }
     }
     if {$flop eq ""} {
-      puts "no capture register on [$sram getName]/[[$iterm getMTerm] getName]"
+      lappend missing [$sram getName]/[[$iterm getMTerm] getName]
       continue
     }
     set width [[$flop getMaster] getWidth]
@@ -70,6 +76,9 @@ foreach sram [insts_of_master $sram_master] {
   }
 }
 puts "capture registers placed: $captured"
+if {[llength $missing] > 0} {
+  error "no capture register on [llength $missing] read-data pins: [lrange $missing 0 3]"
+}
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
