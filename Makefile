@@ -96,14 +96,16 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 #   Stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell. The script reads
 #   $env(STAGE_INPUT), the previous checkpoint (the netlist for the first stage), and writes
 #   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. The other scripts of flow/LEVEL/ and flow/common/,
-#   the picture's aside, are the level's settings, and a change there reruns every stage.
-fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
+#   but for the picture and the drop report, are the level's settings, and a change there reruns
+#   every stage.
+fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place 8_cts 9_route 10_finish
 fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
 fdb_bank_CI_STAGE := 7_place
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 stage_scripts = $(foreach stage,$($(1)_STAGES),flow/$(1)/$(call stage_name,$(stage)).tcl)
-level_settings = $(sort $(filter-out $(call stage_scripts,$(1)) flow/$(1)/picture.tcl,$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/common/*.tcl))
+level_settings = $(sort $(filter-out $(call stage_scripts,$(1)) $(addprefix flow/$(1)/,$(LEVEL_REPORTS)),$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/common/*.tcl))
+LEVEL_REPORTS := picture.tcl ir_report.tcl
 
 flow/%.tcl:
 	@echo "$@ is missing: the stage has no script yet"
@@ -166,16 +168,23 @@ $(BANK_GDS): $(call hashes,$(fdb_bank_FINAL).gds)
 	@mkdir -p $(@D)
 	cp $(fdb_bank_FINAL).gds $@
 
-$(BANK_LEF): $(call hashes,$(fdb_bank_FINAL).odb $(VIEW_SCRIPT))
-	@mkdir -p $(@D)
-	$(call view,$(fdb_bank_FINAL).odb,VIEW_LEF=$@,$@.log)
-	test -s $@
+# abstract and timing views of a bank stage: views/ from the last one, views_ci/ from CI's
+# $(1) folder, $(2) stage
+define bank_views_rule
+$(1)/fdb_bank.lef: $(call hashes,$(2).odb $(VIEW_SCRIPT))
+	@mkdir -p $$(@D)
+	$$(call view,$(2).odb,VIEW_LEF=$$@,$$@.log)
+	test -s $$@
 
 # one corner a session, from constraints without the slow library's drivers
-$(BANK_VIEWS_DIR)/fdb_bank_%.lib: $(call hashes,$(fdb_bank_FINAL).odb $(VIEW_SCRIPT) constraints/fdb_bank.sdc)
-	@mkdir -p $(@D)
-	$(call view,$(fdb_bank_FINAL).odb,VIEW_LIB=$@ VIEW_CORNER=$* VIEW_SDC=constraints/fdb_bank.sdc SDC_TIMING_VIEW=1,$@.log)
-	test -s $@
+$(1)/fdb_bank_%.lib: $(call hashes,$(2).odb $(VIEW_SCRIPT) constraints/fdb_bank.sdc)
+	@mkdir -p $$(@D)
+	$$(call view,$(2).odb,VIEW_LIB=$$@ VIEW_CORNER=$$* VIEW_SDC=constraints/fdb_bank.sdc SDC_TIMING_VIEW=1,$$@.log)
+	test -s $$@
+endef
+BANK_CI_VIEWS_DIR := $(BUILD)/fdb_bank/views_ci
+$(eval $(call bank_views_rule,$(BANK_VIEWS_DIR),$(fdb_bank_FINAL)))
+$(eval $(call bank_views_rule,$(BANK_CI_VIEWS_DIR),$(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE)))
 
 .PHONY: layout layout-fdb_bank layout-fdb_top views
 layout: layout-fdb_bank layout-fdb_top
@@ -228,6 +237,13 @@ floorplan-check-top: $(fdb_top_FINAL).def $(BANK_LEF)
 	grep '^FLOORPLAN TOP CHECK FAIL' $(BUILD)/fdb_top/logs/floorplan_case.log
 
 # pictures of the placed levels
+# static drop of the placed bank
+.PHONY: ir-report
+ir-report: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).odb
+	@mkdir -p $(BUILD)/fdb_bank/logs $(BUILD)/fdb_bank/reports
+	STAGE_INPUT=$< SDC=constraints/fdb_bank.sdc REPORTS=$(BUILD)/fdb_bank/reports \
+	  $(call PNR,$(BUILD)/fdb_bank/logs/ir_report.log) flow/fdb_bank/ir_report.tcl
+
 .PHONY: pictures
 pictures: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).png $(fdb_top_FINAL).png
 
@@ -269,11 +285,13 @@ function:
 	$(SIGNOFF) run signoff/fdb_bank.toml --only lock,design,bench --out $(BUILD)/signoff_bank_fn
 	$(SIGNOFF) run signoff/fdb_top.toml --only lock,design,bench --out $(BUILD)/signoff_top_fn
 
-EARLY_VIEWS_fdb_top := $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST)
+# the top's early check times the bank by the views of the stage that CI places
+EARLY_VIEWS_fdb_top := $(addprefix $(BANK_CI_VIEWS_DIR)/,fdb_bank.lef fdb_bank_slow.lib fdb_bank_typ.lib fdb_bank_fast.lib)
+EARLY_VARS_fdb_top := -D bank_views=$(BANK_CI_VIEWS_DIR)
 
 define early_rule
 early-$(1): $(EARLY_$(1)) $(EARLY_VIEWS_$(1))
-	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff_$(1)_early
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) $(EARLY_VARS_$(1)) --out $(BUILD)/signoff_$(1)_early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 

@@ -3,8 +3,8 @@ design = "designs/fdb_bank.json"
 
 [files]
 synth = "build/fdb_bank/1_synth.v"
-def = "build/fdb_bank/7_place.def"
-gds = "build/fdb_bank/7_place.gds"
+def = "build/fdb_bank/10_finish.def"
+gds = "build/fdb_bank/10_finish.gds"
 
 [[mode]]
 name = "func"

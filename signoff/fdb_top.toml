@@ -1,6 +1,9 @@
 include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
 
+[vars]
+bank_views = "build/fdb_bank/views"
+
 [files]
 synth = "build/fdb_top/1_synth.v"
 def = "build/fdb_top/7_place.def"
@@ -24,9 +27,9 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_
 
 [[macro]]
 name = "fdb_bank"
-lef = "build/fdb_bank/views/fdb_bank.lef"
-gds = "build/fdb_bank/views/fdb_bank.gds"
-lib = { slow = "build/fdb_bank/views/fdb_bank_slow.lib", typical = "build/fdb_bank/views/fdb_bank_typ.lib", fast = "build/fdb_bank/views/fdb_bank_fast.lib" }
+lef = "$bank_views/fdb_bank.lef"
+gds = "$bank_views/fdb_bank.gds"
+lib = { slow = "$bank_views/fdb_bank_slow.lib", typical = "$bank_views/fdb_bank_typ.lib", fast = "$bank_views/fdb_bank_fast.lib" }
 report = "build/signoff_bank/report.json"
 
 # functional ports keep their budgets in shift
