@@ -26,11 +26,12 @@ module fdb_bank
 );
 
   // queue state shared by all queues
-  logic [REQUESTERS-1:0][10:0]            arrival_target;
+  logic [REQUESTERS-1:0][11:0]            arrival_target;
   logic [REQUESTERS-1:0][DEPTH-1:0]       tail;
   logic [REQUESTERS-1:0][DEPTH-1:0]       enqueue;
+  logic [REQUESTERS-1:0][DEPTH-1:0]       granted_last;
   logic [REQUESTERS-1:0][DEPTH-1:0]       slot_valid;
-  logic [REQUESTERS-1:0][DEPTH-1:0][10:0] slot_target;
+  logic [REQUESTERS-1:0][DEPTH-1:0][11:0] slot_target;
 
   // heads
   logic [REQUESTERS-1:0]                  pop;
@@ -40,11 +41,12 @@ module fdb_bank
   logic [REQUESTERS-1:0]                  head_write;
   logic [REQUESTERS-1:0][2:0]             head_sram;
   logic [REQUESTERS-1:0][8:0]             head_row;
-  logic [REQUESTERS-1:0][OP_WIDTH-1:0]    head_op;
-  logic [REQUESTERS-1:0][ID_WIDTH-1:0]    head_id;
 
-  // late read
-  logic [DEPTH-1:0]                       read_slot;
+  // read of the granted slot
+  logic [REQUESTERS-1:0][DEPTH-1:0]       read_slot;
+  logic [REQUESTERS-1:0][OP_WIDTH-1:0]    read_op;
+  logic [REQUESTERS-1:0][11:0]            read_target;
+  logic [REQUESTERS-1:0][ID_WIDTH-1:0]    read_id;
   logic [REQUESTERS-1:0][DATA_WIDTH-1:0]  read_data;
   logic [REQUESTERS-1:0][MASK_WIDTH-1:0]  read_lanes;
 
@@ -66,19 +68,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[0]),
+    .granted_last       (granted_last[0]),
     .head               (head[0]),
     .head_valid         (head_valid[0]),
     .head_pending       (head_pending[0]),
     .head_write         (head_write[0]),
     .head_sram          (head_sram[0]),
     .head_row           (head_row[0]),
-    .head_op            (head_op[0]),
-    .head_id            (head_id[0]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[0]),
+    .read_op            (read_op[0]),
+    .read_target        (read_target[0]),
+    .read_id            (read_id[0]),
     .read_data          (read_data[0]),
     .read_lanes         (read_lanes[0])
   );
@@ -101,19 +105,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[1]),
+    .granted_last       (granted_last[1]),
     .head               (head[1]),
     .head_valid         (head_valid[1]),
     .head_pending       (head_pending[1]),
     .head_write         (head_write[1]),
     .head_sram          (head_sram[1]),
     .head_row           (head_row[1]),
-    .head_op            (head_op[1]),
-    .head_id            (head_id[1]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[1]),
+    .read_op            (read_op[1]),
+    .read_target        (read_target[1]),
+    .read_id            (read_id[1]),
     .read_data          (read_data[1]),
     .read_lanes         (read_lanes[1])
   );
@@ -136,19 +142,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[2]),
+    .granted_last       (granted_last[2]),
     .head               (head[2]),
     .head_valid         (head_valid[2]),
     .head_pending       (head_pending[2]),
     .head_write         (head_write[2]),
     .head_sram          (head_sram[2]),
     .head_row           (head_row[2]),
-    .head_op            (head_op[2]),
-    .head_id            (head_id[2]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[2]),
+    .read_op            (read_op[2]),
+    .read_target        (read_target[2]),
+    .read_id            (read_id[2]),
     .read_data          (read_data[2]),
     .read_lanes         (read_lanes[2])
   );
@@ -171,19 +179,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[3]),
+    .granted_last       (granted_last[3]),
     .head               (head[3]),
     .head_valid         (head_valid[3]),
     .head_pending       (head_pending[3]),
     .head_write         (head_write[3]),
     .head_sram          (head_sram[3]),
     .head_row           (head_row[3]),
-    .head_op            (head_op[3]),
-    .head_id            (head_id[3]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[3]),
+    .read_op            (read_op[3]),
+    .read_target        (read_target[3]),
+    .read_id            (read_id[3]),
     .read_data          (read_data[3]),
     .read_lanes         (read_lanes[3])
   );
@@ -206,19 +216,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[4]),
+    .granted_last       (granted_last[4]),
     .head               (head[4]),
     .head_valid         (head_valid[4]),
     .head_pending       (head_pending[4]),
     .head_write         (head_write[4]),
     .head_sram          (head_sram[4]),
     .head_row           (head_row[4]),
-    .head_op            (head_op[4]),
-    .head_id            (head_id[4]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[4]),
+    .read_op            (read_op[4]),
+    .read_target        (read_target[4]),
+    .read_id            (read_id[4]),
     .read_data          (read_data[4]),
     .read_lanes         (read_lanes[4])
   );
@@ -241,19 +253,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[5]),
+    .granted_last       (granted_last[5]),
     .head               (head[5]),
     .head_valid         (head_valid[5]),
     .head_pending       (head_pending[5]),
     .head_write         (head_write[5]),
     .head_sram          (head_sram[5]),
     .head_row           (head_row[5]),
-    .head_op            (head_op[5]),
-    .head_id            (head_id[5]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[5]),
+    .read_op            (read_op[5]),
+    .read_target        (read_target[5]),
+    .read_id            (read_id[5]),
     .read_data          (read_data[5]),
     .read_lanes         (read_lanes[5])
   );
@@ -276,19 +290,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[6]),
+    .granted_last       (granted_last[6]),
     .head               (head[6]),
     .head_valid         (head_valid[6]),
     .head_pending       (head_pending[6]),
     .head_write         (head_write[6]),
     .head_sram          (head_sram[6]),
     .head_row           (head_row[6]),
-    .head_op            (head_op[6]),
-    .head_id            (head_id[6]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[6]),
+    .read_op            (read_op[6]),
+    .read_target        (read_target[6]),
+    .read_id            (read_id[6]),
     .read_data          (read_data[6]),
     .read_lanes         (read_lanes[6])
   );
@@ -311,19 +327,21 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[7]),
+    .granted_last       (granted_last[7]),
     .head               (head[7]),
     .head_valid         (head_valid[7]),
     .head_pending       (head_pending[7]),
     .head_write         (head_write[7]),
     .head_sram          (head_sram[7]),
     .head_row           (head_row[7]),
-    .head_op            (head_op[7]),
-    .head_id            (head_id[7]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[7]),
+    .read_op            (read_op[7]),
+    .read_target        (read_target[7]),
+    .read_id            (read_id[7]),
     .read_data          (read_data[7]),
     .read_lanes         (read_lanes[7])
   );
@@ -346,52 +364,46 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_enqueue        (enqueue),
+    .all_granted_last   (granted_last),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[8]),
+    .granted_last       (granted_last[8]),
     .head               (head[8]),
     .head_valid         (head_valid[8]),
     .head_pending       (head_pending[8]),
     .head_write         (head_write[8]),
     .head_sram          (head_sram[8]),
     .head_row           (head_row[8]),
-    .head_op            (head_op[8]),
-    .head_id            (head_id[8]),
-    .read_slot          (read_slot),
+    .read_slot          (read_slot[8]),
+    .read_op            (read_op[8]),
+    .read_target        (read_target[8]),
+    .read_id            (read_id[8]),
     .read_data          (read_data[8]),
     .read_lanes         (read_lanes[8])
   );
 
   // arbiter
-  logic [DEPTH-1:0]    grant_slot;
-  logic [2:0]          grant_sram;
-  logic [8:0]          grant_row;
-  logic                grant_write;
-  logic [OP_WIDTH-1:0] grant_op;
-  logic [ID_WIDTH-1:0] grant_id;
-  logic [2:0]          write_back;
+  logic [REQUESTERS-1:0][DEPTH-1:0] grant_slot;
+  logic [8:0]                       grant_row;
+  logic [2:0]                       write_back;
+  logic [2:0]                       request_sram;
 
   fdb_bank_arbiter #(.DEPTH(DEPTH)) u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
     .head_valid   (head_valid),
     .head_pending (head_pending),
-    .head_write   (head_write),
+    .head_write   (head_write[PORTS-1:0]),
     .head_sram    (head_sram),
     .head_row     (head_row),
-    .head_op      (head_op),
-    .head_id      (head_id),
     .head         (head),
     .enqueue      (enqueue[PORTS-1:0]),
     .write_back   (write_back),
+    .request_sram (request_sram),
     .grant        (pop),
     .grant_slot   (grant_slot),
-    .grant_sram   (grant_sram),
-    .grant_row    (grant_row),
-    .grant_write  (grant_write),
-    .grant_op     (grant_op),
-    .grant_id     (grant_id)
+    .grant_row    (grant_row)
   );
 
   // pipeline
@@ -405,15 +417,15 @@ module fdb_bank
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .request_sram    (request_sram),
     .grant           (pop),
     .grant_slot      (grant_slot),
-    .grant_sram      (grant_sram),
     .grant_row       (grant_row),
-    .grant_write     (grant_write),
-    .grant_op        (grant_op),
-    .grant_id        (grant_id),
     .write_back      (write_back),
     .read_slot       (read_slot),
+    .read_op         (read_op),
+    .read_target     (read_target),
+    .read_id         (read_id),
     .read_data       (read_data),
     .read_lanes      (read_lanes),
     .sram_enable     (sram_enable),
@@ -461,7 +473,8 @@ module fdb_bank
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  logic unused_scan;
-  assign unused_scan = ^scan_in;
+  // the host takes no part in the age order or the read-first rule
+  logic unused_inputs;
+  assign unused_inputs = ^{scan_in, enqueue[HOST], head_write[HOST]};
 
 endmodule

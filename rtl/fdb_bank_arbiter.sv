@@ -9,24 +9,19 @@ module fdb_bank_arbiter
   // queue heads
   input  logic [REQUESTERS-1:0]               head_valid,
   input  logic [REQUESTERS-1:0]               head_pending,
-  input  logic [REQUESTERS-1:0]               head_write,
+  input  logic [PORTS-1:0]                    head_write,
   input  logic [REQUESTERS-1:0][2:0]          head_sram,
   input  logic [REQUESTERS-1:0][8:0]          head_row,
-  input  logic [REQUESTERS-1:0][OP_WIDTH-1:0] head_op,
-  input  logic [REQUESTERS-1:0][ID_WIDTH-1:0] head_id,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]    head,
   input  logic [PORTS-1:0][DEPTH-1:0]         enqueue,
 
   // SRAMs that write back at the next edge
   input  logic [2:0]                          write_back,
 
+  output logic [2:0]                          request_sram,
   output logic [REQUESTERS-1:0]               grant,
-  output logic [DEPTH-1:0]                    grant_slot,
-  output logic [2:0]                          grant_sram,
-  output logic [8:0]                          grant_row,
-  output logic                                grant_write,
-  output logic [OP_WIDTH-1:0]                 grant_op,
-  output logic [ID_WIDTH-1:0]                 grant_id
+  output logic [REQUESTERS-1:0][DEPTH-1:0]    grant_slot,
+  output logic [8:0]                          grant_row
 );
 
   // age matrix of the port slots: older[a][b] when the head of port a arrived before the head of port b
@@ -75,25 +70,42 @@ module fdb_bank_arbiter
     assign eligible[a] = head_valid[a] && !head_pending[a] && !(|(head_sram[a] & write_back));
   end
 
-  // ports: reads before writes, oldest first
+  // SRAMs that an eligible head may be granted, which enable a read ahead of the grant
+  always_comb begin
+    request_sram = '0;
+    for (int a = 0; a < REQUESTERS; a++) begin
+      request_sram |= {3{eligible[a]}} & head_sram[a];
+    end
+  end
+
+  // ports: reads before writes, oldest first; both winners are found in parallel
   logic             any_read;
   logic             any_port;
-  logic [PORTS-1:0] candidate;
+  logic [PORTS-1:0] read;
+  logic [PORTS-1:0] write;
+  logic [PORTS-1:0] read_win;
+  logic [PORTS-1:0] write_win;
   logic [PORTS-1:0] win;
 
-  assign any_read = |(eligible[PORTS-1:0] & ~head_write[PORTS-1:0]);
+  assign read = eligible[PORTS-1:0] & ~head_write[PORTS-1:0];
+  assign write = eligible[PORTS-1:0] & head_write[PORTS-1:0];
+  assign any_read = |read;
   assign any_port = |eligible[PORTS-1:0];
-  assign candidate = eligible[PORTS-1:0] & ~(head_write[PORTS-1:0] & {PORTS{any_read}});
 
   for (genvar a = 0; a < PORTS; a++) begin : g_win
-    logic [PORTS-1:0] ahead;
+    logic [PORTS-1:0] read_ahead;
+    logic [PORTS-1:0] write_ahead;
 
     for (genvar b = 0; b < PORTS; b++) begin : g_other
-      assign ahead[b] = candidate[b] && older[b][a];
+      assign read_ahead[b] = read[b] && older[b][a];
+      assign write_ahead[b] = write[b] && older[b][a];
     end
 
-    assign win[a] = candidate[a] && !(|ahead);
+    assign read_win[a] = read[a] && !(|read_ahead);
+    assign write_win[a] = write[a] && !(|write_ahead);
   end
+
+  assign win = any_read ? read_win : write_win;
 
   // host: last, or first after 64 cycles at the head
   logic [5:0] host_wait_q;
@@ -115,21 +127,12 @@ module fdb_bank_arbiter
     end
   end
 
-  // granted head
+  // granted head; the pipeline reads the rest of the entry from its slot in the next cycle
   always_comb begin
-    grant_slot = '0;
-    grant_sram = '0;
     grant_row = '0;
-    grant_write = 1'b0;
-    grant_op = '0;
-    grant_id = '0;
     for (int a = 0; a < REQUESTERS; a++) begin
-      grant_slot |= {DEPTH{grant[a]}} & head[a];
-      grant_sram |= {3{grant[a]}} & head_sram[a];
+      grant_slot[a] = {DEPTH{grant[a]}} & head[a];
       grant_row |= {9{grant[a]}} & head_row[a];
-      grant_write |= grant[a] & head_write[a];
-      grant_op |= {OP_WIDTH{grant[a]}} & head_op[a];
-      grant_id |= {ID_WIDTH{grant[a]}} & head_id[a];
     end
   end
 

@@ -17,51 +17,56 @@ module fdb_bank_queue
   input  logic [ID_WIDTH-1:0]                    in_id,
 
   // own state, seen by the other queues
-  output logic [10:0]                            arrival_target,
+  output logic [11:0]                            arrival_target,
   output logic [DEPTH-1:0]                       tail,
   output logic [DEPTH-1:0]                       enqueue,
   output logic [DEPTH-1:0]                       slot_valid,
-  output logic [DEPTH-1:0][10:0]                 slot_target,
+  output logic [DEPTH-1:0][11:0]                 slot_target,
 
   // state of every queue
   input  logic [REQUESTERS-1:0]                  all_arrival_valid,
-  input  logic [REQUESTERS-1:0][10:0]            all_arrival_target,
+  input  logic [REQUESTERS-1:0][11:0]            all_arrival_target,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_tail,
-  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_enqueue,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_granted_last,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_slot_valid,
-  input  logic [REQUESTERS-1:0][DEPTH-1:0][10:0] all_slot_target,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0][11:0] all_slot_target,
 
   // head
   input  logic                                   pop,
+  output logic [DEPTH-1:0]                       granted_last,
   output logic [DEPTH-1:0]                       head,
   output logic                                   head_valid,
   output logic                                   head_pending,
   output logic                                   head_write,
   output logic [2:0]                             head_sram,
   output logic [8:0]                             head_row,
-  output logic [OP_WIDTH-1:0]                    head_op,
-  output logic [ID_WIDTH-1:0]                    head_id,
 
-  // read of a granted slot two edges after its grant
+  // read of a granted slot in the cycle after its grant, zero when no slot is selected
   input  logic [DEPTH-1:0]                       read_slot,
+  output logic [OP_WIDTH-1:0]                    read_op,
+  output logic [11:0]                            read_target,
+  output logic [ID_WIDTH-1:0]                    read_id,
   output logic [DATA_WIDTH-1:0]                  read_data,
   output logic [MASK_WIDTH-1:0]                  read_lanes
 );
 
-  // a target is {space, row}: space 0 none, 1 table, 2 and 3 the image SRAMs
-  function automatic logic [10:0] target_of(input logic [OP_WIDTH-1:0] op,
+  // a target is {SRAM one-hot (image 1, image 0, table), row}; reserved operations have none
+  function automatic logic [11:0] target_of(input logic [OP_WIDTH-1:0] op,
                                             input logic [INDEX_WIDTH-1:0] index);
-    logic [1:0] space;
+    logic [2:0] sram;
     case (op)
-      OP_LOOKUP, OP_ENTRY_READ, OP_ENTRY_WRITE: space = 2'd1;
-      OP_IMAGE_READ, OP_IMAGE_WRITE: space = {1'b1, index[9]};
-      default: space = 2'd0;
+      OP_LOOKUP, OP_ENTRY_READ, OP_ENTRY_WRITE: sram = 3'b001;
+      OP_IMAGE_READ, OP_IMAGE_WRITE: sram = {index[9], !index[9], 1'b0};
+      default: sram = 3'b000;
     endcase
-    return {space, index[8:0]};
+    return {sram, index[8:0]};
+  endfunction
+
+  function automatic logic same_word(input logic [11:0] a, input logic [11:0] b);
+    return |(a[11:9] & b[11:9]) && a[8:0] == b[8:0];
   endfunction
 
   logic [MASK_WIDTH-1:0] in_lanes;
-  logic                  arrival_live;
 
   always_comb begin
     case (in_op)
@@ -72,24 +77,35 @@ module fdb_bank_queue
   end
 
   assign arrival_target = target_of(in_op, in_index);
-  assign arrival_live = |arrival_target[10:9];
 
-  // pointers
+  // pointers; the arbiter sees a flag of its own rather than the widely read slot valid bits
+  logic [DEPTH-1:0] granted;
+  logic [DEPTH-1:0] slot_valid_next;
+  logic             occupied_q;
+  logic             single;
+
   assign enqueue = {DEPTH{in_valid}} & tail;
+  assign granted = {DEPTH{pop}} & head;
+  assign slot_valid_next = (slot_valid & ~granted) | enqueue;
+  assign single = $onehot(slot_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= DEPTH'(1);
       tail <= DEPTH'(1);
       slot_valid <= '0;
+      occupied_q <= 1'b0;
+      granted_last <= '0;
     end else begin
+      granted_last <= granted;
       if (pop) begin
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
       if (in_valid) begin
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
-      slot_valid <= (slot_valid & ~({DEPTH{pop}} & head)) | enqueue;
+      slot_valid <= slot_valid_next;
+      occupied_q <= in_valid || (occupied_q && !(pop && single));
     end
   end
 
@@ -100,16 +116,16 @@ module fdb_bank_queue
     if (q < REQUESTER) begin : g_earlier
       logic arrival_match;
 
-      assign arrival_match = all_arrival_valid[q] && all_arrival_target[q] == arrival_target;
+      assign arrival_match = all_arrival_valid[q] && same_word(all_arrival_target[q], arrival_target);
 
       for (genvar t = 0; t < DEPTH; t++) begin : g_entry
         logic stored_match;
-        assign stored_match = all_slot_valid[q][t] && all_slot_target[q][t] == arrival_target;
-        assign depend_set[q][t] = arrival_live && (stored_match || (arrival_match && all_tail[q][t]));
+        assign stored_match = all_slot_valid[q][t] && same_word(all_slot_target[q][t], arrival_target);
+        assign depend_set[q][t] = stored_match || (arrival_match && all_tail[q][t]);
       end
     end else if (q > REQUESTER) begin : g_later
       for (genvar t = 0; t < DEPTH; t++) begin : g_entry
-        assign depend_set[q][t] = arrival_live && all_slot_valid[q][t] && all_slot_target[q][t] == arrival_target;
+        assign depend_set[q][t] = all_slot_valid[q][t] && same_word(all_slot_target[q][t], arrival_target);
       end
     end else begin : g_own
       assign depend_set[q] = '0;
@@ -155,7 +171,8 @@ module fdb_bank_queue
       end
     end
 
-    // dependency bits, cleared when the slot they name is refilled
+    // dependency bits: ignored from the edge that grants the slot they name, cleared at the next edge,
+    // so that the grant itself reaches no dependency bit
     for (genvar q = 0; q < REQUESTERS; q++) begin : g_queue
       for (genvar t = 0; t < DEPTH; t++) begin : g_entry
         if (q == REQUESTER) begin : g_own
@@ -168,12 +185,12 @@ module fdb_bank_queue
               depend_q <= 1'b0;
             end else if (enqueue[s]) begin
               depend_q <= depend_set[q][t];
-            end else if (all_enqueue[q][t]) begin
+            end else if (all_granted_last[q][t]) begin
               depend_q <= 1'b0;
             end
           end
 
-          assign waiting[q][t] = depend_q && all_slot_valid[q][t];
+          assign waiting[q][t] = depend_q && !all_granted_last[q][t];
         end
       end
     end
@@ -187,32 +204,35 @@ module fdb_bank_queue
   end
 
   // head
-  logic [10:0] head_target;
+  logic [OP_WIDTH-1:0] head_op;
+  logic [11:0]         head_target;
 
   always_comb begin
     head_op = '0;
-    head_id = '0;
     head_target = '0;
     for (int s = 0; s < DEPTH; s++) begin
       head_op |= {OP_WIDTH{head[s]}} & slot_op[s];
-      head_id |= {ID_WIDTH{head[s]}} & slot_id[s];
-      head_target |= {11{head[s]}} & slot_target[s];
+      head_target |= {12{head[s]}} & slot_target[s];
     end
   end
 
-  assign head_valid = |(head & slot_valid);
+  assign head_valid = occupied_q;
   assign head_pending = |(head & slot_pending);
   assign head_write = head_op == OP_IMAGE_WRITE || head_op == OP_ENTRY_WRITE;
   assign head_row = head_target[8:0];
-  assign head_sram[0] = head_target[10:9] == 2'd1;
-  assign head_sram[1] = head_target[10:9] == 2'd2;
-  assign head_sram[2] = head_target[10:9] == 2'd3;
+  assign head_sram = head_target[11:9];
 
-  // late read
+  // granted slot
   always_comb begin
+    read_op = '0;
+    read_target = '0;
+    read_id = '0;
     read_data = '0;
     read_lanes = '0;
     for (int s = 0; s < DEPTH; s++) begin
+      read_op |= {OP_WIDTH{read_slot[s]}} & slot_op[s];
+      read_target |= {12{read_slot[s]}} & slot_target[s];
+      read_id |= {ID_WIDTH{read_slot[s]}} & slot_id[s];
       read_data |= {DATA_WIDTH{read_slot[s]}} & slot_data[s];
       read_lanes |= {MASK_WIDTH{read_slot[s]}} & slot_lanes[s];
     end
@@ -220,7 +240,7 @@ module fdb_bank_queue
 
   // inputs that this queue does not compare against
   logic unused_inputs;
-  assign unused_inputs = ^{all_arrival_valid, all_arrival_target, all_tail, all_enqueue[REQUESTER],
+  assign unused_inputs = ^{all_arrival_valid, all_arrival_target, all_tail, all_granted_last[REQUESTER],
                            all_slot_valid[REQUESTER], all_slot_target[REQUESTER], depend_set[REQUESTER]};
 
 endmodule
