@@ -300,10 +300,12 @@ early: early-fdb_bank early-fdb_top
 signoff-fdb_bank: synth-fdb_bank layout-fdb_bank
 	$(SIGNOFF) run signoff/fdb_bank.toml --out $(BUILD)/signoff_bank
 
-signoff-fdb_top: synth-fdb_top layout-fdb_top signoff-fdb_bank
+# the top's check of levels reads the bank's report, so the bank runs first
+signoff-fdb_top: synth-fdb_top layout-fdb_top $(BANK_GDS)
 	$(SIGNOFF) run signoff/fdb_top.toml --out $(BUILD)/signoff_top
 
-signoff: signoff-fdb_bank signoff-fdb_top
+signoff:
+	status=0; $(MAKE) signoff-fdb_bank || status=1; $(MAKE) signoff-fdb_top || status=1; exit $$status
 
 ci:
 	python3 scripts/ci.py
