@@ -63,10 +63,12 @@ Seed   Response at west    Response at corner
 4      +0.37 ns            +0.37 ns
 =====  ==================  ====================
 
-The corner was kept, because the top's response wires then start nearest
-the die's center. The path that binds is ``rsp_hit``, with 1.67 ns of logic in
-12 gates after ``u_pipe.reply_slot_q`` (slot selection, tag compare and
-parity), 1.04 ns of buffers and 0.70 ns of wire.
+The corner was kept at first, because the top's response wires then start
+nearest the die's center. The path that binds is ``rsp_hit``, with 1.67 ns of
+logic in 12 gates after ``u_pipe.reply_slot_q`` (slot selection, tag compare
+and parity), 1.04 ns of buffers and 0.70 ns of wire. The routing record
+tells why the response group moved to the west end once every port got a
+buffer.
 
 Supply drop
 -----------
@@ -94,18 +96,18 @@ final flow, seed 1          +0.01 ns        0.00 ns         0.68% / 0.53%
 final flow, seed 2          +0.19 ns        0.00 ns         0.65% / 0.31%
 final flow, seed 3          +0.14 ns        0.00 ns
 final flow, seed 4          +0.31 ns        0.00 ns
+port buffers, response west +0.39 ns        0.00 ns         0.69% / 0.68%
 ==========================  ==============  ==============  ==============
 
-The final flow, in ``build/fdb_bank``, places 12,988 cells (701 repair
-buffers and 620 tie cells among them) at 56.1% of the core. The global route
-ends with no overflow, 17.8% of the routing resources in use and 1.2% of
-the die above what detailed routing can fill, worst at the table's
-south-west corner (111%). The floorplan check passes all 30 targets, and
-fails on ``tests/cases/fdb_bank_pin_north.tcl`` as it should.
+The last flow, in ``build/fdb_bank``, has a buffer on every port and the
+response group at the west end of the row. It places 13,584 cells at 56.4%
+of the core. The global route ends with no overflow, 17.8% of the routing
+resources in use and 1.4% of the die above what detailed routing can fill,
+worst at the table's south-west corner (117%). The floorplan check passes
+all 30 targets, and fails on ``tests/cases/fdb_bank_pin_north.tcl`` as it
+should. The picture ``runs/fdb_bank_place.png`` shows this placement.
 
-Not yet checked: hold, the clock tree, routing, extracted timing, the
-sign-off drop with the workload's activity, and a slew of 0.62 ns against
-0.60 ns at ``u_table.u_macro/A_DIN[26]``. The grid generator also added two
-Metal4 straps at x 1,066 and 1,087 um in an earlier grid with other
-TopMetal1 offsets, for no reason that its log gave. They are gone from the
-present grid.
+Hold and the sign-off drop with the workload's activity were not judged at
+placement. The grid generator also added two Metal4 straps at x 1,066 and
+1,087 um in an earlier grid with other TopMetal1 offsets, for no reason that
+its log gave. They are gone from the present grid.

@@ -44,13 +44,40 @@ routed, before repair          -0.465 ns  -1.81 ns  +0.258 ns   +0.069 ns
 routed, repaired (finish)      +0.019 ns  0.00 ns   +0.370 ns   +0.113 ns
 =============================  =========  ========  ==========  ==========
 
-Shift-mode hold on the finished layout is +0.370 ns (slow) and +0.115 ns
-(fast), and no pin breaks a slew, capacitance or fanout limit. The finished
-bank has 15,104 cells besides 41,483 fillers, 58% of the core, and 1.72 m of
-wire by the last global route. The drop estimate on it is 0.63% on VDD and
-0.43% on VSS at 30 mW.
+Sign-off
+--------
 
-Not yet checked: sign-off timing, the kit's DRC and LVS, the GDS, the clock
-slew and port skew checks of sign-off, and the drop with the workload's
-activity. Global routing after the tree reported 635 tracks of overflow under
-the flow's layer adjustments, which detailed routing cleared.
+Sign-off's timing and electrical checks (``--only slack,electrical``) on
+that finished layout passed setup by 0.036 ns and hold by 0.113 ns, but
+failed two electrical items: four pins over their capacitance limit
+(``hold9410/X``, 325 fF against 300) and 76 ports that meet logic without a
+buffer. Four more flows followed, each routed and judged the same way:
+
+===================================  ==========  =========  ==============
+Flow                                 Setup       Hold       Electrical
+===================================  ==========  =========  ==============
+all ports buffered                   -0.100 ns   +0.116 ns  1 pin over
+outputs buffered, 0.1 ns margin      -0.064 ns   +0.131 ns  86 inputs bare
+all ports, margin, response corner   -0.010 ns   +0.096 ns  pass
+all ports, margin, response west     +0.168 ns   +0.131 ns  pass
+===================================  ==========  =========  ==============
+
+The port buffers cost the response outputs and the ordering compares from
+``req_index`` about 0.13 ns. Repairs now keep 10% of each capacitance limit
+and 0.1 ns of setup in hand, because sign-off's extraction read the routed
+bank 0.09 ns slower than the flow's. With the response group at the corner
+``rsp_error`` still missed by 0.010 ns from an image capture register, so
+the group moved to the west end of the pin row, about 410 um nearer the SRAM
+column. The top's response wires start that much farther from the die's
+center.
+
+The finished bank of the last flow has 15,206 cells besides 40,818 fillers,
+58% of the core, routes without violations or antenna faults, and holds
++0.335 ns (slow) and +0.105 ns (fast) in shift mode by the flow's own
+extraction. The drop estimate on it is 0.67% on VDD and 0.26% on VSS at
+30 mW.
+
+Not yet checked: the kit's DRC and LVS, the GDS, sign-off's clock slew and
+port skew checks, and the drop with the workload's activity. Global routing
+after the tree reported 635 tracks of overflow under the flow's layer
+adjustments, which detailed routing cleared.

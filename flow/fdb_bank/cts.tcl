@@ -35,8 +35,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair
-repair_design -case_ports
-repair_timing -setup
+repair_design -case_ports -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # shift mode

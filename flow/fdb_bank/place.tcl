@@ -22,8 +22,11 @@ foreach port {rst_n scan_en} {
     remove_buffers {*}$buffers
   }
 }
+
+# every port that switches gets its own buffer
+buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -cap_margin $cap_margin
 detailed_placement
 repair_timing -setup
 detailed_placement

@@ -23,7 +23,7 @@ file mkdir $reports
 # global route and repair
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
@@ -36,7 +36,8 @@ check_placement
 
 # detailed route and repair on extracted wires
 detailed_route -output_drc $reports/route_drc.rpt
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules] \
+  -design_args [list -cap_margin $cap_margin]
 check_antennas -report_file $reports/route_antennas.txt
 
 write_db $checkpoint

@@ -44,8 +44,10 @@ set corridor {157.04 637.04}
 
 # pins
 # clock, reset and scan pins stand at the south-east corner, nearest the
-# die's center, and the crossbar groups follow westwards in this order.
-set pin_order {response requester0 requester1 requester2 requester3 requester4 requester5 requester6 requester7 requester8}
+# die's center, and the crossbar groups follow westwards in this order. The
+# response group ends the row, nearest the SRAM column, since its path from
+# the capture registers through the tag compare is the tighter budget.
+set pin_order {requester0 requester1 requester2 requester3 requester4 requester5 requester6 requester7 requester8 response}
 set pin_edge bottom
 set pin_layers {Metal2 Metal4}
 set pin_corner_x 1353.60
@@ -70,6 +72,12 @@ set ir_source_step 20.0
 # placement and routing
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60
+
+# repairs keep this share of each capacitance limit and this setup slack in
+# hand, because the sign-off extraction at the slow corner reads more than
+# the flow's (0.09 ns of setup on the first routed bank)
+set cap_margin 10
+set setup_margin 0.10
 set place_seed [setting PLACE_SEED 1]
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
