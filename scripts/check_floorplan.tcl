@@ -168,6 +168,43 @@ foreach a $srams {
 }
 judge macro:overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 
+# read-data capture registers beside their pins
+set far {}
+set captured 0
+set read_pins 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    incr read_pins
+    if {[$iterm getNet] eq "NULL"} {
+      lappend far "[$sram getName]/[[$iterm getMTerm] getName] (open)"
+      continue
+    }
+    set pin [$iterm getBBox]
+    set register ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        set register [$load getInst]
+      }
+    }
+    if {$register eq ""} {
+      lappend far "[$sram getName]/[[$iterm getMTerm] getName] (none)"
+      continue
+    }
+    incr captured
+    set box [$register getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+    if {$distance > $macro_halo + 20.0} {
+      lappend far "[$register getName] ([format %.1f $distance] um)"
+    }
+  }
+}
+judge capture [expr {[llength $far] == 0 && $captured == $read_pins && $read_pins > 0}] \
+  "$captured registers on $read_pins read-data pins, [llength $far] over [expr {$macro_halo + 20.0}] um from their pin [lrange $far 0 3]"
+
 # keep-outs
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron]) - 1}]
 set intruders {}
