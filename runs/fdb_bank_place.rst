@@ -104,7 +104,7 @@ response group at the west end of the row. It places 13,584 cells at 56.4%
 of the core. The global route ends with no overflow, 17.8% of the routing
 resources in use and 1.4% of the die above what detailed routing can fill,
 worst at the table's south-west corner (117%). The floorplan check passes
-all 30 targets, and fails on ``tests/cases/fdb_bank_pin_north.tcl`` as it
+all 31 targets, and fails on ``tests/cases/fdb_bank_pin_north.tcl`` as it
 should. The picture ``runs/fdb_bank_place.png`` shows this placement.
 
 Hold and the sign-off drop with the workload's activity were not judged at
