@@ -1,0 +1,2542 @@
+`timescale 1ns / 1ps
+
+module fdb_tb;
+
+  import fdb_pkg::*;
+  import fdb_tb_pkg::*;
+
+  localparam logic [31:0] RESET_NOTICE = 32'hF300_0000;
+  localparam logic [31:0] INFO_VALUE = {20'h0, 8'(DELAY), 4'(QUEUE_DEPTH)};
+  localparam int RING = 64;
+
+  // clock
+  real period_ns = 8.0;
+  logic clk = 1'b0;
+  int cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ports of the design
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_bank_in = '0;
+  logic [3:0] scan_bank0_out;
+  logic [3:0] scan_bank1_out;
+  logic [3:0] scan_bank2_out;
+  logic [3:0] scan_bank3_out;
+  logic [7:0] scan_top_in = '0;
+  logic [7:0] scan_top_out;
+  logic [7:0] rx_valid;
+  logic [63:0] rx_data;
+  logic [7:0] rx_last;
+  logic [7:0] rx_error;
+  logic [7:0] tx_valid;
+  logic [63:0] tx_data;
+  logic [7:0] tx_last;
+  logic [7:0] tx_error;
+  logic [7:0] egress_valid;
+  logic [63:0] egress_mask;
+  logic [135:0] fbs_in = '0;
+  logic [135:0] fbs_out;
+  logic [135:0] fbn_in = '0;
+  logic [135:0] fbn_out;
+  logic [31:0] host_in_data = '0;
+  logic host_in_valid = 1'b0;
+  logic host_in_last = 1'b0;
+  logic host_in_ready;
+  logic [31:0] host_out_data;
+  logic host_out_valid;
+  logic host_out_last;
+  logic host_out_ready = 1'b1;
+
+  fdb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_bank_in(scan_bank_in),
+    .scan_bank0_out(scan_bank0_out),
+    .scan_bank1_out(scan_bank1_out),
+    .scan_bank2_out(scan_bank2_out),
+    .scan_bank3_out(scan_bank3_out),
+    .scan_top_in(scan_top_in),
+    .scan_top_out(scan_top_out),
+    .rx_valid(rx_valid),
+    .rx_data(rx_data),
+    .rx_last(rx_last),
+    .rx_error(rx_error),
+    .tx_valid(tx_valid),
+    .tx_data(tx_data),
+    .tx_last(tx_last),
+    .tx_error(tx_error),
+    .egress_valid(egress_valid),
+    .egress_mask(egress_mask),
+    .fbs_in(fbs_in),
+    .fbs_out(fbs_out),
+    .fbn_in(fbn_in),
+    .fbn_out(fbn_out),
+    .host_in_data(host_in_data),
+    .host_in_valid(host_in_valid),
+    .host_in_last(host_in_last),
+    .host_in_ready(host_in_ready),
+    .host_out_data(host_out_data),
+    .host_out_valid(host_out_valid),
+    .host_out_last(host_out_last),
+    .host_out_ready(host_out_ready)
+  );
+
+  // errors
+  int errors = 0;
+  int port_errors [PORTS];
+  string test_name = "workload";
+  int unsigned seed = 1;
+
+  function automatic void fail(int port, string text);
+    errors++;
+    if (port >= 0 && port < PORTS) port_errors[port]++;
+    $error("cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void check_model();
+    if (model.bench_errors > 0) begin
+      fail(-1, $sformatf("bench setup: %s", model.bench_error_text));
+      model.bench_errors = 0;
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // the sampling point, a quarter period after the falling edge
+  task automatic wait_sample();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  Model model = new();
+
+  // reset control: the cycles in which rst_n was driven low and high
+  int reset_fall = 0;
+  int reset_rise = 1 << 30;
+  int resets = 0;
+
+  function automatic bit in_reset(int c);
+    return c >= reset_fall + 2 && c <= reset_rise + 1;
+  endfunction
+
+  task automatic assert_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_fall = cycle;
+    reset_rise = 1 << 30;
+    resets++;
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise = cycle;
+  endtask
+
+  // cycle-by-cycle drivers: receive ports and frame-buffer buses
+  Frame rx_queue [PORTS][$];
+  Frame driving [PORTS];
+  int driving_position [PORTS];
+  int idle_left [PORTS];
+  Frame sent_frames [$];
+  int serial = 0;
+
+  Frame slot_frame [PORTS][RING];
+  int slot_index [PORTS][RING];
+  bit slot_valid [PORTS][RING];
+
+  logic [135:0] fbs_history [4];
+  logic [135:0] fbn_history [4];
+
+  logic [7:0] drive_valid;
+  logic [7:0] drive_last;
+  logic [7:0] drive_error;
+  logic [7:0] drive_data [PORTS];
+
+  always_comb begin
+    rx_valid = drive_valid;
+    rx_last = drive_last;
+    rx_error = drive_error;
+    for (int p = 0; p < PORTS; p++) rx_data[8*p +: 8] = drive_data[p];
+  end
+
+  function automatic logic [135:0] random136();
+    return {random32()[7:0], random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic void start_frame(Frame frame, int c);
+    int p;
+    p = frame.port;
+    frame.first_cycle = c;
+    frame.serial = serial++;
+    sent_frames.push_back(frame);
+    if (in_reset(c)) begin
+      frame.dropped = 1'b1;
+      return;
+    end
+    if (!frame.precomputed) begin
+      frame.outcomes.delete();
+      frame.outcomes.push_back(model.process(frame));
+      check_model();
+    end
+  endfunction
+
+  initial begin
+    drive_valid = '0;
+    drive_last = '0;
+    drive_error = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      drive_data[p] = '0;
+      port_errors[p] = 0;
+    end
+    forever begin
+      @(negedge clk);
+
+      // internal reset clears the model's registers
+      if (cycle == reset_fall + 2) begin
+        model.clear_counters();
+        model.enable = 1'b0;
+        for (int p = 0; p < PORTS; p++) model.default_mask[p] = reset_default_mask(p);
+      end
+
+      fbs_in = random136();
+      fbn_in = random136();
+      fbs_history[cycle % 4] = fbs_in;
+      fbn_history[cycle % 4] = fbn_in;
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (driving[p] == null && rx_queue[p].size() > 0) begin
+          driving[p] = rx_queue[p].pop_front();
+          driving_position[p] = 0;
+          idle_left[p] = driving[p].gap;
+        end
+        if (driving[p] != null && idle_left[p] == 0) begin
+          Frame frame;
+          int i;
+          frame = driving[p];
+          i = driving_position[p];
+          if (i == 0) start_frame(frame, cycle);
+          drive_valid[p] = 1'b1;
+          drive_data[p] = frame.rx[i];
+          drive_last[p] = (i == frame.rx.size() - 1);
+          drive_error[p] = (i == frame.rx.size() - 1) ? frame.error : random_chance(10);
+          if (!frame.dropped && in_reset(cycle)) frame.cut = 1'b1;
+          else if (!frame.dropped && frame.cut && cycle > reset_rise)
+            fail(p, $sformatf("bench schedule: port %0d frame %0d continues after the reset that cut it", p, frame.serial));
+          if (!frame.dropped && !frame.cut) begin
+            slot_frame[p][(cycle + DELAY) % RING] = frame;
+            slot_index[p][(cycle + DELAY) % RING] = i;
+            slot_valid[p][(cycle + DELAY) % RING] = 1'b1;
+          end
+          driving_position[p] = i + 1;
+          if (i == frame.rx.size() - 1) begin
+            frame.last_cycle = cycle;
+            if (frame.dropped && cycle >= reset_rise + 2) model.count[p][COUNT_DROPPED]++;
+            driving[p] = null;
+          end
+        end else begin
+          if (driving[p] != null) idle_left[p]--;
+          drive_valid[p] = 1'b0;
+          drive_last[p] = random_chance(5);
+          drive_error[p] = random_chance(5);
+          drive_data[p] = 8'(random32());
+        end
+      end
+    end
+  end
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (driving[p] != null || rx_queue[p].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_ports_idle(int extra = DELAY + 4);
+    while (!ports_idle()) @(negedge clk);
+    wait_cycles(extra);
+  endtask
+
+  // default masks that a presented mask may hold, while a register write is on its way
+  logic [7:0] mask_previous [PORTS];
+  bit mask_changing [PORTS];
+
+  // transmit monitor
+  Frame tx_frame [PORTS];
+  bit tx_open [PORTS];
+  int check_start = 1 << 30;
+  int frames_judged = 0;
+  int frames_checked_bytes = 0;
+
+  function automatic bit mask_allowed(int p, logic [7:0] mask);
+    return mask == model.default_mask[p] || (mask_changing[p] && mask == mask_previous[p]);
+  endfunction
+
+  function automatic string hex_bytes(byte unsigned data[$], int first, int last);
+    string text;
+    text = "";
+    for (int i = first; i <= last && i < data.size(); i++) text = {text, $sformatf("%02x ", data[i])};
+    return text;
+  endfunction
+
+  function automatic void judge_strict(Frame frame);
+    int p;
+    int best;
+    int best_index;
+    p = frame.port;
+    best = -1;
+    best_index = 0;
+    foreach (frame.outcomes[k]) begin
+      Outcome outcome;
+      bit mask_ok;
+      bit bytes_ok;
+      outcome = frame.outcomes[k];
+      bytes_ok = frame.cut ? frame.seen.size() <= outcome.tx.size() : frame.seen.size() == outcome.tx.size();
+      for (int i = 0; i < frame.seen.size() && bytes_ok; i++) if (frame.seen[i] != outcome.tx[i]) bytes_ok = 1'b0;
+      if (frame.cut) mask_ok = 1'b1;
+      else if (outcome.first_hit) mask_ok = frame.seen_mask == outcome.first_mask;
+      else mask_ok = mask_allowed(p, frame.seen_mask);
+      if (bytes_ok && mask_ok) return;
+      if (best < 0) best_index = k;
+      best = k;
+    end
+    begin
+      Outcome outcome;
+      int first_difference;
+      outcome = frame.outcomes[best_index];
+      first_difference = -1;
+      for (int i = 0; i < frame.seen.size(); i++)
+        if (first_difference < 0 && (i >= outcome.tx.size() || frame.seen[i] != outcome.tx[i])) first_difference = i;
+      if (first_difference >= 0)
+        fail(p, $sformatf("port %0d frame %0d (%s): byte %0d is %02x, expected %02x; received %s; transmitted %s; expected %s",
+                          p, frame.serial, frame.label, first_difference, frame.seen[first_difference],
+                          outcome.tx[first_difference],
+                          hex_bytes(frame.rx, first_difference - 4, first_difference + 12),
+                          hex_bytes(frame.seen, first_difference - 4, first_difference + 12),
+                          hex_bytes(outcome.tx, first_difference - 4, first_difference + 12)));
+      else
+        fail(p, $sformatf("port %0d frame %0d (%s): egress mask %02x, expected %02x (first lookup %0d, hit %0d, default %02x)",
+                          p, frame.serial, frame.label, frame.seen_mask,
+                          outcome.first_hit ? outcome.first_mask : model.default_mask[p],
+                          outcome.first_lookup, outcome.first_hit, model.default_mask[p]));
+    end
+  endfunction
+
+  // late accesses: each read word shows either the image or the received bytes
+  function automatic void judge_tolerant(Frame frame);
+    Outcome outcome;
+    int p;
+    int n;
+    bit covered [$];
+    bit first_processing_seen;
+    bit first_datagram_done;
+    p = frame.port;
+    outcome = frame.outcomes[0];
+    n = frame.seen.size();
+    for (int i = 0; i < n; i++) covered.push_back(1'b0);
+    first_processing_seen = 1'b0;
+    first_datagram_done = 1'b0;
+    frame.late_low = 0;
+    frame.late_high = 0;
+    foreach (outcome.datagrams[k]) begin
+      Datagram datagram;
+      int late_words;
+      int on_time_words;
+      bit incremented;
+      bit processing_seen;
+      datagram = outcome.datagrams[k];
+      if (datagram.lookup) frame.late_high++;
+      if (!datagram.processed) begin
+        if (datagram.lookup && !first_datagram_done) first_datagram_done = 1'b1;
+        continue;
+      end
+      late_words = 0;
+      on_time_words = 0;
+      foreach (datagram.read_word[r]) begin
+        bit all_on_time;
+        bit all_late;
+        all_on_time = 1'b1;
+        all_late = 1'b1;
+        for (int b = datagram.read_first[r]; b <= datagram.read_last[r] && b < n; b++) begin
+          covered[b] = 1'b1;
+          if (frame.seen[b] != outcome.tx[b]) all_on_time = 1'b0;
+          if (frame.seen[b] != frame.rx[b]) all_late = 1'b0;
+        end
+        if (all_on_time && !all_late) on_time_words++;
+        else if (all_late && !all_on_time) late_words++;
+        else if (!all_on_time && !all_late)
+          fail(p, $sformatf("port %0d frame %0d (%s): datagram %0d word 0x%03x is neither the image nor the received bytes",
+                            p, frame.serial, frame.label, k, datagram.read_word[r]));
+      end
+      frame.late_high += datagram.read_word.size() + datagram.write_word.size();
+      frame.reads_on_time += on_time_words;
+      incremented = 1'b0;
+      if (datagram.wkc_position + 2 <= n) begin
+        logic [15:0] seen_wkc;
+        covered[datagram.wkc_position] = 1'b1;
+        covered[datagram.wkc_position + 1] = 1'b1;
+        seen_wkc = {frame.seen[datagram.wkc_position + 1], frame.seen[datagram.wkc_position]};
+        if (seen_wkc == datagram.wkc_out && datagram.increment != 0) incremented = 1'b1;
+        else if (seen_wkc != datagram.wkc_in)
+          fail(p, $sformatf("port %0d frame %0d (%s): datagram %0d working counter %04x, expected %04x or unchanged %04x",
+                            p, frame.serial, frame.label, k, seen_wkc, datagram.wkc_out, datagram.wkc_in));
+        if (incremented && late_words > 0)
+          fail(p, $sformatf("port %0d frame %0d (%s): datagram %0d working counter increased although %0d read(s) were late",
+                            p, frame.serial, frame.label, k, late_words));
+        if (!incremented && datagram.increment != 0) begin
+          frame.any_late = 1'b1;
+          if (late_words == 0 || on_time_words == 0) frame.late_low += 1;
+          else frame.late_low += late_words;
+        end
+        if (incremented) begin
+          foreach (datagram.write_word[w])
+            if (model.word(datagram.write_word[w]) == datagram.write_new[w])
+              model.image_uncertain[datagram.write_word[w]] = 1'b0;
+        end
+      end
+      processing_seen = on_time_words > 0 || incremented;
+      if (late_words > 0) frame.any_late = 1'b1;
+      if (!first_datagram_done) begin
+        first_processing_seen = processing_seen;
+        first_datagram_done = 1'b1;
+      end
+    end
+    if (outcome.frame_class == CLASS_PROFINET) frame.late_high++;
+    for (int i = 0; i < n; i++)
+      if (!covered[i] && frame.seen[i] != outcome.tx[i])
+        fail(p, $sformatf("port %0d frame %0d (%s): byte %0d is %02x, expected %02x",
+                          p, frame.serial, frame.label, i, frame.seen[i], outcome.tx[i]));
+    if (!frame.cut) begin
+      if (!outcome.first_hit) begin
+        if (!mask_allowed(p, frame.seen_mask))
+          fail(p, $sformatf("port %0d frame %0d (%s): egress mask %02x, expected the default %02x",
+                            p, frame.serial, frame.label, frame.seen_mask, model.default_mask[p]));
+      end else if (frame.seen_mask != outcome.first_mask) begin
+        if (!mask_allowed(p, frame.seen_mask))
+          fail(p, $sformatf("port %0d frame %0d (%s): egress mask %02x, expected %02x or the default %02x",
+                            p, frame.serial, frame.label, frame.seen_mask, outcome.first_mask, model.default_mask[p]));
+        else if (outcome.frame_class == CLASS_ETHERCAT && first_processing_seen)
+          fail(p, $sformatf("port %0d frame %0d (%s): default egress mask although the first lookup was on time",
+                            p, frame.serial, frame.label));
+        else if (outcome.frame_class == CLASS_PROFINET) begin
+          frame.any_late = 1'b1;
+          frame.late_low += 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void judge(Frame frame);
+    frame.judged = 1'b1;
+    frames_judged++;
+    frames_checked_bytes += frame.seen.size();
+    if (frame.custom) return;
+    if (frame.outcomes.size() == 0) begin
+      fail(frame.port, $sformatf("port %0d frame %0d (%s) transmitted without a reference", frame.port, frame.serial, frame.label));
+      return;
+    end
+    if (frame.tolerant) judge_tolerant(frame);
+    else judge_strict(frame);
+    if (!frame.tolerant && !frame.cut && frame.outcomes.size() == 1) begin
+      foreach (frame.outcomes[0].datagrams[k])
+        foreach (frame.outcomes[0].datagrams[k].write_word[w])
+          if (model.word(frame.outcomes[0].datagrams[k].write_word[w]) == frame.outcomes[0].datagrams[k].write_new[w])
+            model.image_uncertain[frame.outcomes[0].datagrams[k].write_word[w]] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [31:0] raw_word(logic [31:0] value);
+    return value;
+  endfunction
+
+  function automatic bit is_any(logic [63:0] value, logic [63:0] options [$]);
+    foreach (options[i]) if (value === options[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  logic [31:0] no_words [$];
+  byte unsigned no_bytes [$];
+
+  // host streams
+  class HostOp;
+    logic [31:0] words [$];
+    logic [31:0] reply [$];
+    logic [31:0] expected [$];
+    bit check;
+    bit done;
+    bit lost;
+    bit cut;
+    int accepted;
+    int gap;
+    int first_cycle;
+    int last_cycle;
+    int reply_cycle;
+    string label;
+  endclass
+
+  HostOp host_queue [$];
+  HostOp host_pending [$];
+  HostOp host_current;
+  int host_index;
+  int host_gap_left;
+  int host_ready_mode = 0;
+  int host_ready_percent = 100;
+  bit host_ready_force;
+  logic [31:0] host_partial [$];
+  bit expect_notice = 1'b1;
+  int notice_prefix = 0;
+  int notices = 0;
+  int replies = 0;
+  bit notice_waiting;
+  logic [31:0] previous_out_data;
+  bit previous_out_stalled;
+
+  function automatic void host_reset_bookkeeping();
+    foreach (host_pending[i]) host_pending[i].lost = 1'b1;
+    host_pending.delete();
+    if (host_current != null) if (host_current.accepted > 0) host_current.cut = 1'b1;
+    expect_notice = 1'b1;
+    notice_prefix = host_partial.size();
+  endfunction
+
+  function automatic void host_packet_done(logic [31:0] packet [$]);
+    if (expect_notice) begin
+      if (packet.size() != notice_prefix + 1 || packet[packet.size() - 1] != RESET_NOTICE)
+        fail(-1, $sformatf("first host packet after reset is %0d word(s) ending %08x; expected the reset notice %08x after %0d cut word(s)",
+                           packet.size(), packet[packet.size() - 1], RESET_NOTICE, notice_prefix));
+      expect_notice = 1'b0;
+      notices++;
+      return;
+    end
+    if (host_pending.size() == 0) begin
+      fail(-1, $sformatf("host reply without a request: %0d word(s), first %08x", packet.size(), packet[0]));
+      return;
+    end
+    begin
+      HostOp op;
+      op = host_pending.pop_front();
+      op.reply = packet;
+      op.done = 1'b1;
+      op.reply_cycle = cycle;
+      replies++;
+      if (op.check) begin
+        bit same;
+        same = op.reply.size() == op.expected.size();
+        foreach (op.expected[i]) if (same && op.reply[i] != op.expected[i]) same = 1'b0;
+        if (!same) begin
+          string got;
+          string want;
+          got = "";
+          want = "";
+          foreach (op.reply[i]) got = {got, $sformatf("%08x ", op.reply[i])};
+          foreach (op.expected[i]) want = {want, $sformatf("%08x ", op.expected[i])};
+          fail(-1, $sformatf("host %s (request %08x): reply %s, expected %s", op.label, op.words[0], got, want));
+        end
+      end
+    end
+  endfunction
+
+  // host request sender
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (host_current == null && host_queue.size() > 0) begin
+        host_current = host_queue.pop_front();
+        host_index = 0;
+        host_gap_left = host_current.gap;
+      end
+      if (host_current != null && host_gap_left > 0) begin
+        host_gap_left--;
+        host_in_valid = 1'b0;
+        host_in_data = random32();
+        host_in_last = random_chance(50);
+        continue;
+      end
+      if (host_current != null) begin
+        host_in_valid = 1'b1;
+        host_in_data = host_current.words[host_index];
+        host_in_last = host_index == host_current.words.size() - 1;
+        if (host_index == 0) host_current.first_cycle = cycle;
+      end else begin
+        host_in_valid = 1'b0;
+        host_in_data = random32();
+        host_in_last = random_chance(50);
+      end
+      #(period_ns / 4.0);
+      if (host_current != null && host_in_ready) begin
+        host_current.accepted++;
+        host_index++;
+        if (host_index == host_current.words.size()) begin
+          host_current.last_cycle = cycle;
+          if (!host_current.cut) host_pending.push_back(host_current);
+          host_current = null;
+        end
+      end
+    end
+  end
+
+  // host reply ready
+  initial begin
+    forever begin
+      @(negedge clk);
+      case (host_ready_mode)
+        0: host_out_ready = 1'b1;
+        1: host_out_ready = random_chance(host_ready_percent);
+        3: host_out_ready = host_ready_force;
+        default: host_out_ready = 1'b0;
+      endcase
+    end
+  end
+
+  // output monitor
+  initial begin
+    forever begin
+      wait_sample();
+
+      if (cycle == reset_fall + 3) host_reset_bookkeeping();
+
+      // frame-buffer stations, also in reset
+      if (cycle >= 4) begin
+        if (fbs_out !== fbs_history[(cycle - 2) % 4])
+          fail(-1, $sformatf("fbs_out %034x, expected %034x from two cycles before", fbs_out, fbs_history[(cycle - 2) % 4]));
+        if (fbn_out !== fbn_history[(cycle - 2) % 4])
+          fail(-1, $sformatf("fbn_out %034x, expected %034x from two cycles before", fbn_out, fbn_history[(cycle - 2) % 4]));
+      end
+
+      // host side during reset
+      if (cycle >= reset_fall + 3 && cycle <= reset_rise + 1 && cycle >= 4) begin
+        if (host_in_ready !== 1'b0) fail(-1, "host_in_ready high during reset");
+        if (host_out_valid !== 1'b0) fail(-1, "host_out_valid high during reset");
+      end else if (cycle >= check_start) begin
+        // the reset notice stays until it is accepted
+        if (previous_out_stalled && previous_out_data == RESET_NOTICE && expect_notice &&
+            (host_out_valid !== 1'b1 || host_out_data !== RESET_NOTICE || host_out_last !== 1'b1))
+          fail(-1, "reset notice withdrawn before it was accepted");
+        if (host_out_valid === 1'b1 && host_out_ready) begin
+          host_partial.push_back(host_out_data);
+          if (host_out_last) begin
+            host_packet_done(host_partial);
+            host_partial.delete();
+          end
+        end
+      end
+      previous_out_stalled = host_out_valid === 1'b1 && !host_out_ready;
+      previous_out_data = host_out_data;
+
+      // transmit ports
+      for (int p = 0; p < PORTS; p++) begin
+        int s;
+        s = cycle % RING;
+        if (cycle < 4) begin
+          slot_valid[p][s] = 1'b0;
+          continue;
+        end
+        if (cycle >= reset_fall + 3 && cycle <= reset_rise + 1) begin
+          if (slot_valid[p][s]) slot_frame[p][s].cut = 1'b1;
+          slot_valid[p][s] = 1'b0;
+          if (cycle == reset_fall + 3 && resets > 1) begin
+            if (tx_open[p]) begin
+              if (tx_valid[p] !== 1'b1 || tx_last[p] !== 1'b1 || tx_error[p] !== 1'b1 || tx_data[8*p +: 8] !== 8'h00 ||
+                  egress_valid[p] !== 1'b1 || egress_mask[8*p +: 8] !== reset_default_mask(p))
+                fail(p, $sformatf("port %0d: closing byte at reset is valid %b last %b error %b data %02x egress %b mask %02x; expected 1 1 1 00 1 %02x",
+                                  p, tx_valid[p], tx_last[p], tx_error[p], tx_data[8*p +: 8], egress_valid[p],
+                                  egress_mask[8*p +: 8], reset_default_mask(p)));
+              if (tx_frame[p] != null) begin
+                if (!tx_frame[p].judged) begin
+                  tx_frame[p].cut = 1'b1;
+                  judge(tx_frame[p]);
+                end
+              end
+            end else if (tx_valid[p] !== 1'b0 || egress_valid[p] !== 1'b0)
+              fail(p, $sformatf("port %0d: transmit byte at reset outside a frame", p));
+          end else if (cycle > reset_fall + 3 || resets == 1) begin
+            if (cycle >= 4 && (tx_valid[p] !== 1'b0 || egress_valid[p] !== 1'b0))
+              fail(p, $sformatf("port %0d: tx_valid %b egress_valid %b during reset", p, tx_valid[p], egress_valid[p]));
+          end
+          tx_open[p] = 1'b0;
+          tx_frame[p] = null;
+          continue;
+        end
+        if (cycle < check_start) begin
+          slot_valid[p][s] = 1'b0;
+          continue;
+        end
+        if (tx_valid[p] !== slot_valid[p][s]) begin
+          fail(p, $sformatf("port %0d: tx_valid %b, expected %b", p, tx_valid[p], slot_valid[p][s]));
+        end
+        if (slot_valid[p][s]) begin
+          Frame frame;
+          int i;
+          bit last;
+          frame = slot_frame[p][s];
+          i = slot_index[p][s];
+          last = i == frame.rx.size() - 1;
+          if (i == 0) begin
+            if (tx_frame[p] != null)
+              if (!tx_frame[p].judged)
+                fail(p, $sformatf("port %0d: frame %0d starts before frame %0d ended", p, frame.serial, tx_frame[p].serial));
+            tx_frame[p] = frame;
+          end
+          if (tx_last[p] !== last || tx_error[p] !== (last && frame.error))
+            fail(p, $sformatf("port %0d frame %0d byte %0d: tx_last %b tx_error %b, expected %b %b",
+                              p, frame.serial, i, tx_last[p], tx_error[p], last, last && frame.error));
+          if (egress_valid[p] !== last)
+            fail(p, $sformatf("port %0d frame %0d byte %0d: egress_valid %b, expected %b", p, frame.serial, i, egress_valid[p], last));
+          frame.seen.push_back(tx_data[8*p +: 8]);
+          if (last) begin
+            frame.seen_mask = egress_mask[8*p +: 8];
+            judge(frame);
+          end
+        end else if (egress_valid[p] !== 1'b0) begin
+          fail(p, $sformatf("port %0d: egress_valid outside a last byte", p));
+        end
+        if (tx_valid[p] === 1'b1) tx_open[p] = tx_last[p] !== 1'b1;
+        slot_valid[p][s] = 1'b0;
+      end
+    end
+  end
+
+  // host helpers
+  function automatic logic [31:0] header(logic [3:0] operation, logic [15:0] address, logic [7:0] lanes = 8'h00);
+    return {operation, 4'h0, lanes, address};
+  endfunction
+
+  function automatic logic [31:0] status(logic [3:0] operation, logic [3:0] code, logic [15:0] address);
+    return {operation, code, 8'h00, address};
+  endfunction
+
+  function automatic HostOp host_post(logic [31:0] words [$], string label, logic [31:0] expected [$] = {}, bit check = 1'b1);
+    HostOp op;
+    op = new();
+    op.words = words;
+    op.expected = expected;
+    op.check = check;
+    op.label = label;
+    host_queue.push_back(op);
+    return op;
+  endfunction
+
+  task automatic host_wait(HostOp op, int limit = 4000);
+    int start;
+    start = cycle;
+    while (!op.done && !op.lost) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail(-1, $sformatf("host %s (request %08x) has no reply after %0d cycles", op.label, op.words[0], limit));
+        op.lost = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic host_drain();
+    while (host_queue.size() > 0 || host_current != null) @(negedge clk);
+    while (host_pending.size() > 0) host_wait(host_pending[host_pending.size() - 1]);
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    HostOp op;
+    op = host_post({header(HOST_REG_WRITE, address), data}, "register write", {status(HOST_REG_WRITE, STATUS_OK, address)});
+    host_wait(op);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    HostOp op;
+    op = host_post({header(HOST_REG_READ, address)}, "register read", no_words, 1'b0);
+    host_wait(op);
+    data = 'x;
+    if (op.reply.size() != 2 || op.reply[0] != status(HOST_REG_READ, STATUS_OK, address))
+      fail(-1, $sformatf("register read of %04x: reply of %0d word(s) starting %08x", address, op.reply.size(),
+                         op.reply.size() > 0 ? op.reply[0] : 32'h0));
+    else data = op.reply[1];
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail(-1, $sformatf("register %s (%04x) reads %08x, expected %08x", name, address, value, expected));
+  endtask
+
+  function automatic HostOp entry_post(int index, logic [63:0] entry);
+    model.set_entry(index, entry);
+    return host_post({header(HOST_ENTRY_WRITE, 16'(index)), entry[31:0], entry[63:32]}, "entry write",
+                     {status(HOST_ENTRY_WRITE, STATUS_OK, 16'(index))});
+  endfunction
+
+  function automatic HostOp image_post(int index, logic [63:0] value, logic [7:0] lanes = 8'hFF);
+    model.set_word(index, value, lanes);
+    return host_post({header(HOST_IMAGE_WRITE, 16'(index), lanes), value[31:0], value[63:32]}, "image write",
+                     {status(HOST_IMAGE_WRITE, STATUS_OK, 16'(index))});
+  endfunction
+
+  // image read checked against the model, or against the value before an uncertain write
+  function automatic HostOp image_check_post(int index);
+    HostOp op;
+    op = host_post({header(HOST_IMAGE_READ, 16'(index))}, $sformatf("image read of word 0x%03x", index), no_words, 1'b0);
+    return op;
+  endfunction
+
+  function automatic void image_check_reply(HostOp op, int index);
+    logic [63:0] value;
+    logic [63:0] expected;
+    if (op.reply.size() != 3 || op.reply[0] != status(HOST_IMAGE_READ, STATUS_OK, 16'(index))) begin
+      fail(-1, $sformatf("image read of word 0x%03x: reply of %0d word(s) starting %08x", index, op.reply.size(),
+                         op.reply.size() > 0 ? op.reply[0] : 32'h0));
+      return;
+    end
+    value = {op.reply[2], op.reply[1]};
+    expected = model.word(index);
+    if (value == expected) begin
+      model.image_uncertain[index] = 1'b0;
+      return;
+    end
+    if (model.image_uncertain[index] && value == model.image_alternative[index]) begin
+      model.set_word(index, value);
+      model.image_uncertain[index] = 1'b0;
+      return;
+    end
+    fail(-1, $sformatf("image word 0x%03x (bank %0d) reads %016x, expected %016x%s", index, index % 4, value, expected,
+                       model.image_uncertain[index] ? $sformatf(" or %016x", model.image_alternative[index]) : ""));
+  endfunction
+
+  task automatic check_image(int words [$]);
+    HostOp ops [$];
+    foreach (words[i]) ops.push_back(image_check_post(words[i]));
+    foreach (ops[i]) begin
+      host_wait(ops[i]);
+      if (ops[i].done) image_check_reply(ops[i], words[i]);
+    end
+  endtask
+
+  task automatic set_enable(bit value);
+    reg_write(16'h0000, 32'(value));
+    model.enable = value;
+  endtask
+
+  task automatic set_default_mask(int p, logic [7:0] mask);
+    HostOp op;
+    mask_previous[p] = model.default_mask[p];
+    mask_changing[p] = 1'b1;
+    model.default_mask[p] = mask;
+    op = host_post({header(HOST_REG_WRITE, 16'h0010 + 16'(p)), 32'(mask)}, "default mask write",
+                   {status(HOST_REG_WRITE, STATUS_OK, 16'h0010 + 16'(p))});
+    host_wait(op);
+    @(negedge clk);
+    mask_changing[p] = 1'b0;
+  endtask
+
+  // counters: read all of one port and compare with the model
+  task automatic read_counters(int p, output int values [COUNTERS]);
+    HostOp ops [COUNTERS];
+    for (int c = 0; c < COUNTERS; c++)
+      ops[c] = host_post({header(HOST_REG_READ, 16'h0100 + 16'(16 * p + c))}, "counter read", no_words, 1'b0);
+    for (int c = 0; c < COUNTERS; c++) begin
+      host_wait(ops[c]);
+      values[c] = -1;
+      if (ops[c].reply.size() != 2 || ops[c].reply[0] != status(HOST_REG_READ, STATUS_OK, 16'h0100 + 16'(16 * p + c)))
+        fail(p, $sformatf("counter %0d of port %0d: reply of %0d word(s) starting %08x", c, p, ops[c].reply.size(),
+                          ops[c].reply.size() > 0 ? ops[c].reply[0] : 32'h0));
+      else begin
+        values[c] = ops[c].reply[1];
+        if (c == COUNT_LAT_MAX && ops[c].reply[1][31:5] != 0) fail(p, $sformatf("LAT_MAX of port %0d reads %08x, wider than 5 bits", p, ops[c].reply[1]));
+        if (c != COUNT_LAT_MAX && ops[c].reply[1][31:16] != 0) fail(p, $sformatf("counter %0d of port %0d reads %08x, wider than 16 bits", c, p, ops[c].reply[1]));
+      end
+    end
+  endtask
+
+  string counter_names [COUNTERS] = '{"FRAMES", "LOOKUPS", "HITS", "MISSES", "PARITY", "LENGTH", "LATE",
+                                      "RX_ERROR_WRITE", "DROPPED", "LAT_4", "LAT_5", "LAT_6", "LAT_7", "LAT_OVER", "LAT_MAX"};
+
+  int late_low [PORTS];
+  int late_high [PORTS];
+  int reads_on_time [PORTS];
+  int lat_sum_seen [PORTS];
+  int lat_max_seen [PORTS];
+  int lat_seen [PORTS][5];
+  int late_seen [PORTS];
+
+  // tolerant bounds come from the judged frames of the port
+  function automatic void collect_late(int p);
+    late_low[p] = 0;
+    late_high[p] = 0;
+    reads_on_time[p] = 0;
+    foreach (sent_frames[i]) begin
+      if (sent_frames[i].port != p || !sent_frames[i].tolerant || !sent_frames[i].judged) continue;
+      late_low[p] += sent_frames[i].late_low;
+      late_high[p] += sent_frames[i].late_high;
+      reads_on_time[p] += sent_frames[i].reads_on_time;
+    end
+  endfunction
+
+  task automatic check_counters(int p, bit tolerant = 1'b0, bit latency_exact = 1'b1);
+    int values [COUNTERS];
+    int lat_sum;
+    int lat_top;
+    read_counters(p, values);
+    lat_sum = 0;
+    for (int c = COUNT_LAT_4; c <= COUNT_LAT_OVER; c++) begin
+      lat_sum += values[c];
+      lat_seen[p][c - COUNT_LAT_4] = values[c];
+    end
+    lat_sum_seen[p] = lat_sum;
+    lat_max_seen[p] = values[COUNT_LAT_MAX];
+    late_seen[p] = values[COUNT_LATE];
+
+    if (!tolerant) begin
+      for (int c = COUNT_FRAMES; c <= COUNT_DROPPED; c++)
+        if (values[c] != model.count[p][c] && (latency_exact || c != COUNT_LATE))
+          fail(p, $sformatf("port %0d counter %s is %0d, expected %0d", p, counter_names[c], values[c], model.count[p][c]));
+      if (latency_exact && lat_sum != model.count[p][COUNT_LOOKUPS] + model.reads[p])
+        fail(p, $sformatf("port %0d latency counters add up to %0d, expected %0d lookups and %0d reads",
+                          p, lat_sum, model.count[p][COUNT_LOOKUPS], model.reads[p]));
+    end else begin
+      collect_late(p);
+      for (int i = 0; i < 5; i++) begin
+        int c;
+        c = i == 0 ? COUNT_FRAMES : i == 1 ? COUNT_PARITY : i == 2 ? COUNT_LENGTH : i == 3 ? COUNT_RX_ERROR_WRITE : COUNT_DROPPED;
+        if (values[c] != model.count[p][c])
+          fail(p, $sformatf("port %0d counter %s is %0d, expected %0d", p, counter_names[c], values[c], model.count[p][c]));
+      end
+      if (values[COUNT_LOOKUPS] > model.count[p][COUNT_LOOKUPS])
+        fail(p, $sformatf("port %0d LOOKUPS is %0d, more than the %0d lookups that arose", p, values[COUNT_LOOKUPS], model.count[p][COUNT_LOOKUPS]));
+      if (values[COUNT_HITS] + values[COUNT_MISSES] != values[COUNT_LOOKUPS])
+        fail(p, $sformatf("port %0d HITS %0d and MISSES %0d do not add up to LOOKUPS %0d", p, values[COUNT_HITS], values[COUNT_MISSES], values[COUNT_LOOKUPS]));
+      if (values[COUNT_LATE] < late_low[p] || values[COUNT_LATE] > late_high[p])
+        fail(p, $sformatf("port %0d LATE is %0d; the frames show between %0d and %0d late accesses", p, values[COUNT_LATE], late_low[p], late_high[p]));
+      if ((values[COUNT_LATE] == 0) != (late_low[p] == 0))
+        fail(p, $sformatf("port %0d LATE is %0d, but the frames show %0s late access", p, values[COUNT_LATE], late_low[p] == 0 ? "no" : "a"));
+      if (latency_exact && (lat_sum < values[COUNT_LOOKUPS] + reads_on_time[p] || lat_sum > values[COUNT_LOOKUPS] + model.reads[p]))
+        fail(p, $sformatf("port %0d latency counters add up to %0d; expected between %0d and %0d", p, lat_sum,
+                          values[COUNT_LOOKUPS] + reads_on_time[p], values[COUNT_LOOKUPS] + model.reads[p]));
+    end
+
+    // the largest latency agrees with the distribution
+    lat_top = 0;
+    if (values[COUNT_LAT_4] > 0) lat_top = 4;
+    if (values[COUNT_LAT_5] > 0) lat_top = 5;
+    if (values[COUNT_LAT_6] > 0) lat_top = 6;
+    if (values[COUNT_LAT_7] > 0) lat_top = 7;
+    if (values[COUNT_LAT_OVER] > 0) begin
+      if (values[COUNT_LAT_MAX] < 8) fail(p, $sformatf("port %0d LAT_MAX is %0d although LAT_OVER is %0d", p, values[COUNT_LAT_MAX], values[COUNT_LAT_OVER]));
+    end else if (lat_top > 4 && values[COUNT_LAT_MAX] != lat_top) begin
+      fail(p, $sformatf("port %0d LAT_MAX is %0d, but the largest latency bin is %0d", p, values[COUNT_LAT_MAX], lat_top));
+    end else if (lat_top == 4 && (values[COUNT_LAT_MAX] > 4 || values[COUNT_LAT_MAX] == 0)) begin
+      fail(p, $sformatf("port %0d LAT_MAX is %0d, but every latency is 4 or fewer", p, values[COUNT_LAT_MAX]));
+    end else if (lat_top == 0 && values[COUNT_LAT_MAX] != 0) begin
+      fail(p, $sformatf("port %0d LAT_MAX is %0d without a counted latency", p, values[COUNT_LAT_MAX]));
+    end
+  endtask
+
+  task automatic clear_counters_of(int p);
+    HostOp ops [COUNTERS];
+    for (int c = 0; c < COUNTERS; c++)
+      ops[c] = host_post({header(HOST_REG_WRITE, 16'h0100 + 16'(16 * p + c)), random32()}, "counter clear",
+                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0100 + 16'(16 * p + c))});
+    host_wait(ops[COUNTERS - 1]);
+    for (int c = 0; c < COUNTERS; c++) model.count[p][c] = 0;
+    model.reads[p] = 0;
+    foreach (sent_frames[i]) if (sent_frames[i].port == p) sent_frames[i].tolerant = 1'b0;
+  endtask
+
+  // table plan: keys are placed so that no two share an index
+  int index_key_owner [ENTRIES];
+  bit index_used [ENTRIES];
+
+  function automatic bit key_free(logic [31:0] key, logic key_type);
+    return !index_used[key_hash(key, key_type)];
+  endfunction
+
+  function automatic logic [31:0] new_address(int bank = -1);
+    logic [31:0] address;
+    do begin
+      address = random32();
+      if (random_chance(50)) address = address & 32'h00FF_FFFF;
+    end while (!key_free(address, 1'b1) || (bank >= 0 && key_hash(address, 1'b1) % 4 != bank));
+    return address;
+  endfunction
+
+  function automatic int new_frame_id(int bank = -1);
+    int frame_id;
+    do frame_id = random_range(16'h8000, 16'hBFFF);
+    while (!key_free(frame_id, 1'b0) || (bank >= 0 && key_hash(frame_id, 1'b0) % 4 != bank));
+    return frame_id;
+  endfunction
+
+  function automatic HostOp install(logic [31:0] key, logic key_type, logic [7:0] mask, int offset, int length, int increment);
+    int index;
+    index = key_hash(key, key_type);
+    index_used[index] = 1'b1;
+    return entry_post(index, make_entry(key, key_type, mask, offset, length, increment));
+  endfunction
+
+  // an entry that misses every key of this index but is written, so that its parity is known
+  function automatic HostOp install_empty(int index);
+    logic [63:0] entry;
+    index_used[index] = 1'b1;
+    entry = random64();
+    entry[63] = 1'b0;
+    return entry_post(index, with_parity(entry));
+  endfunction
+
+  function automatic logic [7:0] random_mask(int p);
+    logic [7:0] mask;
+    do mask = 8'(random32()) & ~(8'h01 << p);
+    while (mask == 0 || mask == reset_default_mask(p));
+    return mask;
+  endfunction
+
+  // workload plan: segments of the image per port
+  localparam int SEGMENTS = 6;
+  localparam int AREA_WORDS = 32;
+
+  logic [31:0] segment_address [PORTS][SEGMENTS];
+  int segment_offset [PORTS][SEGMENTS];
+  int segment_length [PORTS][SEGMENTS];
+  int profinet_id [PORTS][2];
+  int profinet_miss [PORTS];
+  int area_base [PORTS];
+
+  task automatic plan_workload(int area_stride = 128);
+    for (int p = 0; p < PORTS; p++) begin
+      int offset;
+      area_base[p] = p * area_stride;
+      offset = area_base[p] * 8 + random_range(0, 7);
+      for (int s = 0; s < SEGMENTS; s++) begin
+        segment_address[p][s] = new_address();
+        segment_length[p][s] = s < 2 ? random_range(1, 8) : random_range(8, 40);
+        segment_offset[p][s] = offset;
+        void'(install(segment_address[p][s], 1'b1, random_mask(p), offset, segment_length[p][s], random_range(1, 3)));
+        offset += segment_length[p][s] + random_range(0, 6);
+        if (offset + 48 > (area_base[p] + AREA_WORDS) * 8) offset = area_base[p] * 8 + random_range(0, 7);
+      end
+      for (int k = 0; k < 2; k++) begin
+        profinet_id[p][k] = new_frame_id();
+        void'(install(profinet_id[p][k], 1'b0, random_mask(p), 0, 0, 0));
+      end
+      profinet_miss[p] = new_frame_id();
+      void'(install_empty(key_hash(profinet_miss[p], 1'b0)));
+      for (int w = 0; w < AREA_WORDS; w++) void'(image_post(area_base[p] + w, random64()));
+    end
+  endtask
+
+  function automatic int area_words(output int words [$]);
+    words.delete();
+    for (int p = 0; p < PORTS; p++) for (int w = 0; w < AREA_WORDS; w++) words.push_back(area_base[p] + w);
+    return words.size();
+  endfunction
+
+  // frame generators
+  Builder builder = new();
+
+  function automatic Frame other_frame(int p, int length = 0);
+    int types [4] = '{16'h0800, 16'h0806, 16'h88CC, 16'h86DD};
+    builder.start(p, types[random_range(0, 3)], random_chance(10));
+    builder.add_random(length > 0 ? length : random_range(46, 160));
+    return builder.frame(p, "other");
+  endfunction
+
+  function automatic Frame profinet_frame(int p, int frame_id = -1);
+    if (frame_id < 0) frame_id = random_chance(92) ? profinet_id[p][random_range(0, 1)] : profinet_miss[p];
+    builder.start(p, ETHERTYPE_PROFINET, random_chance(20));
+    builder.profinet(frame_id, random_range(36, 90));
+    return builder.frame(p, $sformatf("profinet %04x", frame_id));
+  endfunction
+
+  // traffic mode 1 keeps the image predictable across a reset: segments 0 to 2 are only read,
+  // and segments 3 to 5 are written whole with the same data every time
+  int traffic_mode = 0;
+
+  function automatic Frame ethercat_frame(int p, int datagrams = 0);
+    string label;
+    if (datagrams == 0) datagrams = random_range(1, 4);
+    builder.start(p, ETHERTYPE_ETHERCAT, random_chance(5));
+    builder.ethercat_header();
+    label = "ethercat";
+    for (int k = 0; k < datagrams; k++) begin
+      int s;
+      int command;
+      int length;
+      s = random_range(0, SEGMENTS - 1);
+      if (traffic_mode == 1) begin
+        byte unsigned data [$];
+        command = s < 3 ? CMD_LRD : CMD_LWR;
+        length = segment_length[p][s];
+        for (int i = 0; i < length; i++) data.push_back(8'(37 * p + 11 * s + 3 * i + 1));
+        builder.datagram(command, segment_address[p][s], length, k < datagrams - 1, random_range(0, 40), data);
+      end else if (random_chance(88)) begin
+        command = random_range(CMD_LRD, CMD_LRW);
+        length = random_chance(75) ? segment_length[p][s] : random_range(0, segment_length[p][s]);
+        builder.datagram(command, segment_address[p][s], length, k < datagrams - 1, random_range(0, 40));
+      end else begin
+        command = random_chance(50) ? 8'h01 + random_range(0, 8) : 8'h0E;
+        length = random_range(0, 24);
+        builder.datagram(command, random32(), length, k < datagrams - 1, random_range(0, 40));
+      end
+      label = {label, $sformatf(" %02x/%0d", command, length)};
+    end
+    builder.ethercat_length();
+    builder.pad();
+    return builder.frame(p, label);
+  endfunction
+
+  function automatic Frame workload_frame(int p);
+    int choice;
+    Frame frame;
+    choice = random_range(0, 99);
+    if (choice < 30) frame = profinet_frame(p);
+    else if (choice < 88) frame = ethercat_frame(p);
+    else frame = other_frame(p);
+    frame.error = random_chance(2);
+    return frame;
+  endfunction
+
+  // fills a port with back-to-back frames for about the given number of cycles
+  task automatic queue_traffic(int p, int cycles, int first_gap);
+    int total;
+    total = 0;
+    while (total < cycles) begin
+      Frame frame;
+      frame = workload_frame(p);
+      frame.gap = total == 0 ? first_gap : 0;
+      total += frame.rx.size() + frame.gap;
+      rx_queue[p].push_back(frame);
+    end
+  endtask
+
+  // start of every run
+  task automatic power_on();
+    rst_n = 1'b0;
+    reset_fall = 0;
+    resets = 1;
+    wait_cycles(6);
+    release_reset();
+    check_start = reset_rise + 2;
+    wait_cycles(3);
+  endtask
+
+  task automatic wait_notice();
+    int start;
+    start = cycle;
+    while (expect_notice) begin
+      @(negedge clk);
+      if (cycle - start > 200) begin
+        fail(-1, "no reset notice on host_out");
+        expect_notice = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic check_all_judged();
+    int missing;
+    missing = 0;
+    foreach (sent_frames[i]) begin
+      Frame frame;
+      frame = sent_frames[i];
+      if (!frame.dropped && !frame.cut && !frame.judged) begin
+        missing++;
+        if (missing <= 5)
+          fail(frame.port, $sformatf("port %0d frame %0d (%s) was never transmitted whole", frame.port, frame.serial, frame.label));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    host_drain();
+    wait_ports_idle();
+    check_all_judged();
+    $display("FIGURE cycles %0d", cycle);
+    $display("frames judged %0d, bytes checked %0d, host replies %0d, reset notices %0d", frames_judged,
+             frames_checked_bytes, replies, notices);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d mismatch(es)", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // frames that start together: each frame starts its gap after the common start
+  task automatic send_together(Frame frames [$]);
+    wait_sample();
+    foreach (frames[i]) rx_queue[frames[i].port].push_back(frames[i]);
+    wait_ports_idle();
+  endtask
+
+  function automatic Frame datagram_frame(int p, int command, logic [31:0] address, int length,
+                                          byte unsigned data [$] = {}, int wkc = 0, bit pad = 1'b0);
+    builder.start(p, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(command, address, length, 1'b0, wkc, data);
+    builder.ethercat_length();
+    if (pad) builder.pad();
+    return builder.frame(p, $sformatf("%02x/%0d at %08x", command, length, address));
+  endfunction
+
+  function automatic void print_latency();
+    int total [5];
+    for (int b = 0; b < 5; b++) total[b] = 0;
+    $display("latency of lookups and reads, cycles: 4 or fewer, 5, 6, 7, 8 or more, largest");
+    for (int p = 0; p < PORTS; p++) begin
+      $display("  port %0d: %6d %6d %6d %6d %6d   %0d", p, lat_seen[p][0], lat_seen[p][1], lat_seen[p][2],
+               lat_seen[p][3], lat_seen[p][4], lat_max_seen[p]);
+      for (int b = 0; b < 5; b++) total[b] += lat_seen[p][b];
+    end
+    $display("  all:    %6d %6d %6d %6d %6d", total[0], total[1], total[2], total[3], total[4]);
+  endfunction
+
+  // sustained workload
+  task automatic run_workload();
+    int words [$];
+    int duration;
+    int latency_max;
+    int at_line_rate;
+    watchdog_cycles = 40000;
+    if (!$value$plusargs("duration=%d", duration)) duration = 6000;
+    plan_workload();
+    host_drain();
+    for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
+    set_enable(1'b1);
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    for (int p = 0; p < PORTS; p++) queue_traffic(p, duration, random_range(0, 200));
+    wait_ports_idle();
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    void'(area_words(words));
+    check_image(words);
+    latency_max = 0;
+    at_line_rate = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      if (lat_max_seen[p] > latency_max) latency_max = lat_max_seen[p];
+    end
+    for (int p = 0; p < PORTS; p++) if (port_errors[p] == 0 && late_seen[p] == 0) at_line_rate++;
+    print_latency();
+    $display("FIGURE access_latency_max %0d", latency_max);
+    $display("FIGURE ports_at_line_rate %0d", at_line_rate);
+  endtask
+
+  // all ports in step on bank 0
+  task automatic run_instep();
+    logic [31:0] read_address [PORTS][3];
+    logic [31:0] write_address [PORTS];
+    int frame_id [PORTS];
+    int read_word [PORTS][3];
+    int write_word [PORTS];
+    byte unsigned write_data [PORTS][$];
+    int words [$];
+    int late_total;
+    watchdog_cycles = 20000;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        read_word[p][k] = 12'h800 + 4 * (4 * p + k);
+        read_address[p][k] = new_address(0);
+        void'(install(read_address[p][k], 1'b1, random_mask(p), 8 * read_word[p][k], 8, random_range(1, 3)));
+        void'(image_post(read_word[p][k], random64()));
+        words.push_back(read_word[p][k]);
+      end
+      write_word[p] = 12'h800 + 4 * (4 * p + 3);
+      write_address[p] = new_address(0);
+      void'(install(write_address[p], 1'b1, random_mask(p), 8 * write_word[p], 8, random_range(1, 3)));
+      void'(image_post(write_word[p], random64()));
+      words.push_back(write_word[p]);
+      for (int i = 0; i < 8; i++) write_data[p].push_back(8'(random32()));
+      frame_id[p] = new_frame_id(0);
+      void'(install(frame_id[p], 1'b0, random_mask(p), 0, 0, 0));
+    end
+    set_enable(1'b1);
+    host_drain();
+
+    for (int f = 0; f < 14; f++) begin
+      wait_sample();
+      for (int p = 0; p < PORTS; p++) begin
+        Frame frame;
+        if (f % 5 == 4) begin
+          builder.start(p, ETHERTYPE_PROFINET);
+          builder.profinet(frame_id[p], 40);
+          frame = builder.frame(p, "profinet in step");
+        end else begin
+          builder.start(p, ETHERTYPE_ETHERCAT);
+          builder.ethercat_header();
+          for (int k = 0; k < 3; k++) begin
+            byte unsigned data [$];
+            logic [63:0] image_word;
+            image_word = model.word(read_word[p][k]);
+            for (int i = 0; i < 8; i++) data.push_back(image_word[8*i +: 8] ^ 8'(random_range(1, 255)));
+            builder.datagram(CMD_LRD, read_address[p][k], 8, 1'b1, random_range(0, 200), data);
+          end
+          builder.datagram(CMD_LWR, write_address[p], 8, 1'b0, random_range(0, 200), write_data[p]);
+          builder.ethercat_length();
+          frame = builder.frame(p, "three reads and a write in step");
+        end
+        frame.tolerant = 1'b1;
+        frame.uncertain_writes = 1'b1;
+        rx_queue[p].push_back(frame);
+      end
+    end
+    wait_ports_idle();
+    check_image(words);
+    late_total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, 1'b1);
+      late_total += late_seen[p];
+      $display("port %0d: LATE %0d, frames show %0d to %0d late accesses", p, late_seen[p], late_low[p], late_high[p]);
+    end
+    print_latency();
+    $display("late accesses in step: %0d", late_total);
+  endtask
+
+  // short LRW datagrams at image offset 7 mod 8
+  logic [31:0] short_address [PORTS][2];
+
+  function automatic Frame short_frame(int p, int datagrams, int command = CMD_LRW);
+    string label;
+    builder.start(p, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    label = "short";
+    for (int k = 0; k < datagrams; k++) begin
+      int s;
+      s = random_range(0, 1);
+      builder.datagram(command, short_address[p][s], s + 1, k < datagrams - 1, random_range(0, 100));
+      label = {label, $sformatf(" %0d", s + 1)};
+    end
+    builder.ethercat_length();
+    builder.pad();
+    return builder.frame(p, label);
+  endfunction
+
+  task automatic run_short();
+    int words [$];
+    watchdog_cycles = 30000;
+    plan_workload();
+    for (int p = 0; p < PORTS; p++) begin
+      int word;
+      word = area_base[p] + 40 + p;
+      for (int s = 0; s < 2; s++) begin
+        short_address[p][s] = new_address();
+        void'(install(short_address[p][s], 1'b1, random_mask(p), 8 * (word + 2 * s) + 7, s + 1, 3));
+      end
+      for (int w = word; w < word + 4; w++) begin
+        void'(image_post(w, random64()));
+        words.push_back(w);
+      end
+    end
+    set_enable(1'b1);
+    host_drain();
+
+    // each port alone
+    for (int p = 0; p < PORTS; p++) begin
+      Frame frames [$];
+      builder.start(p, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      builder.datagram(CMD_LRW, short_address[p][0], 1, 1'b0, 7);
+      builder.ethercat_length();
+      builder.pad();
+      frames.push_back(builder.frame(p, "one byte LRW alone"));
+      builder.start(p, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      builder.datagram(CMD_LRW, short_address[p][1], 2, 1'b0, 9);
+      builder.ethercat_length();
+      builder.pad();
+      frames.push_back(builder.frame(p, "two byte LRW alone"));
+      frames.push_back(short_frame(p, 4));
+      frames.push_back(short_frame(p, 6));
+      frames.push_back(short_frame(p, 3, CMD_LWR));
+      frames.push_back(short_frame(p, 3, CMD_LRD));
+      foreach (frames[i]) frames[i].gap = 3;
+      foreach (frames[i]) rx_queue[p].push_back(frames[i]);
+      wait_ports_idle();
+    end
+
+    // ports 0 and 1 under the workload of the other ports
+    wait_sample();
+    for (int p = 2; p < PORTS; p++) queue_traffic(p, 3000, random_range(0, 150));
+    for (int p = 0; p < 2; p++) begin
+      int total;
+      total = 0;
+      while (total < 3000) begin
+        Frame frame;
+        frame = random_chance(70) ? short_frame(p, random_range(2, 8)) : workload_frame(p);
+        frame.gap = total == 0 ? random_range(0, 40) : 0;
+        total += frame.rx.size() + frame.gap;
+        rx_queue[p].push_back(frame);
+      end
+    end
+    wait_ports_idle();
+    void'(area_words(words));
+    for (int p = 0; p < PORTS; p++) for (int w = area_base[p] + 40 + p; w < area_base[p] + 44 + p; w++) words.push_back(w);
+    check_image(words);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    print_latency();
+  endtask
+
+  // ordering cases; frames are judged here from what they transmitted
+  function automatic logic [63:0] seen_word(Frame frame, int first);
+    logic [63:0] value;
+    for (int i = 0; i < 8; i++) value[8*i +: 8] = frame.seen[first + i];
+    return value;
+  endfunction
+
+  function automatic logic [15:0] seen_wkc(Frame frame, int position);
+    return {frame.seen[position + 1], frame.seen[position]};
+  endfunction
+
+  function automatic logic [15:0] received_wkc(Frame frame, int position);
+    return {frame.rx[position + 1], frame.rx[position]};
+  endfunction
+
+  // a custom frame with one datagram: data at byte 26, working counter after it
+  function automatic Frame custom_frame(int p, int command, logic [31:0] address, int length, byte unsigned data [$], int gap);
+    Frame frame;
+    frame = datagram_frame(p, command, address, length, data, random_range(0, 1000));
+    frame.custom = 1'b1;
+    frame.precomputed = 1'b1;
+    frame.gap = gap;
+    return frame;
+  endfunction
+
+  function automatic void check_custom(Frame frame, int length, int increment, logic [7:0] mask, string name);
+    int p;
+    p = frame.port;
+    if (!frame.judged) begin
+      fail(p, $sformatf("%s: frame on port %0d was not transmitted", name, p));
+      return;
+    end
+    if (seen_wkc(frame, 26 + length) != received_wkc(frame, 26 + length) + 16'(increment))
+      fail(p, $sformatf("%s: port %0d working counter %04x, expected %04x", name, p, seen_wkc(frame, 26 + length),
+                        received_wkc(frame, 26 + length) + 16'(increment)));
+    if (frame.seen_mask != mask) fail(p, $sformatf("%s: port %0d egress mask %02x, expected %02x", name, p, frame.seen_mask, mask));
+    for (int i = 0; i < 26; i++)
+      if (frame.seen[i] != frame.rx[i]) fail(p, $sformatf("%s: port %0d header byte %0d changed", name, p, i));
+  endfunction
+
+  function automatic void word_to_bytes(logic [63:0] value, output byte unsigned data [$]);
+    data.delete();
+    for (int i = 0; i < 8; i++) data.push_back(value[8*i +: 8]);
+  endfunction
+
+  function automatic logic [63:0] distinct_word(logic [63:0] a, logic [63:0] b = 64'h0, logic [63:0] c = 64'h0);
+    logic [63:0] value;
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] lane;
+      do lane = 8'(random32());
+      while (lane == a[8*i +: 8] || lane == b[8*i +: 8] || lane == c[8*i +: 8]);
+      value[8*i +: 8] = lane;
+    end
+    return value;
+  endfunction
+
+  task automatic read_word_now(int index, output logic [63:0] value);
+    HostOp op;
+    op = image_check_post(index);
+    host_wait(op);
+    value = 'x;
+    if (op.reply.size() == 3 && op.reply[0] == status(HOST_IMAGE_READ, STATUS_OK, 16'(index))) value = {op.reply[2], op.reply[1]};
+    else fail(-1, $sformatf("image read of word 0x%03x failed", index));
+  endtask
+
+  // design review R2: P0 writes X while P1 reads X, then P1 writes X and P2 reads X
+  task automatic ordering_r2();
+    int x;
+    logic [31:0] address [3];
+    logic [7:0] mask [3];
+    logic [63:0] old_word;
+    logic [63:0] p0_word;
+    logic [7:0] p1_byte;
+    logic [63:0] after_both;
+    logic [63:0] p1_only;
+    int saw_p1 [int][$];
+    x = 12'hC00;
+    address[0] = new_address(1);
+    address[1] = new_address(2);
+    address[2] = new_address(3);
+    for (int p = 0; p < 3; p++) mask[p] = random_mask(p);
+    void'(install(address[0], 1'b1, mask[0], 8 * x, 8, 1));
+    void'(install(address[1], 1'b1, mask[1], 8 * x + 7, 1, 3));
+    void'(install(address[2], 1'b1, mask[2], 8 * x, 8, 1));
+    old_word = random64();
+    p0_word = distinct_word(old_word);
+    do p1_byte = 8'(random32());
+    while (p1_byte == old_word[63:56] || p1_byte == p0_word[63:56]);
+    after_both = {p1_byte, p0_word[55:0]};
+    p1_only = {p1_byte, old_word[55:0]};
+    host_drain();
+    for (int d0 = -7; d0 <= 1; d0++) begin
+      for (int d2 = -1; d2 <= 8; d2++) begin
+        Frame frames [$];
+        byte unsigned data [$];
+        logic [63:0] final_word;
+        logic [7:0] p1_got;
+        logic [63:0] p2_got;
+        bit with_p0;
+        with_p0 = d0 <= 0;
+        void'(image_post(x, old_word));
+        host_drain();
+        word_to_bytes(p0_word, data);
+        if (with_p0) frames.push_back(custom_frame(0, CMD_LWR, address[0], 8, data, 12 + d0));
+        frames.push_back(custom_frame(1, CMD_LRW, address[1], 1, {p1_byte}, 12));
+        frames.push_back(custom_frame(2, CMD_LRD, address[2], 8, no_bytes, 12 + d2));
+        send_together(frames);
+        read_word_now(x, final_word);
+        if (with_p0) check_custom(frames[0], 8, 1, mask[0], "R2 writer");
+        check_custom(frames[with_p0], 1, 3, mask[1], "R2 read and write");
+        check_custom(frames[with_p0 + 1], 8, 1, mask[2], "R2 reader");
+        p1_got = frames[with_p0].seen[26];
+        p2_got = seen_word(frames[with_p0 + 1], 26);
+        if (!with_p0) begin
+          if (p1_got != old_word[63:56] || final_word != p1_only || !(is_any(p2_got, {old_word, p1_only})))
+            fail(1, $sformatf("R2 without P0, P2 at %0d: P1 read %02x, P2 read %016x, word %016x", d2, p1_got, p2_got, final_word));
+          saw_p1[d2].push_back(p2_got == p1_only);
+          continue;
+        end
+        if (!(is_any(p1_got, {old_word[63:56], p0_word[63:56]})) || !(is_any(final_word, {after_both, p0_word})) ||
+            !(is_any(p2_got, {old_word, p0_word, p1_only, after_both})))
+          fail(1, $sformatf("R2 P0 at %0d, P2 at %0d: P1 read %02x, P2 read %016x, word %016x; not a result of any order",
+                            d0, d2, p1_got, p2_got, final_word));
+        else if (p1_got == p0_word[63:56] && final_word != after_both)
+          fail(1, $sformatf("R2 P0 at %0d: P1 read the word after P0's write, but its own write came first", d0));
+        else if (final_word == after_both && p2_got == p1_only)
+          fail(2, $sformatf("R2 P0 at %0d, P2 at %0d: P2 read P1's write without P0's, which came before it", d0, d2));
+        if (final_word == after_both) saw_p1[d2].push_back(p2_got == after_both);
+      end
+    end
+    foreach (saw_p1[d2]) begin
+      foreach (saw_p1[d2][i])
+        if (saw_p1[d2][i] != saw_p1[d2][0])
+          fail(2, $sformatf("R2: P2's read at offset %0d sees P1's write in some cases and not in others; the order of P1's write and P2's read depends on P0",
+                            d2));
+    end
+    $display("ordering R2: %0d offsets of P2 compared", saw_p1.num());
+  endtask
+
+  // two ports writing one word in one cycle, and two readers at a sweep of offsets
+  task automatic ordering_two_writers();
+    int y;
+    logic [31:0] address [PORTS];
+    logic [7:0] mask [PORTS];
+    logic [63:0] old_word;
+    logic [63:0] data3;
+    logic [63:0] data4;
+    logic [63:0] both;
+    bit split_seen;
+    y = 12'hC04;
+    address[3] = new_address(1);
+    address[4] = new_address(2);
+    address[2] = new_address(3);
+    address[5] = new_address(0);
+    for (int p = 2; p < 6; p++) mask[p] = random_mask(p);
+    void'(install(address[3], 1'b1, mask[3], 8 * y + 2, 4, 1));
+    void'(install(address[4], 1'b1, mask[4], 8 * y + 4, 4, 1));
+    void'(install(address[2], 1'b1, mask[2], 8 * y, 8, 1));
+    void'(install(address[5], 1'b1, mask[5], 8 * y, 8, 1));
+    old_word = random64();
+    data3 = distinct_word(old_word);
+    data4 = distinct_word(old_word, data3 << 16);
+    both = old_word;
+    both[47:16] = data3[31:0];
+    both[63:32] = data4[31:0];
+    split_seen = 1'b0;
+    host_drain();
+    for (int d = -6; d <= 14; d++) begin
+      Frame frames [$];
+      byte unsigned data [$];
+      logic [63:0] final_word;
+      logic [63:0] got2;
+      logic [63:0] got5;
+      void'(image_post(y, old_word));
+      host_drain();
+      word_to_bytes(data3, data);
+      frames.push_back(custom_frame(3, CMD_LWR, address[3], 4, data, 8));
+      word_to_bytes(data4, data);
+      frames.push_back(custom_frame(4, CMD_LWR, address[4], 4, data, 8));
+      frames.push_back(custom_frame(2, CMD_LRD, address[2], 8, no_bytes, 8 + d));
+      frames.push_back(custom_frame(5, CMD_LRD, address[5], 8, no_bytes, 8 + d));
+      send_together(frames);
+      read_word_now(y, final_word);
+      check_custom(frames[0], 4, 1, mask[3], "writer P3");
+      check_custom(frames[1], 4, 1, mask[4], "writer P4");
+      check_custom(frames[2], 8, 1, mask[2], "reader P2");
+      check_custom(frames[3], 8, 1, mask[5], "reader P5");
+      got2 = seen_word(frames[2], 26);
+      got5 = seen_word(frames[3], 26);
+      if (final_word != both)
+        fail(4, $sformatf("two writers in one cycle: word %016x, expected %016x (P3 then P4)", final_word, both));
+      if (!(is_any(got2, {old_word, both})) || !(is_any(got5, {old_word, both})))
+        fail(2, $sformatf("two writers, readers at %0d: P2 read %016x, P5 read %016x; expected %016x or %016x",
+                          d, got2, got5, old_word, both));
+      if (got2 == both && got5 == old_word)
+        fail(5, $sformatf("two writers, readers at %0d: P2 saw both writes but P5, arriving with it, saw none", d));
+      if (got2 == old_word && got5 == both) split_seen = 1'b1;
+    end
+    if (!split_seen)
+      fail(2, "two writers: no offset put P2 before and P5 after the writes of the same cycle");
+  endtask
+
+  // two ports exchange data through LRW on one word
+  task automatic ordering_exchange();
+    int z;
+    logic [31:0] address [2];
+    logic [7:0] mask [2];
+    logic [63:0] old_word;
+    logic [63:0] data0;
+    logic [63:0] data1;
+    z = 12'hC08;
+    address[0] = new_address(1);
+    address[1] = new_address(2);
+    for (int p = 0; p < 2; p++) mask[p] = random_mask(p);
+    void'(install(address[0], 1'b1, mask[0], 8 * z, 8, 3));
+    void'(install(address[1], 1'b1, mask[1], 8 * z, 8, 3));
+    old_word = random64();
+    data0 = distinct_word(old_word);
+    data1 = distinct_word(old_word, data0);
+    host_drain();
+    for (int d = -12; d <= 12; d++) begin
+      Frame frames [$];
+      byte unsigned data [$];
+      logic [63:0] final_word;
+      logic [63:0] got0;
+      logic [63:0] got1;
+      void'(image_post(z, old_word));
+      host_drain();
+      word_to_bytes(data0, data);
+      frames.push_back(custom_frame(0, CMD_LRW, address[0], 8, data, 14));
+      word_to_bytes(data1, data);
+      frames.push_back(custom_frame(1, CMD_LRW, address[1], 8, data, 14 + d));
+      send_together(frames);
+      read_word_now(z, final_word);
+      check_custom(frames[0], 8, 3, mask[0], "exchange P0");
+      check_custom(frames[1], 8, 3, mask[1], "exchange P1");
+      got0 = seen_word(frames[0], 26);
+      got1 = seen_word(frames[1], 26);
+      if (!(is_any(got0, {old_word, data1})) || !(is_any(got1, {old_word, data0})) || !(is_any(final_word, {data0, data1})) ||
+          (got0 == data1 && (got1 != old_word || final_word != data0)) ||
+          (got1 == data0 && (got0 != old_word || final_word != data1)))
+        fail(0, $sformatf("LRW exchange at %0d: P0 read %016x, P1 read %016x, word %016x; not a result of any order",
+                          d, got0, got1, final_word));
+    end
+  endtask
+
+  // host and port on one word, and on one entry
+  task automatic ordering_host();
+    int v;
+    int u;
+    logic [31:0] read_address;
+    logic [31:0] write_address;
+    logic [31:0] lookup_address;
+    logic [7:0] read_mask;
+    logic [7:0] write_mask;
+    logic [63:0] old_word;
+    logic [63:0] host_word;
+    logic [63:0] merged;
+    logic [63:0] port_word;
+    logic [63:0] entry_old;
+    logic [63:0] entry_new;
+    int entry_index;
+    int switches;
+    bit previous_new;
+    v = 12'hC09;
+    u = 12'hC0A;
+    read_address = new_address(2);
+    write_address = new_address(3);
+    read_mask = random_mask(0);
+    write_mask = random_mask(1);
+    void'(install(read_address, 1'b1, read_mask, 8 * v, 8, 1));
+    void'(install(write_address, 1'b1, write_mask, 8 * u, 8, 1));
+    old_word = random64();
+    host_word = distinct_word(old_word);
+    merged = old_word;
+    for (int i = 0; i < 8; i++) if (8'h5A & (1 << i)) merged[8*i +: 8] = host_word[8*i +: 8];
+    host_drain();
+
+    // port read during a host image write
+    switches = 0;
+    for (int h = -2; h <= 24; h++) begin
+      Frame frames [$];
+      logic [63:0] got;
+      logic [63:0] final_word;
+      HostOp op;
+      void'(image_post(v, old_word));
+      host_drain();
+      frames.push_back(custom_frame(0, CMD_LRD, read_address, 8, no_bytes, 4));
+      wait_sample();
+      rx_queue[0].push_back(frames[0]);
+      wait_cycles(4 + h);
+      op = host_post({header(HOST_IMAGE_WRITE, 16'(v), 8'h5A), host_word[31:0], host_word[63:32]}, "image write during a read",
+                     {status(HOST_IMAGE_WRITE, STATUS_OK, 16'(v))});
+      model.set_word(v, host_word, 8'h5A);
+      host_wait(op);
+      wait_ports_idle();
+      read_word_now(v, final_word);
+      check_custom(frames[0], 8, 1, read_mask, "port read during a host write");
+      got = seen_word(frames[0], 26);
+      if (final_word != merged) fail(-1, $sformatf("host write %0d cycles after the frame: word %016x, expected %016x", h, final_word, merged));
+      if (!(is_any(got, {old_word, merged})))
+        fail(0, $sformatf("port read during a host write at %0d: read %016x, expected %016x or %016x whole", h, got, old_word, merged));
+      if (h > -2 && (got == merged) != previous_new) switches++;
+      previous_new = got == merged;
+    end
+    if (switches > 1) fail(0, "port read during a host write: the result changes more than once along the sweep");
+
+    // host read during a port write
+    switches = 0;
+    for (int h = -2; h <= 24; h++) begin
+      Frame frames [$];
+      byte unsigned data [$];
+      logic [63:0] got;
+      HostOp op;
+      void'(image_post(u, old_word));
+      host_drain();
+      port_word = distinct_word(old_word);
+      word_to_bytes(port_word, data);
+      frames.push_back(custom_frame(1, CMD_LWR, write_address, 8, data, 4));
+      wait_sample();
+      rx_queue[1].push_back(frames[0]);
+      wait_cycles(4 + h);
+      op = image_check_post(u);
+      host_wait(op);
+      wait_ports_idle();
+      model.set_word(u, port_word);
+      check_custom(frames[0], 8, 1, write_mask, "port write during a host read");
+      got = {op.reply[2], op.reply[1]};
+      if (!(is_any(got, {old_word, port_word})))
+        fail(1, $sformatf("host read during a port write at %0d: read %016x, expected %016x or %016x whole", h, got, old_word, port_word));
+      if (h > -2 && (got == port_word) != previous_new) switches++;
+      previous_new = got == port_word;
+      check_image({u});
+    end
+    if (switches > 1) fail(1, "host read during a port write: the result changes more than once along the sweep");
+
+    // lookup during a host entry write: the frame follows the old or the new entry whole
+    lookup_address = new_address(3);
+    entry_index = key_hash(lookup_address, 1'b1);
+    index_used[entry_index] = 1'b1;
+    entry_old = make_entry(lookup_address, 1'b1, random_mask(2), 8 * v, 8, 1);
+    entry_new = make_entry(lookup_address, 1'b1, random_mask(2), 8 * u, 8, 2);
+    while (entry_new[40:33] == entry_old[40:33]) entry_new = make_entry(lookup_address, 1'b1, random_mask(2), 8 * u, 8, 2);
+    void'(image_post(v, random64()));
+    void'(image_post(u, distinct_word(model.word(v))));
+    for (int h = -2; h <= 24; h++) begin
+      Frame frame;
+      Model old_table;
+      Model new_table;
+      HostOp op;
+      void'(entry_post(entry_index, entry_old));
+      host_drain();
+      builder.start(2, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      builder.datagram(CMD_LRD, lookup_address, 8, 1'b0, random_range(0, 100));
+      builder.ethercat_length();
+      frame = builder.frame(2, $sformatf("lookup during an entry write at %0d", h));
+      old_table = model.copy();
+      new_table = model.copy();
+      new_table.set_entry(entry_index, entry_new);
+      frame.outcomes.push_back(old_table.process(frame));
+      frame.outcomes.push_back(new_table.process(frame));
+      frame.precomputed = 1'b1;
+      frame.gap = 4;
+      wait_sample();
+      rx_queue[2].push_back(frame);
+      wait_cycles(h + 4);
+      op = entry_post(entry_index, entry_new);
+      host_wait(op);
+      wait_ports_idle();
+    end
+  endtask
+
+  task automatic run_ordering();
+    watchdog_cycles = 50000;
+    set_enable(1'b1);
+    ordering_r2();
+    ordering_two_writers();
+    ordering_exchange();
+    ordering_host();
+    for (int p = 0; p < PORTS; p++) begin
+      int values [COUNTERS];
+      read_counters(p, values);
+      if (values[COUNT_LATE] != 0) fail(p, $sformatf("port %0d LATE is %0d after the ordering cases", p, values[COUNT_LATE]));
+      if (values[COUNT_MISSES] != 0) fail(p, $sformatf("port %0d MISSES is %0d after the ordering cases", p, values[COUNT_MISSES]));
+    end
+  endtask
+
+  task automatic wait_until_cycle(int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  task automatic mark_uncertain();
+    for (int p = 0; p < PORTS; p++) foreach (rx_queue[p][i]) rx_queue[p][i].uncertain_writes = 1'b1;
+  endtask
+
+  task automatic check_reset_registers();
+    check_register(16'h0000, 32'h0, "CONTROL after reset");
+    for (int p = 0; p < PORTS; p++) check_register(16'h0010 + 16'(p), {24'h0, reset_default_mask(p)}, "DEFAULT_MASK after reset");
+  endtask
+
+  task automatic check_entries();
+    HostOp ops [$];
+    int indices [$];
+    for (int h = 0; h < ENTRIES; h++) begin
+      if (!model.table_known[h]) continue;
+      indices.push_back(h);
+      ops.push_back(host_post({header(HOST_ENTRY_READ, 16'(h))}, $sformatf("entry read of 0x%03x", h),
+                              {status(HOST_ENTRY_READ, ^model.table_entry[h] ? STATUS_PARITY : STATUS_OK, 16'(h)),
+                               model.table_entry[h][31:0], model.table_entry[h][63:32]}));
+    end
+    if (ops.size() > 0) host_wait(ops[ops.size() - 1]);
+  endtask
+
+  // sets the gap so that the frame starts in the given cycle, when pushed at the sampling point of this cycle
+  function automatic void start_at(Frame frame, int target);
+    frame.gap = target - cycle - 1;
+    if (frame.gap < 0) begin
+      fail(-1, "bench schedule: start cycle already passed");
+      frame.gap = 0;
+    end
+  endfunction
+
+  task automatic run_reset();
+    HostOp op;
+    int n;
+    int m;
+    int words [$];
+    watchdog_cycles = 30000;
+    traffic_mode = 1;
+    plan_workload();
+    for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
+    set_enable(1'b1);
+    host_drain();
+
+    // reset in mid-traffic on every port, with a reply waiting on host_out
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) queue_traffic(p, 1500, random_range(0, 100));
+    mark_uncertain();
+    wait_cycles(600);
+    host_ready_mode = 2;
+    op = host_post({header(HOST_REG_READ, 16'h0000)}, "register read cut by reset", no_words, 1'b0);
+    while (host_out_valid !== 1'b1 && cycle < 2000) wait_sample();
+    wait_cycles(random_range(0, 5));
+    for (int p = 0; p < PORTS; p++) rx_queue[p].delete();
+    assert_reset();
+    n = reset_fall;
+    m = n + 300;
+    wait_until_cycle(n + 260);
+    wait_sample();
+    if (!ports_idle()) fail(-1, "bench schedule: a frame is still being received late in reset");
+    for (int p = 0; p < PORTS; p++) begin
+      Frame frame;
+      frame = workload_frame(p);
+      start_at(frame, p < 6 ? m + 1 - random_range(0, 20) : m + 2);
+      frame.label = {frame.label, p < 6 ? " (starts in reset)" : " (starts in the first cycle after reset)"};
+      rx_queue[p].push_back(frame);
+      for (int k = 0; k < 2; k++) rx_queue[p].push_back(workload_frame(p));
+    end
+    wait_until_cycle(m);
+    rst_n = 1'b1;
+    reset_rise = m;
+    wait_until_cycle(m + 14);
+    wait_sample();
+    if (host_out_valid !== 1'b1 || host_out_data !== RESET_NOTICE || host_out_last !== 1'b1)
+      fail(-1, $sformatf("12 cycles after reset host_out holds valid %b data %08x last %b; expected the reset notice",
+                         host_out_valid, host_out_data, host_out_last));
+    host_ready_mode = 0;
+    wait_notice();
+    if (!op.lost || op.done) fail(-1, "the reply cut by reset was not replaced by the reset notice");
+    wait_ports_idle();
+    check_reset_registers();
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    void'(area_words(words));
+    check_image(words);
+    check_entries();
+
+    // the table still works
+    set_enable(1'b1);
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) queue_traffic(p, 800, random_range(0, 50));
+    mark_uncertain();
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+
+    // a reply packet cut after its first word, and a frame cut on one port
+    host_ready_mode = 2;
+    op = host_post({header(HOST_REG_READ, 16'h0001)}, "register read cut after its status", no_words, 1'b0);
+    while (host_out_valid !== 1'b1 && cycle < 10000) wait_sample();
+    host_ready_mode = 3;
+    host_ready_force = 1'b1;
+    wait_sample();
+    host_ready_force = 1'b0;
+    wait_sample();
+    if (host_partial.size() != 1) fail(-1, $sformatf("%0d reply words accepted, expected 1", host_partial.size()));
+    begin
+      Frame frame;
+      frame = other_frame(3, 200);
+      frame.gap = 0;
+      rx_queue[3].push_back(frame);
+    end
+    wait_cycles(60);
+    assert_reset();
+    n = reset_fall;
+    wait_cycles(200);
+    release_reset();
+    host_ready_mode = 0;
+    wait_notice();
+    if (!op.lost || op.done) fail(-1, "the reply cut after its status word was not ended by the reset notice");
+    wait_ports_idle();
+
+    // a request packet cut by reset; its tail must not be taken for packets
+    begin
+      logic [31:0] words [$];
+      words.push_back(header(HOST_REG_WRITE, 16'h0011));
+      for (int i = 0; i < 15; i++) words.push_back(header(HOST_REG_WRITE, 16'h0011));
+      op = host_post(words, "request cut by reset", no_words, 1'b0);
+    end
+    while (op.accepted < 3 && cycle < 20000) wait_sample();
+    assert_reset();
+    wait_cycles(30);
+    release_reset();
+    wait_notice();
+    host_drain();
+    if (!op.cut) fail(-1, "the request packet was not cut by the reset as planned");
+    check_register(16'h0011, {24'h0, reset_default_mask(1)}, "DEFAULT_MASK 1 after the cut request");
+    check_register(16'h0001, INFO_VALUE, "INFO after the cut request");
+
+    // a frame and a host packet in the first cycle after reset
+    for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
+    set_enable(1'b1);
+    for (int p = 0; p < PORTS; p++) clear_counters_of(p);
+    assert_reset();
+    n = reset_fall;
+    m = n + 40;
+    wait_until_cycle(n + 20);
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) begin
+      Frame frame;
+      frame = workload_frame(p);
+      start_at(frame, p < 4 ? m + 2 : m + 1);
+      frame.label = {frame.label, p < 4 ? " (starts in the first cycle after reset)" : " (starts in the last reset cycle)"};
+      rx_queue[p].push_back(frame);
+      if (p >= 4) rx_queue[p].push_back(workload_frame(p));
+    end
+    op = host_post({header(HOST_REG_READ, 16'h0001)}, "request in the first cycle after reset",
+                   {status(HOST_REG_READ, STATUS_OK, 16'h0001), INFO_VALUE});
+    op.gap = m + 2 - cycle - 1;
+    wait_until_cycle(m);
+    rst_n = 1'b1;
+    reset_rise = m;
+    wait_notice();
+    host_wait(op);
+    if (op.first_cycle != m + 2) fail(-1, $sformatf("bench schedule: host packet started in cycle %0d, not %0d", op.first_cycle, m + 2));
+    wait_ports_idle();
+    foreach (sent_frames[i])
+      if (sent_frames[i].first_cycle >= m + 1 && sent_frames[i].first_cycle <= m + 2)
+        if (sent_frames[i].dropped != (sent_frames[i].first_cycle == m + 1))
+          fail(-1, "bench schedule: frame around the end of reset");
+    check_reset_registers();
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    traffic_mode = 0;
+  endtask
+
+  // host operations and status codes
+  task automatic expect_reply(logic [31:0] words [$], logic [31:0] expected [$], string label);
+    HostOp op;
+    op = host_post(words, label, expected);
+    host_wait(op);
+  endtask
+
+  task automatic run_host();
+    logic [31:0] value;
+    logic [63:0] entry;
+    int index;
+    int word;
+    int values [COUNTERS];
+    int frames_before;
+    HostOp clear_op;
+    watchdog_cycles = 30000;
+
+    // registers after reset
+    check_register(16'h0001, INFO_VALUE, "INFO");
+    check_register(16'h0000, 32'h0, "CONTROL");
+    for (int p = 0; p < PORTS; p++) check_register(16'h0010 + 16'(p), {24'h0, reset_default_mask(p)}, "DEFAULT_MASK");
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, values);
+      for (int c = 0; c < COUNTERS; c++)
+        if (values[c] != 0) fail(p, $sformatf("port %0d counter %s is %0d after reset", p, counter_names[c], values[c]));
+    end
+
+    // register read-back
+    reg_write(16'h0000, 32'hFFFF_FFFF);
+    check_register(16'h0000, 32'h1, "CONTROL");
+    reg_write(16'h0000, 32'hFFFF_FFFE);
+    check_register(16'h0000, 32'h0, "CONTROL");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [7:0] mask;
+      mask = 8'(random32());
+      reg_write(16'h0010 + 16'(p), {24'hFFFFFF, mask});
+      check_register(16'h0010 + 16'(p), {24'h0, mask}, "DEFAULT_MASK");
+      model.default_mask[p] = mask;
+    end
+
+    // INFO is read-only; the status of a write to it is not stated, so only its value is checked
+    begin
+      HostOp op;
+      op = host_post({header(HOST_REG_WRITE, 16'h0001), 32'h0000_0000}, "INFO write", no_words, 1'b0);
+      host_wait(op);
+      if (op.reply.size() != 1 || !(is_any(op.reply[0], {status(HOST_REG_WRITE, STATUS_OK, 16'h0001),
+                                                        status(HOST_REG_WRITE, STATUS_BAD_ADDRESS, 16'h0001)})))
+        fail(-1, $sformatf("INFO write: reply %08x of %0d word(s)", op.reply.size() > 0 ? op.reply[0] : 0, op.reply.size()));
+      check_register(16'h0001, INFO_VALUE, "INFO after a write");
+    end
+
+    // addresses without a register
+    for (int i = 0; i < 13; i++) begin
+      logic [15:0] address;
+      logic [15:0] list [13];
+      list = '{16'h0002, 16'h000F, 16'h0018, 16'h001F, 16'h0020, 16'h00FF, 16'h010F, 16'h017F, 16'h0180,
+               16'h0200, 16'h1000, 16'h8000, 16'hFFFF};
+      address = list[i];
+      expect_reply({header(HOST_REG_READ, address)}, {status(HOST_REG_READ, STATUS_BAD_ADDRESS, address)}, "read without a register");
+      expect_reply({header(HOST_REG_WRITE, address), 32'h0000_00A5}, {status(HOST_REG_WRITE, STATUS_BAD_ADDRESS, address)},
+                   "write without a register");
+    end
+    check_register(16'h0000, 32'h0, "CONTROL after bad writes");
+    for (int p = 0; p < PORTS; p++) check_register(16'h0010 + 16'(p), {24'h0, model.default_mask[p]}, "DEFAULT_MASK after bad writes");
+
+    // table entries in every bank, with ignored address bits, and one with odd parity
+    for (int k = 0; k < 12; k++) begin
+      logic [15:0] address;
+      index = random_range(0, ENTRIES - 1);
+      if (k < 4) index = (index & ~3) | k;
+      entry = k == 11 ? random64() : with_parity(random64());
+      if (k == 11 && !(^entry)) entry[5] = ~entry[5];
+      address = 16'(index) | (k % 3 == 0 ? 16'hF800 : 16'h0000);
+      model.set_entry(index, entry);
+      index_used[index] = 1'b1;
+      expect_reply({header(HOST_ENTRY_WRITE, address), entry[31:0], entry[63:32]},
+                   {status(HOST_ENTRY_WRITE, STATUS_OK, address)}, "entry write");
+      expect_reply({header(HOST_ENTRY_READ, address)},
+                   {status(HOST_ENTRY_READ, ^entry ? STATUS_PARITY : STATUS_OK, address), entry[31:0], entry[63:32]},
+                   "entry read");
+    end
+    check_entries();
+
+    // image words in every bank, with byte masks and ignored address bits
+    for (int k = 0; k < 12; k++) begin
+      logic [15:0] address;
+      logic [7:0] lanes;
+      logic [63:0] data;
+      word = 12'h100 + k;
+      data = random64();
+      lanes = k < 4 ? 8'hFF : k == 4 ? 8'h00 : 8'(random32());
+      void'(image_post(word, random64()));
+      address = 16'(word) | (k % 3 == 0 ? 16'hF000 : 16'h0000);
+      model.set_word(word, data, lanes);
+      expect_reply({header(HOST_IMAGE_WRITE, address, lanes), data[31:0], data[63:32]},
+                   {status(HOST_IMAGE_WRITE, STATUS_OK, address)}, "masked image write");
+      expect_reply({header(HOST_IMAGE_READ, address)},
+                   {status(HOST_IMAGE_READ, STATUS_OK, address), model.word(word)[31:0], model.word(word)[63:32]}, "image read");
+    end
+
+    // unknown operations
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] codes [6];
+      codes = '{4'h0, 4'h7, 4'h8, 4'hA, 4'hE, 4'hF};
+      expect_reply({raw_word({codes[i], 4'h0, 8'h00, 16'h0010})}, {status(codes[i], STATUS_BAD_OPERATION, 16'h0010)}, "unknown operation");
+      expect_reply({raw_word({codes[i], 4'h0, 8'hFF, 16'h0000}), 32'h1, 32'h1}, {status(codes[i], STATUS_BAD_OPERATION, 16'h0000)},
+                   "unknown operation with data");
+    end
+    check_register(16'h0000, 32'h0, "CONTROL after unknown operations");
+    check_register(16'h0010, {24'h0, model.default_mask[0]}, "DEFAULT_MASK 0 after unknown operations");
+
+    // wrong lengths change nothing
+    index = 12'h123 & 11'h7FF;
+    word = 12'h180;
+    void'(entry_post(index, with_parity(random64())));
+    void'(image_post(word, random64()));
+    host_drain();
+    expect_reply({header(HOST_REG_WRITE, 16'h0000)}, {status(HOST_REG_WRITE, STATUS_BAD_LENGTH, 16'h0000)}, "short register write");
+    expect_reply({header(HOST_REG_WRITE, 16'h0000), 32'h1, 32'h1}, {status(HOST_REG_WRITE, STATUS_BAD_LENGTH, 16'h0000)},
+                 "long register write");
+    expect_reply({header(HOST_REG_READ, 16'h0001), 32'h0}, {status(HOST_REG_READ, STATUS_BAD_LENGTH, 16'h0001)}, "long register read");
+    expect_reply({header(HOST_ENTRY_WRITE, 16'(index)), 32'h0}, {status(HOST_ENTRY_WRITE, STATUS_BAD_LENGTH, 16'(index))},
+                 "short entry write");
+    expect_reply({header(HOST_ENTRY_WRITE, 16'(index)), 32'h0, 32'h0, 32'h0}, {status(HOST_ENTRY_WRITE, STATUS_BAD_LENGTH, 16'(index))},
+                 "long entry write");
+    expect_reply({header(HOST_ENTRY_READ, 16'(index)), 32'h0}, {status(HOST_ENTRY_READ, STATUS_BAD_LENGTH, 16'(index))},
+                 "long entry read");
+    expect_reply({header(HOST_IMAGE_WRITE, 16'(word), 8'hFF), 32'h0}, {status(HOST_IMAGE_WRITE, STATUS_BAD_LENGTH, 16'(word))},
+                 "short image write");
+    expect_reply({header(HOST_IMAGE_WRITE, 16'(word), 8'hFF), 32'h0, 32'h0, 32'h0},
+                 {status(HOST_IMAGE_WRITE, STATUS_BAD_LENGTH, 16'(word))}, "long image write");
+    expect_reply({header(HOST_IMAGE_READ, 16'(word)), 32'h0}, {status(HOST_IMAGE_READ, STATUS_BAD_LENGTH, 16'(word))},
+                 "long image read");
+    check_register(16'h0000, 32'h0, "CONTROL after wrong lengths");
+    check_entries();
+    check_image({word});
+
+    // ignored header bits
+    expect_reply({raw_word({HOST_REG_READ, 4'hA, 8'h5C, 16'h0001})}, {status(HOST_REG_READ, STATUS_OK, 16'h0001), INFO_VALUE},
+                 "register read with ignored bits");
+    expect_reply({raw_word({HOST_REG_WRITE, 4'h5, 8'h33, 16'h0000}), 32'h0}, {status(HOST_REG_WRITE, STATUS_OK, 16'h0000)},
+                 "register write with ignored bits");
+
+    // packets back to back under a slow reader
+    for (int w = 12'h140; w < 12'h150; w++) void'(image_post(w, random64()));
+    host_drain();
+    host_ready_mode = 1;
+    host_ready_percent = 40;
+    for (int k = 0; k < 40; k++) begin
+      int choice;
+      choice = random_range(0, 3);
+      word = 12'h140 + random_range(0, 15);
+      index = 11'h400 + random_range(0, 15);
+      case (choice)
+        0: void'(image_post(word, random64(), 8'(random32())));
+        1: void'(host_post({header(HOST_IMAGE_READ, 16'(word))}, "image read back to back",
+                           {status(HOST_IMAGE_READ, STATUS_OK, 16'(word)), model.word(word)[31:0], model.word(word)[63:32]}));
+        2: void'(entry_post(index, with_parity(random64())));
+        default: void'(host_post({header(HOST_REG_READ, 16'h0001)}, "INFO back to back",
+                                 {status(HOST_REG_READ, STATUS_OK, 16'h0001), INFO_VALUE}));
+      endcase
+    end
+    host_drain();
+    host_ready_mode = 0;
+    check_entries();
+
+    // table and image work during traffic; counters clear on write
+    plan_workload();
+    for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
+    set_enable(1'b1);
+    host_drain();
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) queue_traffic(p, 3000, random_range(0, 100));
+    wait_cycles(800);
+    for (int k = 0; k < 30; k++) begin
+      word = 12'hE00 + random_range(0, 63);
+      index = random_range(0, ENTRIES - 1);
+      if (index_used[index]) continue;
+      if (!model.image_known[word]) void'(image_post(word, random64()));
+      void'(image_post(word, random64(), 8'(random32())));
+      void'(host_post({header(HOST_IMAGE_READ, 16'(word))}, "image read during traffic",
+                      {status(HOST_IMAGE_READ, STATUS_OK, 16'(word)), model.word(word)[31:0], model.word(word)[63:32]}));
+      entry = with_parity(random64());
+      void'(entry_post(index, entry));
+      void'(host_post({header(HOST_ENTRY_READ, 16'(index))}, "entry read during traffic",
+                      {status(HOST_ENTRY_READ, STATUS_OK, 16'(index)), entry[31:0], entry[63:32]}));
+    end
+    host_drain();
+    begin
+      int p;
+      p = random_range(0, PORTS - 1);
+      set_default_mask(p, random_mask(p));
+    end
+    clear_op = host_post({header(HOST_REG_WRITE, 16'h0130), 32'hFFFF_FFFF}, "FRAMES clear during traffic",
+                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0130)});
+    host_wait(clear_op);
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++) if (p != 3) check_counters(p);
+    reg_read(16'h0130, value);
+    begin
+      int low;
+      int high;
+      low = 0;
+      high = 0;
+      foreach (sent_frames[i]) begin
+        if (sent_frames[i].port != 3 || sent_frames[i].dropped) continue;
+        if (sent_frames[i].first_cycle > clear_op.reply_cycle) low++;
+        if (sent_frames[i].last_cycle + 2 * DELAY >= clear_op.first_cycle) high++;
+      end
+      if (value < low || value > high)
+        fail(3, $sformatf("port 3 FRAMES is %0d after a clear during traffic; expected %0d to %0d", value, low, high));
+    end
+    read_counters(3, values);
+    clear_counters_of(3);
+    read_counters(3, values);
+    for (int c = 0; c < COUNTERS; c++)
+      if (values[c] != 0) fail(3, $sformatf("port 3 counter %s is %0d after it was written", counter_names[c], values[c]));
+    begin
+      int words [$];
+      void'(area_words(words));
+      check_image(words);
+    end
+  endtask
+
+  // error and special cases, each port with its own cases
+  function automatic Frame frame_of(int p, string label, bit error = 1'b0);
+    Frame frame;
+    frame = builder.frame(p, label, error);
+    frame.gap = random_range(0, 3);
+    return frame;
+  endfunction
+
+  task automatic run_errors();
+    logic [31:0] address [$];
+    logic [31:0] key;
+    logic [63:0] entry;
+    int frame_id;
+    int bad_frame_id;
+    int words [$];
+    int base;
+    Frame frame;
+    watchdog_cycles = 30000;
+
+    // the hash pairs of the design review, reserved before the plan
+    index_used[key_hash(32'h0100_0000, 1'b1)] = 1'b1;
+    index_used[key_hash(32'h0200_0000, 1'b1)] = 1'b1;
+    index_used[key_hash(32'h0000_C000, 1'b0)] = 1'b1;
+    index_used[key_hash(32'h0000_C000, 1'b1)] = 1'b1;
+    plan_workload();
+    for (int w = 12'h600; w < 12'h640; w++) void'(image_post(w, random64()));
+    void'(image_post(12'hFFF, random64()));
+    void'(image_post(12'hFFE, random64()));
+    for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
+    set_enable(1'b1);
+    host_drain();
+
+    // parity: an entry whose tag matches but whose parity is odd
+    key = new_address();
+    entry = make_entry(key, 1'b1, random_mask(0), 8 * 12'h600, 16, 1);
+    entry[20] = ~entry[20];
+    index_used[key_hash(key, 1'b1)] = 1'b1;
+    void'(entry_post(key_hash(key, 1'b1), entry));
+    bad_frame_id = new_frame_id();
+    entry = make_entry(bad_frame_id, 1'b0, random_mask(0), 0, 0, 0);
+    entry[40] = ~entry[40];
+    index_used[key_hash(bad_frame_id, 1'b0)] = 1'b1;
+    void'(entry_post(key_hash(bad_frame_id, 1'b0), entry));
+    host_drain();
+    builder.start(0, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, key, 8, 1'b1, 5);
+    builder.datagram(CMD_LRW, segment_address[0][3], segment_length[0][3], 1'b0, 5);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[0].push_back(frame_of(0, "parity error, then a hit"));
+    builder.start(0, ETHERTYPE_PROFINET);
+    builder.profinet(bad_frame_id, 40);
+    rx_queue[0].push_back(frame_of(0, "profinet parity error"));
+
+    // length rules
+    key = new_address();
+    void'(install(key, 1'b1, random_mask(1), 8 * 12'h608 + 3, 8, 2));
+    address.push_back(key);
+    key = new_address();
+    void'(install(key, 1'b1, random_mask(1), IMAGE_BYTES - 8, 16, 1));
+    address.push_back(key);
+    key = new_address();
+    void'(install(key, 1'b1, random_mask(1), IMAGE_BYTES - 3, 40, 1));
+    address.push_back(key);
+    host_drain();
+    for (int k = 0; k < 6; k++) begin
+      int lengths [6];
+      int which [6];
+      lengths = '{9, 8, 9, 8, 4, 3};
+      which = '{0, 0, 1, 1, 2, 2};
+      builder.start(1, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      builder.datagram(k % 2 ? CMD_LRW : CMD_LRD, address[which[k]], lengths[k], 1'b1, 100);
+      builder.datagram(CMD_LWR, segment_address[1][2], segment_length[1][2], 1'b0, 100);
+      builder.ethercat_length();
+      builder.pad();
+      rx_queue[1].push_back(frame_of(1, $sformatf("length rule %0d", k)));
+    end
+
+    // frame errors after writes (design review R9)
+    builder.start(2, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LWR, segment_address[2][4], segment_length[2][4], 1'b1, 0);
+    builder.datagram(CMD_LWR, segment_address[2][5], segment_length[2][5], 1'b0, 0);
+    builder.ethercat_length();
+    builder.add_random(30);
+    rx_queue[2].push_back(frame_of(2, "two writes and rx_error", 1'b1));
+    builder.start(2, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, segment_address[2][3], segment_length[2][3], 1'b0, 0);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[2].push_back(frame_of(2, "read only and rx_error", 1'b1));
+    builder.start(2, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LWR, new_address(), 8, 1'b1, 0);
+    builder.datagram(CMD_LWR, segment_address[2][4], 0, 1'b0, 0);
+    builder.ethercat_length();
+    builder.pad();
+    frame = frame_of(2, "missed write, empty write and rx_error", 1'b1);
+    void'(install_empty(key_hash({frame.rx[21], frame.rx[20], frame.rx[19], frame.rx[18]}, 1'b1)));
+    host_drain();
+    rx_queue[2].push_back(frame);
+    builder.start(2, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRW, segment_address[2][2], segment_length[2][2], 1'b0, 0);
+    builder.ethercat_length();
+    rx_queue[2].push_back(frame_of(2, "read and write with rx_error", 1'b1));
+
+    // hash pairs of the design review: first 0x01000000 and 0x02000000
+    void'(install(32'h0100_0000, 1'b1, random_mask(3), 8 * 12'h610, 8, 1));
+    void'(install(32'h0200_0000, 1'b1, random_mask(3), 8 * 12'h611, 8, 2));
+    void'(image_post(12'h610, random64()));
+    void'(image_post(12'h611, random64()));
+    host_drain();
+    builder.start(3, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, 32'h0100_0000, 8, 1'b1, 1);
+    builder.datagram(CMD_LRD, 32'h0200_0000, 8, 1'b0, 1);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[3].push_back(frame_of(3, "0x01000000 and 0x02000000"));
+    wait_ports_idle();
+
+    // then PROFINET 0xC000 and EtherCAT 0x01000018, which takes the index of 0x02000000
+    void'(install(32'h0000_C000, 1'b0, random_mask(3), 0, 0, 0));
+    void'(install(32'h0100_0018, 1'b1, random_mask(3), 8 * 12'h612 + 5, 8, 3));
+    void'(image_post(12'h612, random64()));
+    void'(image_post(12'h613, random64()));
+    host_drain();
+    builder.start(3, ETHERTYPE_PROFINET);
+    builder.profinet(16'hC000, 40);
+    rx_queue[3].push_back(frame_of(3, "profinet 0xC000"));
+    builder.start(3, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRW, 32'h0100_0018, 8, 1'b1, 1);
+    builder.datagram(CMD_LRD, 32'h0200_0000, 8, 1'b1, 1);
+    builder.datagram(CMD_LRD, 32'h0100_0000, 8, 1'b0, 1);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[3].push_back(frame_of(3, "0x01000018, then 0x02000000 missing, then 0x01000000"));
+    builder.start(3, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, 32'h0000_C000, 8, 1'b0, 1);
+    builder.ethercat_length();
+    builder.pad();
+    frame = frame_of(3, "EtherCAT 0x0000C000 against the PROFINET entry");
+    void'(install_empty(key_hash(32'h0000_C000, 1'b1)));
+    host_drain();
+    rx_queue[3].push_back(frame);
+
+    // VLAN
+    frame_id = profinet_id[4][0];
+    builder.start(4, ETHERTYPE_PROFINET, 1'b1);
+    builder.profinet(frame_id, 40);
+    rx_queue[4].push_back(frame_of(4, "profinet with a tag"));
+    builder.start(4, ETHERTYPE_ETHERCAT, 1'b1);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRW, segment_address[4][3], segment_length[4][3], 1'b0, 9);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[4].push_back(frame_of(4, "ethercat with a tag"));
+    builder.start(4, ETHERTYPE_VLAN, 1'b1);
+    builder.add_random(2);
+    builder.add_byte(8'h88);
+    builder.add_byte(8'hA4);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, segment_address[4][2], segment_length[4][2], 1'b0, 9);
+    builder.pad();
+    rx_queue[4].push_back(frame_of(4, "ethercat with two tags"));
+    builder.start(4, ETHERTYPE_VLAN, 1'b1);
+    builder.add_random(2);
+    builder.add_byte(8'h88);
+    builder.add_byte(8'h92);
+    builder.profinet(frame_id, 40);
+    rx_queue[4].push_back(frame_of(4, "profinet with two tags"));
+    builder.start(4, 16'h0800, 1'b1);
+    builder.add_random(60);
+    rx_queue[4].push_back(frame_of(4, "IPv4 with a tag"));
+    builder.start(4, ETHERTYPE_VLAN);
+    builder.add_byte(8'h00);
+    builder.add_byte(8'h05);
+    builder.add_byte(8'h08);
+    builder.add_byte(8'h06);
+    builder.add_random(56);
+    rx_queue[4].push_back(frame_of(4, "tag and ARP"));
+
+    // unaligned datagrams, empty datagrams, other commands in a chain, wrong header type
+    base = 8 * 12'h620;
+    for (int k = 0; k < 8; k++) begin
+      key = new_address();
+      void'(install(key, 1'b1, random_mask(5), base + 9 * k + k % 8, 20, random_range(0, 3)));
+      address.push_back(key);
+    end
+    host_drain();
+    for (int f = 0; f < 16; f++) begin
+      int count;
+      string label;
+      count = random_range(1, 6);
+      label = "unaligned";
+      builder.start(5, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      for (int k = 0; k < count; k++) begin
+        int command;
+        int length;
+        int extra;
+        extra = random_chance(30) ? (random_range(1, 15) << 11) : 0;
+        if (random_chance(75)) begin
+          command = random_range(CMD_LRD, CMD_LRW);
+          length = random_chance(20) ? 0 : random_range(1, 20);
+          builder.datagram(command, address[address.size() - 8 + random_range(0, 7)], length, k < count - 1, random32(), no_bytes, extra);
+        end else begin
+          command = random_chance(50) ? random_range(0, 9) : random_range(13, 255);
+          length = random_range(0, 30);
+          builder.datagram(command, address[address.size() - 8 + random_range(0, 7)], length, k < count - 1, random32(), no_bytes, extra);
+        end
+        label = {label, $sformatf(" %02x/%0d", command, length)};
+      end
+      builder.ethercat_length();
+      if (random_chance(50)) begin
+        builder.datagram(CMD_LRD, address[address.size() - 1], 8, 1'b0, 0);
+        label = {label, " and a datagram after the last"};
+      end
+      builder.pad();
+      rx_queue[5].push_back(frame_of(5, label));
+    end
+    builder.start(5, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header(2);
+    builder.datagram(CMD_LRD, address[address.size() - 1], 8, 1'b0, 0);
+    builder.pad();
+    rx_queue[5].push_back(frame_of(5, "header type 2"));
+    builder.start(5, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header(0);
+    builder.datagram(CMD_LWR, address[address.size() - 1], 8, 1'b0, 0);
+    builder.pad();
+    rx_queue[5].push_back(frame_of(5, "header type 0"));
+
+    // other frame types and commands
+    for (int k = 0; k < 8; k++) begin
+      int types [8];
+      types = '{16'h0800, 16'h0806, 16'h8893, 16'h88A5, 16'h9100, 16'h88A3, 16'h0000, 16'hFFFF};
+      builder.start(6, types[k]);
+      builder.ethercat_header();
+      builder.datagram(CMD_LRD, segment_address[6][0], segment_length[6][0], 1'b0, 0);
+      builder.pad();
+      rx_queue[6].push_back(frame_of(6, $sformatf("ether type %04x", types[k])));
+    end
+    builder.start(6, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    for (int c = 0; c < 16; c++) begin
+      if (is_any(c, {CMD_LRD, CMD_LWR, CMD_LRW})) continue;
+      builder.datagram(c, segment_address[6][1], 4, c < 15, 0);
+    end
+    builder.ethercat_length();
+    rx_queue[6].push_back(frame_of(6, "every other command"));
+    builder.start(6, ETHERTYPE_ETHERCAT);
+    builder.add_byte(8'h10);
+    rx_queue[6].push_back(frame_of(6, "ethercat cut in its header"));
+
+    // first lookup rules, increments and working-counter wrap
+    key = new_address();
+    void'(install_empty(key_hash(key, 1'b1)));
+    host_drain();
+    builder.start(7, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, key, 4, 1'b1, 0);
+    builder.datagram(CMD_LRD, segment_address[7][2], segment_length[7][2], 1'b0, 0);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[7].push_back(frame_of(7, "first lookup misses, second hits"));
+    builder.start(7, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(8'h04, key, 4, 1'b1, 0);
+    builder.datagram(CMD_LRW, segment_address[7][3], segment_length[7][3], 1'b1, 16'hFFFF);
+    builder.datagram(CMD_LRD, segment_address[7][4], segment_length[7][4], 1'b0, 16'hFFFE);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[7].push_back(frame_of(7, "other command, then hits with wrapping counters"));
+    builder.start(7, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRD, segment_address[7][0], segment_length[7][0] + 1, 1'b1, 0);
+    builder.datagram(CMD_LRD, segment_address[7][1], segment_length[7][1], 1'b0, 0);
+    builder.ethercat_length();
+    builder.pad();
+    rx_queue[7].push_back(frame_of(7, "first lookup hits but is too long"));
+    wait_ports_idle();
+
+    // a datagram cut by the end of the frame; its latency counts are not stated, so port 7 is read before
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    key = new_address();
+    void'(install(key, 1'b1, random_mask(7), 8 * 12'h630, 20, 1));
+    host_drain();
+    builder.start(7, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    builder.datagram(CMD_LRW, key, 20, 1'b0, 0);
+    builder.ethercat_length();
+    repeat (11) void'(builder.bytes.pop_back());
+    rx_queue[7].push_back(frame_of(7, "read and write cut after eleven bytes"));
+    wait_ports_idle();
+    check_counters(7, 1'b0, 1'b0);
+    clear_counters_of(7);
+
+    // enable off
+    set_enable(1'b0);
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) queue_traffic(p, 600, random_range(0, 20));
+    wait_ports_idle();
+
+    // enable changed in the middle of a frame
+    for (int change = 0; change < 2; change++) begin
+      HostOp op;
+      set_enable(change == 0);
+      wait_sample();
+      for (int p = 0; p < 2; p++) begin
+        builder.start(p, ETHERTYPE_ETHERCAT);
+        builder.ethercat_header();
+        for (int k = 0; k < 6; k++) builder.datagram(CMD_LRD, segment_address[p][2 + k % 4], segment_length[p][2 + k % 4], k < 5, k);
+        builder.ethercat_length();
+        builder.add_random(60);
+        frame = frame_of(p, $sformatf("long frame started with enable %0d", change == 0));
+        frame.gap = 0;
+        rx_queue[p].push_back(frame);
+      end
+      wait_cycles(4);
+      op = host_post({header(HOST_REG_WRITE, 16'h0000), 32'(change == 1)}, "enable change", {status(HOST_REG_WRITE, STATUS_OK, 16'h0000)});
+      host_wait(op);
+      if (driving[0] == null) fail(-1, "bench schedule: the long frame ended before the enable changed");
+      model.enable = change == 1;
+      wait_ports_idle(2);
+      for (int p = 0; p < 2; p++) rx_queue[p].push_back(ethercat_frame(p, 2));
+      wait_ports_idle();
+    end
+
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    void'(area_words(words));
+    for (int w = 12'h600; w < 12'h640; w++) words.push_back(w);
+    words.push_back(12'hFFF);
+    words.push_back(12'hFFE);
+    check_image(words);
+  endtask
+
+  // watchdog
+  int watchdog_cycles = 60000;
+
+  initial begin
+    wait_cycles(10);
+    while (cycle < watchdog_cycles) @(negedge clk);
+    fail(-1, $sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    power_on();
+    wait_notice();
+    case (test_name)
+      "workload": run_workload();
+      "instep": run_instep();
+      "ordering": run_ordering();
+      "short": run_short();
+      "reset": run_reset();
+      "host": run_host();
+      "errors": run_errors();
+      default: fail(-1, $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
