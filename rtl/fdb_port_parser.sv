@@ -107,7 +107,8 @@ module fdb_port_parser
   assign byte_valid = keep;
   assign byte_data = in_data;
   assign byte_last = in_last;
-  assign byte_error = in_error;
+  // rx_error is read only with rx_last, and tx_error carries it there alone
+  assign byte_error = in_error && in_last;
 
   // parser state
   phase_t      phase;
