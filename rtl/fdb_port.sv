@@ -128,7 +128,7 @@ module fdb_port
   logic [LOOKUP_DUE-2:0][WIDTH-1:0]          early;
   logic [DUE-LOOKUP_DUE-1:0][WIDTH-2:0]      middle;
   logic [WIDTH-3:0]                          late_in;
-  logic [0:0][WIDTH-3:0]                     late;
+  logic [SPLICE-DUE-1:0][WIDTH-3:0]          late;
   logic [WIDTH-1:0]                          due_tap;
   logic [WIDTH-1:0]                          check_tap;
   logic [WIDTH-1:0]                          splice_tap;
@@ -160,7 +160,7 @@ module fdb_port
 
   fdb_port_delay #(
     .WIDTH(WIDTH - 2),
-    .STAGES(1)
+    .STAGES(SPLICE - DUE)
   ) u_delay_late (
     .clk(clk),
     .rst_n(rst_n),
@@ -170,7 +170,7 @@ module fdb_port
 
   assign due_tap = early[LOOKUP_DUE-2];
   assign check_tap = {1'b0, middle[DUE-LOOKUP_DUE-1]};
-  assign splice_tap = {1'b0, late[0][WIDTH-3:F_TAG_FIRST], 1'b0, late[0][F_TAG_FIRST-1:0]};
+  assign splice_tap = {1'b0, late[SPLICE-DUE-1][WIDTH-3:F_TAG_FIRST], 1'b0, late[SPLICE-DUE-1][F_TAG_FIRST-1:0]};
 
   // lookups and datagram contexts
   logic [3:0]        response_valid;
