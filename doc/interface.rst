@@ -82,8 +82,9 @@ read only together with ``rx_last``.
 
 Every frame that is accepted leaves on the same port exactly ``DELAY`` (15)
 cycles later: the byte at the receive pins in cycle ``t`` is at the transmit
-pins in cycle ``t + 15``, with ``tx_valid``, ``tx_last`` and ``tx_error``
-equal to the receive signals of cycle ``t``. Only the data of spliced bytes
+pins in cycle ``t + 15``, with ``tx_valid`` and ``tx_last`` equal to the
+receive signals of cycle ``t``, and ``tx_error`` equal to ``rx_error`` on the
+byte with ``rx_last`` and 0 on every other byte. Only the data of spliced bytes
 and working counters differ, as stated below. The stream is never stopped,
 so every port carries line rate.
 
@@ -236,7 +237,7 @@ section "Delay line"). The outcome of a late access is:
 Frame errors
 ~~~~~~~~~~~~
 
-``rx_error`` is passed to ``tx_error``. The port does not wait for the end
+``rx_error`` of the last byte is passed to ``tx_error``. The port does not wait for the end
 of the frame before writing, so the writes of a frame whose last byte
 carries ``rx_error`` still change the image. Such a frame is counted in
 ``RX_ERROR_WRITE`` when at least one of its writes was sent.
