@@ -17,14 +17,14 @@ Name                 Value   Meaning
 ``PORTS``            8       receive and transmit ports
 ``BANKS``            4       bank partitions
 ``REQUESTERS``       9       per bank: ports 0 to 7 and the host (8)
-``QUEUE_DEPTH``      2       entries per requester queue in each bank (2 to 4)
+``QUEUE_DEPTH``      3       entries per requester queue in each bank (3 or 4)
 ``DELAY``            15      cycles from a receive byte to its transmit byte
 ``ENTRIES``          2048    table entries, 512 per bank
 ``IMAGE_BYTES``      32768   process image, 8 KB per bank
 ===================  ======  ===============================================
 
-``QUEUE_DEPTH`` 1 is not allowed: it misses the short-datagram chain (plan,
-section "Delay line").
+Depths 1 and 2 miss the short-datagram chains (plan, section "Delay
+line").
 
 Top-level ports
 ---------------
@@ -351,16 +351,17 @@ Address            Name      Access  Reset                     Meaning
 0x0000             CONTROL   RW      0                         bit 0: enable lookups and splicing
 0x0001             INFO      RO      see meaning               bits 3:0 ``QUEUE_DEPTH``, bits 11:4 ``DELAY``
 0x0010 + p         DEFAULT_MASK  RW  all ports but ``p``       bits 7:0: egress mask of port ``p`` on a miss
-0x0100 + 16p + c   counter   RO      0                         counter ``c`` of port ``p``, writing clears it
+0x0100 + c         counter   RO      0                         block counter ``c``, writing clears it
 =================  ========  ======  ========================  ===========================================
 
-Unused bits read as 0. Counters are 16 bits wide and stop at 0xFFFF, except
-``LAT_MAX``, which is 5 bits wide.
+Unused bits read as 0. The counters count the events of all eight ports
+together. They are 24 bits wide and stop at 0xFFFFFF, except ``LAT_MAX``,
+which is 5 bits wide.
 
 ====  ===================  =========================================================
 c     Counter              Counts
 ====  ===================  =========================================================
-0     ``FRAMES``           frames accepted
+0     ``FRAMES``           frames accepted by the ports
 1     ``LOOKUPS``          lookups sent
 2     ``HITS``             lookup responses that hit
 3     ``MISSES``           lookup responses that missed, parity errors included
@@ -379,8 +380,9 @@ c     Counter              Counts
 
 Latency counts the edges from the edge that loaded the port's request
 register to the edge at which its response register captured the response.
-Cancelled requests have no latency. A register write and a counter event
-in the same cycle: the write wins.
+Cancelled requests have no latency. An event reaches its counter within
+four cycles. Writing a counter clears it, and events of the four cycles
+before the write may be lost with it.
 
 Frame-buffer stations
 ---------------------

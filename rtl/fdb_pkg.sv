@@ -5,7 +5,7 @@ package fdb_pkg;
   localparam int BANKS = 4;
   localparam int REQUESTERS = 9;
   localparam int HOST = 8;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 3;
   localparam int DELAY = 15;
   localparam int FB_WIDTH = 136;
 
