@@ -46,7 +46,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/fdb_tb_pkg.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/fdb_bank.sdc"]},
