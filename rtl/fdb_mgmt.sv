@@ -16,12 +16,26 @@ module fdb_mgmt
   output logic host_out_last,
   input  logic host_out_ready,
 
-  // port settings and counters
+  // port settings
   output logic enable,
   output logic [PORTS*8-1:0] default_mask,
-  output logic [3:0] counter_index,
-  input  logic [PORTS*16-1:0] counter_value,
-  output logic [PORTS-1:0] counter_clear,
+
+  // counter events of the ports
+  input  logic [PORTS-1:0] event_frame,
+  input  logic [PORTS-1:0] event_lookup,
+  input  logic [PORTS-1:0] event_hit,
+  input  logic [PORTS-1:0] event_miss,
+  input  logic [PORTS-1:0] event_parity,
+  input  logic [PORTS-1:0] event_length,
+  input  logic [PORTS*3-1:0] event_late,
+  input  logic [PORTS-1:0] event_rx_error_write,
+  input  logic [PORTS-1:0] event_dropped,
+  input  logic [PORTS*3-1:0] latency_4,
+  input  logic [PORTS*3-1:0] latency_5,
+  input  logic [PORTS*3-1:0] latency_6,
+  input  logic [PORTS*3-1:0] latency_7,
+  input  logic [PORTS*3-1:0] latency_over,
+  input  logic [PORTS*5-1:0] latency_max,
 
   // requester 8 of the crossbar
   output logic req_valid,
@@ -40,7 +54,6 @@ module fdb_mgmt
   typedef enum logic [2:0] {
     RECEIVE,
     DECODE,
-    COUNTER,
     SEND,
     RESPONSE,
     REPLY
@@ -50,6 +63,28 @@ module fdb_mgmt
   localparam logic [31:0] INFO_VALUE = {20'h0, 8'(DELAY), 4'(QUEUE_DEPTH)};
   localparam logic [2:0] CREDIT_FULL = 3'(QUEUE_DEPTH);
   localparam logic [2:0] WORDS_TOO_MANY = 3'd4;
+  localparam int COUNT_WIDTH = 24;
+  localparam int PEAK_WIDTH = 5;
+
+  // width of one port's event for each counter below LAT_MAX
+  function automatic int event_width(input int counter);
+    return (counter == COUNT_LATE || counter >= COUNT_LAT_4) ? 3 : 1;
+  endfunction
+
+  function automatic int event_offset(input int counter);
+    int offset;
+    offset = 0;
+    for (int c = 0; c < counter; c++) begin
+      offset += PORTS * event_width(c);
+    end
+    return offset;
+  endfunction
+
+  localparam int EVENT_BITS = event_offset(COUNT_LAT_MAX);
+
+  function automatic logic [PEAK_WIDTH-1:0] larger(input logic [PEAK_WIDTH-1:0] first, input logic [PEAK_WIDTH-1:0] second);
+    return first > second ? first : second;
+  endfunction
 
   state_t state_q;
   state_t state_d;
@@ -70,7 +105,6 @@ module fdb_mgmt
   logic capture_word;
 
   // decode
-  logic [2:0] port_select;
   logic operation_known;
   logic [2:0] words_expected;
   logic register_operation;
@@ -85,7 +119,6 @@ module fdb_mgmt
 
   // reply
   logic [3:0] status_q;
-  logic [63:0] result_q;
   logic [1:0] reply_last_q;
   logic [1:0] reply_index_q;
   logic notice_pending_q;
@@ -100,7 +133,18 @@ module fdb_mgmt
   // registers
   logic enable_q;
   logic [PORTS-1:0][7:0] default_mask_q;
-  logic [PORTS-1:0] counter_clear_q;
+
+  // counters
+  logic [EVENT_BITS-1:0] events;
+  logic [EVENT_BITS-1:0] events_q;
+  logic [COUNTERS-1:0] counter_clear_q;
+  logic [COUNTERS-2:0][COUNT_WIDTH-1:0] count;
+  logic [PORTS-1:0][PEAK_WIDTH-1:0] latency_max_q;
+  logic [3:0][PEAK_WIDTH-1:0] pair_peak;
+  logic [PEAK_WIDTH-1:0] cycle_peak;
+  logic [PEAK_WIDTH-1:0] cycle_peak_q;
+  logic [PEAK_WIDTH-1:0] peak_q;
+  logic [31:0] counter_value;
 
   // requester
   logic [BANKS-1:0][2:0] credit_q;
@@ -110,9 +154,12 @@ module fdb_mgmt
   logic [OP_WIDTH-1:0] req_op_q;
   logic [INDEX_WIDTH-1:0] req_index_q;
   logic [MASK_WIDTH-1:0] req_mask_q;
-  logic [BANKS-1:0] slot_valid_q;
-  logic [BANKS-1:0][DATA_WIDTH-1:0] slot_data_q;
-  logic [BANKS-1:0] slot_error_q;
+
+  // response register, which also holds the value of a register read
+  logic response_valid_q;
+  logic response_error_q;
+  logic [DATA_WIDTH-1:0] response_data_q;
+  logic response_open;
 
   // word transfer on host_in
   assign transfer_in = host_in_valid && in_ready_q;
@@ -136,7 +183,6 @@ module fdb_mgmt
   end
 
   // header fields
-  assign port_select = address_q[6:4];
   assign image_word = address_q[11:0];
 
   // operation and length
@@ -159,7 +205,7 @@ module fdb_mgmt
   assign is_control = address_q == 16'h0000;
   assign is_info = address_q == 16'h0001;
   assign is_mask = address_q[15:3] == 13'h0002;
-  assign is_counter = address_q[15:7] == 9'h002 && address_q[3:0] != 4'hf;
+  assign is_counter = address_q[15:4] == 12'h010 && address_q[3:0] != 4'hf;
   assign address_known = !register_operation || is_control || is_info || is_mask || is_counter;
 
   always_comb begin
@@ -175,6 +221,18 @@ module fdb_mgmt
   end
 
   always_comb begin
+    counter_value = '0;
+    for (int c = 0; c < COUNTERS - 1; c++) begin
+      if (address_q[3:0] == 4'(c)) begin
+        counter_value[COUNT_WIDTH-1:0] = count[c];
+      end
+    end
+    if (address_q[3:0] == 4'(COUNT_LAT_MAX)) begin
+      counter_value[PEAK_WIDTH-1:0] = peak_q;
+    end
+  end
+
+  always_comb begin
     register_value = '0;
     if (is_control) begin
       register_value[0] = enable_q;
@@ -184,6 +242,9 @@ module fdb_mgmt
     end
     if (is_mask) begin
       register_value[7:0] = default_mask_q[address_q[2:0]];
+    end
+    if (is_counter) begin
+      register_value = counter_value;
     end
   end
 
@@ -197,18 +258,11 @@ module fdb_mgmt
         end
       end
       DECODE: begin
-        if (status_decoded != STATUS_OK) begin
-          state_d = REPLY;
-        end else if (operation_q == HOST_REG_READ && is_counter) begin
-          state_d = COUNTER;
-        end else if (register_operation) begin
+        if (status_decoded != STATUS_OK || register_operation) begin
           state_d = REPLY;
         end else begin
           state_d = SEND;
         end
-      end
-      COUNTER: begin
-        state_d = REPLY;
       end
       SEND: begin
         if (credit_q[req_bank_q] != 3'd0) begin
@@ -216,7 +270,7 @@ module fdb_mgmt
         end
       end
       RESPONSE: begin
-        if (slot_valid_q[req_bank_q]) begin
+        if (response_valid_q) begin
           state_d = REPLY;
         end
       end
@@ -272,16 +326,14 @@ module fdb_mgmt
     end
   end
 
-  // register writes and counter reads
+  // register writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         default_mask_q[port] <= 8'hff & ~(8'h01 << port);
       end
-      counter_clear_q <= '0;
     end else begin
-      counter_clear_q <= '0;
       if (state_q == DECODE && status_decoded == STATUS_OK && operation_q == HOST_REG_WRITE) begin
         if (is_control) begin
           enable_q <= low_word_q[0];
@@ -289,45 +341,135 @@ module fdb_mgmt
         if (is_mask) begin
           default_mask_q[address_q[2:0]] <= low_word_q[7:0];
         end
-        if (is_counter) begin
-          counter_clear_q[port_select] <= 1'b1;
-        end
       end
     end
   end
 
-  // reply contents
+  // The clear waits a cycle in a register to keep the decode off the
+  // counters' inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_clear_q <= '0;
+    end else begin
+      counter_clear_q <= '0;
+      if (state_q == DECODE && status_decoded == STATUS_OK && operation_q == HOST_REG_WRITE && is_counter) begin
+        counter_clear_q[address_q[3:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // event registers at the border of the unit
+  assign events = {latency_over, latency_7, latency_6, latency_5, latency_4, event_dropped, event_rx_error_write,
+                   event_late, event_length, event_parity, event_miss, event_hit, event_lookup, event_frame};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_q <= '0;
+      latency_max_q <= '0;
+    end else begin
+      events_q <= events;
+      latency_max_q <= latency_max;
+    end
+  end
+
+  // An event reaches its counter at the third edge after the port raised it:
+  // the input register, the sum over the ports and the counter. A clear
+  // restarts the counter from the sum that arrives with it, so it loses only
+  // the events that had reached the counter.
+  for (genvar c = 0; c < COUNTERS - 1; c++) begin : gen_count
+    localparam int WIDTH = event_width(c);
+    localparam int SUM_WIDTH = WIDTH + 3;
+    localparam int HIGH_WIDTH = COUNT_WIDTH - SUM_WIDTH;
+
+    logic [PORTS-1:0][WIDTH-1:0] port_events;
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] sum_q;
+    logic [SUM_WIDTH:0] low_total;
+    logic [HIGH_WIDTH-1:0] high;
+    logic [HIGH_WIDTH-1:0] high_next;
+    logic [COUNT_WIDTH-1:0] count_q;
+
+    assign port_events = events_q[event_offset(c) +: PORTS * WIDTH];
+
+    always_comb begin
+      sum = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        sum += SUM_WIDTH'(port_events[port]);
+      end
+    end
+
+    // The sum adds to the low bits only. The high bits are incremented from
+    // the register alone and chosen by the low carry, so the long carry chain
+    // is off the sum's path. The counter can only overflow when its high bits
+    // are all ones.
+    assign low_total = {1'b0, count_q[SUM_WIDTH-1:0]} + (SUM_WIDTH + 1)'(sum_q);
+    assign high = count_q[COUNT_WIDTH-1:SUM_WIDTH];
+    assign high_next = high + HIGH_WIDTH'(1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_q <= '0;
+        count_q <= '0;
+      end else begin
+        sum_q <= sum;
+        if (counter_clear_q[c]) begin
+          count_q <= COUNT_WIDTH'(sum_q);
+        end else if (!low_total[SUM_WIDTH]) begin
+          count_q[SUM_WIDTH-1:0] <= low_total[SUM_WIDTH-1:0];
+        end else if (&high) begin
+          count_q <= '1;
+        end else begin
+          count_q <= {high_next, low_total[SUM_WIDTH-1:0]};
+        end
+      end
+    end
+
+    assign count[c] = count_q;
+  end
+
+  // longest latency, in the same stages as the sums
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_peak[pair] = larger(latency_max_q[2 * pair], latency_max_q[2 * pair + 1]);
+    end
+    cycle_peak = larger(larger(pair_peak[0], pair_peak[1]), larger(pair_peak[2], pair_peak[3]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_peak_q <= '0;
+      peak_q <= '0;
+    end else begin
+      cycle_peak_q <= cycle_peak;
+      if (counter_clear_q[COUNT_LAT_MAX]) begin
+        peak_q <= cycle_peak_q;
+      end else if (cycle_peak_q > peak_q) begin
+        peak_q <= cycle_peak_q;
+      end
+    end
+  end
+
+  // reply header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= STATUS_OK;
-      result_q <= '0;
       reply_last_q <= '0;
     end else begin
-      case (state_q)
-        DECODE: begin
-          status_q <= status_decoded;
-          result_q <= {32'h0, register_value};
-          reply_last_q <= 2'd0;
-          if (status_decoded == STATUS_OK && operation_q == HOST_REG_READ) begin
-            reply_last_q <= 2'd1;
-          end
+      if (state_q == DECODE) begin
+        status_q <= status_decoded;
+        reply_last_q <= 2'd0;
+        if (status_decoded == STATUS_OK && operation_q == HOST_REG_READ) begin
+          reply_last_q <= 2'd1;
         end
-        COUNTER: begin
-          result_q <= {48'h0, counter_value[port_select*16 +: 16]};
+      end
+      if (state_q == RESPONSE && response_valid_q) begin
+        if (req_op_q == OP_ENTRY_READ && response_error_q) begin
+          status_q <= STATUS_PARITY;
         end
-        RESPONSE: begin
-          if (slot_valid_q[req_bank_q]) begin
-            result_q <= slot_data_q[req_bank_q];
-            if (req_op_q == OP_ENTRY_READ && slot_error_q[req_bank_q]) begin
-              status_q <= STATUS_PARITY;
-            end
-            if (req_op_q == OP_ENTRY_READ || req_op_q == OP_IMAGE_READ) begin
-              reply_last_q <= 2'd2;
-            end
-          end
+        if (req_op_q == OP_ENTRY_READ || req_op_q == OP_IMAGE_READ) begin
+          reply_last_q <= 2'd2;
         end
-        default: ;
-      endcase
+      end
     end
   end
 
@@ -339,8 +481,8 @@ module fdb_mgmt
   always_comb begin
     case (reply_index_q)
       2'd0: reply_word = {operation_q, status_q, 8'h00, address_q};
-      2'd1: reply_word = result_q[31:0];
-      default: reply_word = result_q[63:32];
+      2'd1: reply_word = response_data_q[31:0];
+      default: reply_word = response_data_q[63:32];
     endcase
   end
 
@@ -428,19 +570,25 @@ module fdb_mgmt
     end
   end
 
-  // response slots, loaded straight from the crossbar
+  // The host has one request outstanding, so the response comes from the
+  // bank of the request register. While a response is awaited the register
+  // loads that bank's slot in every cycle, which keeps the late rsp_valid
+  // off the enables of the data bits.
+  assign response_open = state_q == RESPONSE && !response_valid_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q <= '0;
-      slot_data_q <= '0;
-      slot_error_q <= '0;
+      response_valid_q <= 1'b0;
+      response_error_q <= 1'b0;
+      response_data_q <= '0;
     end else begin
-      slot_valid_q <= rsp_valid;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (rsp_valid[bank]) begin
-          slot_data_q[bank] <= rsp_data[bank*DATA_WIDTH +: DATA_WIDTH];
-          slot_error_q[bank] <= rsp_error[bank];
-        end
+      response_valid_q <= response_open ? rsp_valid[req_bank_q] : 1'b0;
+      if (state_q == DECODE) begin
+        response_data_q <= {32'h0, register_value};
+      end
+      if (response_open) begin
+        response_data_q <= rsp_data[req_bank_q*DATA_WIDTH +: DATA_WIDTH];
+        response_error_q <= rsp_error[req_bank_q];
       end
     end
   end
@@ -452,8 +600,6 @@ module fdb_mgmt
   assign host_out_last = out_last_q;
   assign enable = enable_q;
   assign default_mask = default_mask_q;
-  assign counter_index = address_q[3:0];
-  assign counter_clear = counter_clear_q;
   assign req_valid = req_valid_q;
   assign req_bank = req_bank_q;
   assign req_op = req_op_q;

@@ -82,9 +82,23 @@ module fdb_top
   // management
   logic enable;
   logic [PORTS*8-1:0] default_mask;
-  logic [3:0] counter_index;
-  logic [PORTS*16-1:0] counter_value;
-  logic [PORTS-1:0] counter_clear;
+
+  // counter events of the ports
+  logic [PORTS-1:0] event_frame;
+  logic [PORTS-1:0] event_lookup;
+  logic [PORTS-1:0] event_hit;
+  logic [PORTS-1:0] event_miss;
+  logic [PORTS-1:0] event_parity;
+  logic [PORTS-1:0] event_length;
+  logic [PORTS*3-1:0] event_late;
+  logic [PORTS-1:0] event_rx_error_write;
+  logic [PORTS-1:0] event_dropped;
+  logic [PORTS*3-1:0] latency_4;
+  logic [PORTS*3-1:0] latency_5;
+  logic [PORTS*3-1:0] latency_6;
+  logic [PORTS*3-1:0] latency_7;
+  logic [PORTS*3-1:0] latency_over;
+  logic [PORTS*5-1:0] latency_max;
 
   // frame-buffer buses between the two stations of each direction
   logic [FB_WIDTH-1:0] fbs_middle;
@@ -147,9 +161,21 @@ module fdb_top
     .rsp_data(rsp_data[0]),
     .rsp_hit(rsp_hit[0]),
     .rsp_error(rsp_error[0]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[15:0]),
-    .counter_clear(counter_clear[0])
+    .event_frame(event_frame[0]),
+    .event_lookup(event_lookup[0]),
+    .event_hit(event_hit[0]),
+    .event_miss(event_miss[0]),
+    .event_parity(event_parity[0]),
+    .event_length(event_length[0]),
+    .event_late(event_late[2:0]),
+    .event_rx_error_write(event_rx_error_write[0]),
+    .event_dropped(event_dropped[0]),
+    .latency_4(latency_4[2:0]),
+    .latency_5(latency_5[2:0]),
+    .latency_6(latency_6[2:0]),
+    .latency_7(latency_7[2:0]),
+    .latency_over(latency_over[2:0]),
+    .latency_max(latency_max[4:0])
   );
 
   fdb_port #(
@@ -184,9 +210,21 @@ module fdb_top
     .rsp_data(rsp_data[1]),
     .rsp_hit(rsp_hit[1]),
     .rsp_error(rsp_error[1]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[31:16]),
-    .counter_clear(counter_clear[1])
+    .event_frame(event_frame[1]),
+    .event_lookup(event_lookup[1]),
+    .event_hit(event_hit[1]),
+    .event_miss(event_miss[1]),
+    .event_parity(event_parity[1]),
+    .event_length(event_length[1]),
+    .event_late(event_late[5:3]),
+    .event_rx_error_write(event_rx_error_write[1]),
+    .event_dropped(event_dropped[1]),
+    .latency_4(latency_4[5:3]),
+    .latency_5(latency_5[5:3]),
+    .latency_6(latency_6[5:3]),
+    .latency_7(latency_7[5:3]),
+    .latency_over(latency_over[5:3]),
+    .latency_max(latency_max[9:5])
   );
 
   fdb_port #(
@@ -221,9 +259,21 @@ module fdb_top
     .rsp_data(rsp_data[2]),
     .rsp_hit(rsp_hit[2]),
     .rsp_error(rsp_error[2]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[47:32]),
-    .counter_clear(counter_clear[2])
+    .event_frame(event_frame[2]),
+    .event_lookup(event_lookup[2]),
+    .event_hit(event_hit[2]),
+    .event_miss(event_miss[2]),
+    .event_parity(event_parity[2]),
+    .event_length(event_length[2]),
+    .event_late(event_late[8:6]),
+    .event_rx_error_write(event_rx_error_write[2]),
+    .event_dropped(event_dropped[2]),
+    .latency_4(latency_4[8:6]),
+    .latency_5(latency_5[8:6]),
+    .latency_6(latency_6[8:6]),
+    .latency_7(latency_7[8:6]),
+    .latency_over(latency_over[8:6]),
+    .latency_max(latency_max[14:10])
   );
 
   fdb_port #(
@@ -258,9 +308,21 @@ module fdb_top
     .rsp_data(rsp_data[3]),
     .rsp_hit(rsp_hit[3]),
     .rsp_error(rsp_error[3]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[63:48]),
-    .counter_clear(counter_clear[3])
+    .event_frame(event_frame[3]),
+    .event_lookup(event_lookup[3]),
+    .event_hit(event_hit[3]),
+    .event_miss(event_miss[3]),
+    .event_parity(event_parity[3]),
+    .event_length(event_length[3]),
+    .event_late(event_late[11:9]),
+    .event_rx_error_write(event_rx_error_write[3]),
+    .event_dropped(event_dropped[3]),
+    .latency_4(latency_4[11:9]),
+    .latency_5(latency_5[11:9]),
+    .latency_6(latency_6[11:9]),
+    .latency_7(latency_7[11:9]),
+    .latency_over(latency_over[11:9]),
+    .latency_max(latency_max[19:15])
   );
 
   fdb_port #(
@@ -295,9 +357,21 @@ module fdb_top
     .rsp_data(rsp_data[4]),
     .rsp_hit(rsp_hit[4]),
     .rsp_error(rsp_error[4]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[79:64]),
-    .counter_clear(counter_clear[4])
+    .event_frame(event_frame[4]),
+    .event_lookup(event_lookup[4]),
+    .event_hit(event_hit[4]),
+    .event_miss(event_miss[4]),
+    .event_parity(event_parity[4]),
+    .event_length(event_length[4]),
+    .event_late(event_late[14:12]),
+    .event_rx_error_write(event_rx_error_write[4]),
+    .event_dropped(event_dropped[4]),
+    .latency_4(latency_4[14:12]),
+    .latency_5(latency_5[14:12]),
+    .latency_6(latency_6[14:12]),
+    .latency_7(latency_7[14:12]),
+    .latency_over(latency_over[14:12]),
+    .latency_max(latency_max[24:20])
   );
 
   fdb_port #(
@@ -332,9 +406,21 @@ module fdb_top
     .rsp_data(rsp_data[5]),
     .rsp_hit(rsp_hit[5]),
     .rsp_error(rsp_error[5]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[95:80]),
-    .counter_clear(counter_clear[5])
+    .event_frame(event_frame[5]),
+    .event_lookup(event_lookup[5]),
+    .event_hit(event_hit[5]),
+    .event_miss(event_miss[5]),
+    .event_parity(event_parity[5]),
+    .event_length(event_length[5]),
+    .event_late(event_late[17:15]),
+    .event_rx_error_write(event_rx_error_write[5]),
+    .event_dropped(event_dropped[5]),
+    .latency_4(latency_4[17:15]),
+    .latency_5(latency_5[17:15]),
+    .latency_6(latency_6[17:15]),
+    .latency_7(latency_7[17:15]),
+    .latency_over(latency_over[17:15]),
+    .latency_max(latency_max[29:25])
   );
 
   fdb_port #(
@@ -369,9 +455,21 @@ module fdb_top
     .rsp_data(rsp_data[6]),
     .rsp_hit(rsp_hit[6]),
     .rsp_error(rsp_error[6]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[111:96]),
-    .counter_clear(counter_clear[6])
+    .event_frame(event_frame[6]),
+    .event_lookup(event_lookup[6]),
+    .event_hit(event_hit[6]),
+    .event_miss(event_miss[6]),
+    .event_parity(event_parity[6]),
+    .event_length(event_length[6]),
+    .event_late(event_late[20:18]),
+    .event_rx_error_write(event_rx_error_write[6]),
+    .event_dropped(event_dropped[6]),
+    .latency_4(latency_4[20:18]),
+    .latency_5(latency_5[20:18]),
+    .latency_6(latency_6[20:18]),
+    .latency_7(latency_7[20:18]),
+    .latency_over(latency_over[20:18]),
+    .latency_max(latency_max[34:30])
   );
 
   fdb_port #(
@@ -406,9 +504,21 @@ module fdb_top
     .rsp_data(rsp_data[7]),
     .rsp_hit(rsp_hit[7]),
     .rsp_error(rsp_error[7]),
-    .counter_index(counter_index),
-    .counter_value(counter_value[127:112]),
-    .counter_clear(counter_clear[7])
+    .event_frame(event_frame[7]),
+    .event_lookup(event_lookup[7]),
+    .event_hit(event_hit[7]),
+    .event_miss(event_miss[7]),
+    .event_parity(event_parity[7]),
+    .event_length(event_length[7]),
+    .event_late(event_late[23:21]),
+    .event_rx_error_write(event_rx_error_write[7]),
+    .event_dropped(event_dropped[7]),
+    .latency_4(latency_4[23:21]),
+    .latency_5(latency_5[23:21]),
+    .latency_6(latency_6[23:21]),
+    .latency_7(latency_7[23:21]),
+    .latency_over(latency_over[23:21]),
+    .latency_max(latency_max[39:35])
   );
 
   // crossbar and host
@@ -454,9 +564,21 @@ module fdb_top
     .host_out_ready(host_out_ready),
     .enable(enable),
     .default_mask(default_mask),
-    .counter_index(counter_index),
-    .counter_value(counter_value),
-    .counter_clear(counter_clear),
+    .event_frame(event_frame),
+    .event_lookup(event_lookup),
+    .event_hit(event_hit),
+    .event_miss(event_miss),
+    .event_parity(event_parity),
+    .event_length(event_length),
+    .event_late(event_late),
+    .event_rx_error_write(event_rx_error_write),
+    .event_dropped(event_dropped),
+    .latency_4(latency_4),
+    .latency_5(latency_5),
+    .latency_6(latency_6),
+    .latency_7(latency_7),
+    .latency_over(latency_over),
+    .latency_max(latency_max),
     .req_valid(req_valid[HOST]),
     .req_bank(req_bank[HOST]),
     .req_op(req_op[HOST]),
