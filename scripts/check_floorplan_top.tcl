@@ -31,6 +31,7 @@ proc verdict {ok text} {
 # the ratio is held between 1.10 and 1.35.
 set ratio_range {1.10 1.35}
 set band_utilization_max 0.70
+set reset_register_distance 50.0
 
 # outline
 set die_width [microns [$die dx]]
@@ -91,6 +92,20 @@ foreach inst $banks {
   set clock_distance [expr {abs([microns [center x $clock]] - $corner_x) + abs([microns [center y $clock]] - $corner_y)}]
   verdict [expr {$clock_distance <= 50.0}] \
     [format "%s: clock pin %.1f um from the corner nearest the center" $name $clock_distance]
+}
+
+# bank reset registers beside the clock pins
+foreach inst $banks {
+  set register [driving_register [[$inst findITerm rst_n] getNet] 3]
+  set clock [[$inst findITerm clk] getBBox]
+  if {$register eq ""} {
+    verdict 0 "[$inst getName]: no register drives its reset"
+    continue
+  }
+  set box [$register getBBox]
+  set distance [microns [expr {abs([center x $box] - [center x $clock]) + abs([center y $box] - [center y $clock])}]]
+  verdict [expr {$distance <= $reset_register_distance}] \
+    [format "%s: reset register %.1f um from the clock pin (at most %.0f)" [$inst getName] $distance $reset_register_distance]
 }
 
 # band and channels
@@ -211,6 +226,15 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $unchecked] == 0}] "every signal pin has a side[expr {[llength $unchecked] ? ": [lrange $unchecked 0 4] have none" : ""}]"
 verdict [expr {[llength $top_layer_pins] == 0}] "no signal pin on TopMetal2"
+
+# corridors wide enough for the bus to route clean
+foreach name $bank_instances {
+  set gcells [corridor_gcells [dict get $corridors $name] [expr {[[[[ord::get_db] getTech] findLayer $bus_layer] getPitch] / double([$block getDbUnitsPerMicron])}]]
+  set fill [expr {$bus_width / double($gcells * $bus_per_gcell)}]
+  lassign [dict get $corridors $name] x0 x1
+  verdict [expr {$fill <= $bus_gcell_fill_max}] \
+    [format "%s: corridor %.2f um wide, the bus at %.0f%% of its gcells (at most %.0f%%)" $name [expr {$x1 - $x0}] [expr {100 * $fill}] [expr {100 * $bus_gcell_fill_max}]]
+}
 
 # each bus runs straight from pin to pin
 foreach {input output} {fbs_in fbs_out fbn_in fbn_out} {

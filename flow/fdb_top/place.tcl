@@ -60,17 +60,19 @@ foreach name $bank_instances {
   }
 }
 set bank_diodes $diodes
-foreach {station where} $stations {
-  set bus [dict get $where bus]
-  if {![string match *_in $bus]} {
-    continue
-  }
-  foreach bterm [$block getBTerms] {
-    if {[string match "$bus\\\[*" [$bterm getName]]} {
-      foreach load [[$bterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode [$bterm getNet] $x $y
+with_touch_lifted {
+  foreach {station where} $stations {
+    set bus [dict get $where bus]
+    if {![string match *_in $bus]} {
+      continue
+    }
+    foreach bterm [$block getBTerms] {
+      if {[string match "$bus\\\[*" [$bterm getName]]} {
+        foreach load [[$bterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            add_diode [$bterm getNet] $x $y
+          }
         }
       }
     }

@@ -8,6 +8,7 @@ read_lef $bank_lef
 read_db $stage_input
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set banks [lmap name $bank_instances {$block findInst $name}]
 lassign [band_extent] band_y0 band_y1
 lassign [channel_extent [lindex $banks 0] [lindex $banks 1]] channel_x0 channel_x1
@@ -77,6 +78,41 @@ define_pdn_grid -name bank -macro -cells $bank_master -grid_over_boundary
 add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# The bus drops from TopMetal1 to the stations in the rows at the band's
+# edges. The via stacks from Metal4 to TopMetal2 there would take its tracks,
+# so they stop at Metal4; the straps keep their other stacks.
+set cleared 0
+foreach {station where} $stations {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[string match "${station}\[./\]*" [$inst getName]]} {
+      lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+  }
+  set y0 [tcl::mathfunc::min {*}$rows]
+  set y1 [tcl::mathfunc::max {*}$rows]
+  foreach column {0 1} {
+    lassign [bank_corridor [lindex $banks $column] TopMetal1] x0 x1
+    set x0 [expr {round($x0 * $dbu)}]
+    set x1 [expr {round($x1 * $dbu)}]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] || [$sbox xMax] < $x0 || [$sbox xMin] > $x1 || [$sbox yMax] < $y0 || [$sbox yMin] > $y1} {
+            continue
+          }
+          set layers [lmap box [$sbox getViaBoxes] {[$box getTechLayer] getName}]
+          if {[lsearch -exact $layers Metal5] >= 0 || [lsearch -exact $layers TopMetal1] >= 0} {
+            odb::dbSBox_destroy $sbox
+            incr cleared
+          }
+        }
+      }
+    }
+  }
+}
+puts "supply vias above Metal4 taken out of the station rows: $cleared"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -60,3 +60,71 @@ proc band_extent {} {
 proc channel_extent {west_inst east_inst} {
   return [list [microns [[$west_inst getBBox] xMax]] [microns [[$east_inst getBBox] xMin]]]
 }
+
+# The register that drives a net, through at most depth gates.
+proc driving_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set found [driving_register [$input getNet] [expr {$depth - 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Runs the script with the protection from repair lifted, and puts it back on
+# the instances and nets that still exist by the same names.
+proc with_touch_lifted {script} {
+  set block [ord::get_db_block]
+  set insts {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend insts [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+  set result [uplevel 1 $script]
+  foreach name $insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  return $result
+}
+
+# Whole gcells of the global router that the bus may use in a corridor,
+# a track clear of each side.
+proc corridor_gcells {corridor pitch} {
+  global bus_gcell
+  lassign $corridor x0 x1
+  set first [expr {int(ceil(($x0 + $pitch) / $bus_gcell))}]
+  set last [expr {int(floor(($x1 - $pitch) / $bus_gcell)) - 1}]
+  return [expr {$last - $first + 1}]
+}

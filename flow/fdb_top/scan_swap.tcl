@@ -1,14 +1,16 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/fdb_top/settings.tcl
+source flow/fdb_top/queries.tcl
 
 read_lef $kit_tech_lef
 read_lef $kit_cell_lef
 read_lef $bank_lef
 read_db $stage_input
 
-# The stations are placed by the floorplan. The swap makes new instances, so
-# their places are noted first and given back after it.
+# The stations and the bank reset registers are placed by the floorplan. The
+# swap makes new instances, so their places are noted first and given back
+# after it.
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
@@ -17,7 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set swapped [scan_swap $scan_flops scan_en]
+set swapped [with_touch_lifted {scan_swap $scan_flops scan_en}]
 
 dict for {name place} $placed {
   lassign $place x y orientation status

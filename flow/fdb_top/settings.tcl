@@ -42,15 +42,24 @@ set clock_layer TopMetal1
 set bus_layer TopMetal1
 set bus_width 136
 
-# The global router counts two TopMetal1 tracks (3.28 um) in each 7.2 um
-# gcell, so a bus on every track overflows it over the banks. The bus is
-# spread over the whole corridor, at least 3.6 um a wire (490 um in all), and
-# each wire takes the nearest track.
-set bus_spacing 3.6
+# The global router counts two TopMetal1 tracks (3.28 um) in each of its
+# 7.2 um gcells and has no other layer over the banks, so a bus on every
+# track overflows it. The bus is spread evenly over the corridor's gcells, at
+# most two wires in each, which needs a corridor of 490 um; any more width
+# leaves gcells with one wire, where the router has room to spare.
+set bus_gcell 7.2
+set bus_per_gcell 2
+
+# With the corridor's gcells 99% full, the bus jogged over a bank in a few
+# places and the detailed router left shorts on TopMetal1 there. At 86% and
+# 87% (the two columns of a wider corridor) it routed clean, so the corridor
+# is held to 88%.
+set bus_gcell_fill_max 0.88
 
 # stations
 # Bit i of a station sits under track i of its bus; the bits share as many
 # rows as keep neighbours in a row apart by the widest scan flop.
+set station_drive {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set stations {
   u_station_south0 {bus fbs_in  column west side north}
   u_station_south1 {bus fbs_out column west side south}
@@ -86,3 +95,21 @@ set scan_strip_height 30.0
 
 # antenna protection
 set antenna_master sg13g2_antennanp
+
+# clock tree
+# The kit's fanout limit of 8 holds for the tree's leaves too.
+set clock_root_cell sg13g2_buf_16
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_fanout 8
+set clock_skew_max 0.15
+set hold_margin 0.05
+
+# routing
+# Fill cells only: the kit's decap cells break Metal1 spacing.
+set antenna_ratio_margin 30
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# supply drop estimate
+set ir_supply 1.2
+set ir_activity 0.1
+set ir_source_step 20.0

@@ -1,0 +1,61 @@
+source flow/common/kit.tcl
+source flow/fdb_top/settings.tcl
+source flow/fdb_top/queries.tcl
+
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+read_lef $bank_lef
+read_liberty [lindex [kit_libraries slow {}] 0]
+read_liberty $bank_lib_slow
+read_db $stage_input
+read_sdc $top_sdc
+kit_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set banks [lmap name $bank_instances {$block findInst $name}]
+lassign [band_extent] band_y0 band_y1
+lassign [channel_extent [lindex $banks 2] [lindex $banks 3]] channel_x0 channel_x1
+
+# root
+# The clock comes up the south channel to one driver at the band's center,
+# which the four bank clock pins, at the channel's corners, and the top's own
+# tree share.
+set center [list [expr {($channel_x0 + $channel_x1) / 2}] [expr {($band_y0 + $band_y1) / 2}]]
+set root [insert_buffer -buffer_cell $clock_root_cell -net clk -location $center \
+  -buffer_name clock_root -net_name clock_root]
+detailed_placement
+set_dont_touch $root
+set root_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+puts [format "clock root %s at (%.2f, %.2f) drives %s" [get_full_name $root] {*}$center [$root_net getName]]
+
+# tree
+clock_tree_synthesis -clk_nets [$root_net getName] -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+  -sink_clustering_size $clock_leaf_fanout -max_skew $clock_skew_max
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+
+# The constraints read after the tree count port budgets from the tree's
+# mean arrival.
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/clock_skew_tree.rpt
+report_clock_latency > $reports/clock_latency_tree.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair, function mode
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > $reports/endpoints_tree.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $reports/endpoints_tree.rpt
+
+write_db $stage_output
