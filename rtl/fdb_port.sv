@@ -38,9 +38,21 @@ module fdb_port
   input  logic [3:0]   rsp_hit,
   input  logic [3:0]   rsp_error,
 
-  input  logic [3:0]   counter_index,
-  output logic [15:0]  counter_value,
-  input  logic         counter_clear
+  output logic         event_frame,
+  output logic         event_lookup,
+  output logic         event_hit,
+  output logic         event_miss,
+  output logic         event_parity,
+  output logic         event_length,
+  output logic [2:0]   event_late,
+  output logic         event_rx_error_write,
+  output logic         event_dropped,
+  output logic [2:0]   latency_4,
+  output logic [2:0]   latency_5,
+  output logic [2:0]   latency_6,
+  output logic [2:0]   latency_7,
+  output logic [2:0]   latency_over,
+  output logic [4:0]   latency_max
 );
 
   // the input register is stage 1 of the delay line and the transmit register stage DELAY;
@@ -493,9 +505,21 @@ module fdb_port
     .answer_latency(answer_latency),
     .answer_hit(response_hit),
     .answer_error(response_error),
-    .counter_index(counter_index),
-    .counter_clear(counter_clear),
-    .counter_value(counter_value)
+    .event_frame(event_frame),
+    .event_lookup(event_lookup),
+    .event_hit(event_hit),
+    .event_miss(event_miss),
+    .event_parity(event_parity),
+    .event_length(event_length),
+    .event_late(event_late),
+    .event_rx_error_write(event_rx_error_write),
+    .event_dropped(event_dropped),
+    .latency_4(latency_4),
+    .latency_5(latency_5),
+    .latency_6(latency_6),
+    .latency_7(latency_7),
+    .latency_over(latency_over),
+    .latency_max(latency_max)
   );
 
 endmodule

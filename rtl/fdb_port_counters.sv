@@ -18,9 +18,21 @@ module fdb_port_counters
   input  logic [3:0]       answer_hit,
   input  logic [3:0]       answer_error,
 
-  input  logic [3:0]       counter_index,
-  input  logic             counter_clear,
-  output logic [15:0]      counter_value
+  output logic             event_frame,
+  output logic             event_lookup,
+  output logic             event_hit,
+  output logic             event_miss,
+  output logic             event_parity,
+  output logic             event_length,
+  output logic [2:0]       event_late,
+  output logic             event_rx_error_write,
+  output logic             event_dropped,
+  output logic [2:0]       latency_4,
+  output logic [2:0]       latency_5,
+  output logic [2:0]       latency_6,
+  output logic [2:0]       latency_7,
+  output logic [2:0]       latency_over,
+  output logic [4:0]       latency_max
 );
 
   // a frame with rx_error counts once if any of its writes was sent
@@ -39,136 +51,121 @@ module fdb_port_counters
     end
   end
 
-  // events of one cycle, registered before the counters
-  logic [COUNTERS-2:0][3:0] increment;
-  logic [COUNTERS-2:0][3:0] event_count;
-  logic [4:0]               event_max;
+  // lookup responses of several banks can meet in one cycle when an older lookup answers late,
+  // so the one-bit events keep a backlog and leave at one per cycle
+  logic [2:0] hits;
+  logic [2:0] misses;
+  logic [2:0] parities;
+  logic [2:0] hit_backlog;
+  logic [2:0] miss_backlog;
+  logic [2:0] parity_backlog;
+  logic [3:0] hit_total;
+  logic [3:0] miss_total;
+  logic [3:0] parity_total;
 
   always_comb begin
-    increment = '0;
-    increment[COUNT_FRAMES] = {3'd0, frame_event};
-    increment[COUNT_LOOKUPS] = {3'd0, lookup_sent};
-    increment[COUNT_LENGTH] = {3'd0, length_event};
-    increment[COUNT_LATE] = late_count;
-    increment[COUNT_RX_ERROR_WRITE] = {3'd0, error_write};
-    increment[COUNT_DROPPED] = {3'd0, drop_event};
+    hits = '0;
+    misses = '0;
+    parities = '0;
     for (int b = 0; b < 4; b++) begin
-      if (answer_lookup[b]) begin
-        increment[COUNT_HITS] = increment[COUNT_HITS] + {3'd0, answer_hit[b]};
-        increment[COUNT_MISSES] = increment[COUNT_MISSES] + {3'd0, !answer_hit[b]};
-        increment[COUNT_PARITY] = increment[COUNT_PARITY] + {3'd0, answer_error[b]};
+      hits = hits + {2'd0, answer_lookup[b] && answer_hit[b]};
+      misses = misses + {2'd0, answer_lookup[b] && !answer_hit[b]};
+      parities = parities + {2'd0, answer_lookup[b] && answer_error[b]};
+    end
+    hit_total = {1'b0, hit_backlog} + {1'b0, hits};
+    miss_total = {1'b0, miss_backlog} + {1'b0, misses};
+    parity_total = {1'b0, parity_backlog} + {1'b0, parities};
+  end
+
+  // up to twelve late accesses can end in one cycle, and at most seven leave
+  logic [3:0] late_backlog;
+  logic [4:0] late_total;
+  logic [2:0] late_now;
+
+  assign late_total = {1'b0, late_backlog} + {1'b0, late_count};
+  assign late_now = (late_total > 5'd7) ? 3'd7 : late_total[2:0];
+
+  // latency of this cycle's lookup and read responses
+  logic [2:0] count_4;
+  logic [2:0] count_5;
+  logic [2:0] count_6;
+  logic [2:0] count_7;
+  logic [2:0] count_over;
+  logic [4:0] maximum;
+
+  always_comb begin
+    count_4 = '0;
+    count_5 = '0;
+    count_6 = '0;
+    count_7 = '0;
+    count_over = '0;
+    maximum = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (answer_lookup[b] || answer_read[b]) begin
+        if (answer_latency[b] <= 5'd4) begin
+          count_4 = count_4 + 3'd1;
+        end else if (answer_latency[b] == 5'd5) begin
+          count_5 = count_5 + 3'd1;
+        end else if (answer_latency[b] == 5'd6) begin
+          count_6 = count_6 + 3'd1;
+        end else if (answer_latency[b] == 5'd7) begin
+          count_7 = count_7 + 3'd1;
+        end else begin
+          count_over = count_over + 3'd1;
+        end
+        if (answer_latency[b] > maximum) begin
+          maximum = answer_latency[b];
+        end
       end
     end
   end
 
-  // one-bit events, up to four responses in a cycle, up to twelve late accesses
-  logic       event_frames;
-  logic       event_lookups;
-  logic [2:0] event_hits;
-  logic [2:0] event_misses;
-  logic [2:0] event_parity;
-  logic       event_length;
-  logic [3:0] event_late;
-  logic       event_error_write;
-  logic       event_dropped;
-  logic [3:0][4:0] event_latency;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_frames <= '0;
-      event_lookups <= '0;
-      event_hits <= '0;
-      event_misses <= '0;
-      event_parity <= '0;
-      event_length <= '0;
+      event_frame <= 1'b0;
+      event_lookup <= 1'b0;
+      event_hit <= 1'b0;
+      event_miss <= 1'b0;
+      event_parity <= 1'b0;
+      event_length <= 1'b0;
       event_late <= '0;
-      event_error_write <= '0;
-      event_dropped <= '0;
-      event_latency <= '0;
+      event_rx_error_write <= 1'b0;
+      event_dropped <= 1'b0;
+      latency_4 <= '0;
+      latency_5 <= '0;
+      latency_6 <= '0;
+      latency_7 <= '0;
+      latency_over <= '0;
+      latency_max <= '0;
+      hit_backlog <= '0;
+      miss_backlog <= '0;
+      parity_backlog <= '0;
+      late_backlog <= '0;
     end else begin
-      event_frames <= increment[COUNT_FRAMES][0];
-      event_lookups <= increment[COUNT_LOOKUPS][0];
-      event_hits <= increment[COUNT_HITS][2:0];
-      event_misses <= increment[COUNT_MISSES][2:0];
-      event_parity <= increment[COUNT_PARITY][2:0];
-      event_length <= increment[COUNT_LENGTH][0];
-      event_late <= increment[COUNT_LATE];
-      event_error_write <= increment[COUNT_RX_ERROR_WRITE][0];
-      event_dropped <= increment[COUNT_DROPPED][0];
-      for (int b = 0; b < 4; b++) begin
-        event_latency[b] <= (answer_lookup[b] || answer_read[b]) ? answer_latency[b] : 5'd0;
-      end
+      event_frame <= frame_event;
+      event_lookup <= lookup_sent;
+      event_hit <= hit_total != 4'd0;
+      event_miss <= miss_total != 4'd0;
+      event_parity <= parity_total != 4'd0;
+      event_length <= length_event;
+      event_late <= late_now;
+      event_rx_error_write <= error_write;
+      event_dropped <= drop_event;
+      latency_4 <= count_4;
+      latency_5 <= count_5;
+      latency_6 <= count_6;
+      latency_7 <= count_7;
+      latency_over <= count_over;
+      latency_max <= maximum;
+      hit_backlog <= 3'(hit_total - {3'd0, hit_total != 4'd0});
+      miss_backlog <= 3'(miss_total - {3'd0, miss_total != 4'd0});
+      parity_backlog <= 3'(parity_total - {3'd0, parity_total != 4'd0});
+      late_backlog <= 4'(late_total - {2'd0, late_now});
     end
   end
 
-  always_comb begin
-    event_count = '0;
-    event_count[COUNT_FRAMES] = {3'd0, event_frames};
-    event_count[COUNT_LOOKUPS] = {3'd0, event_lookups};
-    event_count[COUNT_HITS] = {1'b0, event_hits};
-    event_count[COUNT_MISSES] = {1'b0, event_misses};
-    event_count[COUNT_PARITY] = {1'b0, event_parity};
-    event_count[COUNT_LENGTH] = {3'd0, event_length};
-    event_count[COUNT_LATE] = event_late;
-    event_count[COUNT_RX_ERROR_WRITE] = {3'd0, event_error_write};
-    event_count[COUNT_DROPPED] = {3'd0, event_dropped};
-    event_max = '0;
-    // a latency of 0 marks a slot without an answer
-    for (int b = 0; b < 4; b++) begin
-      if (event_latency[b] != 5'd0) begin
-        if (event_latency[b] <= 5'd4) begin
-          event_count[COUNT_LAT_4] = event_count[COUNT_LAT_4] + 4'd1;
-        end else if (event_latency[b] == 5'd5) begin
-          event_count[COUNT_LAT_5] = event_count[COUNT_LAT_5] + 4'd1;
-        end else if (event_latency[b] == 5'd6) begin
-          event_count[COUNT_LAT_6] = event_count[COUNT_LAT_6] + 4'd1;
-        end else if (event_latency[b] == 5'd7) begin
-          event_count[COUNT_LAT_7] = event_count[COUNT_LAT_7] + 4'd1;
-        end else begin
-          event_count[COUNT_LAT_OVER] = event_count[COUNT_LAT_OVER] + 4'd1;
-        end
-      end
-      if (event_latency[b] > event_max) begin
-        event_max = event_latency[b];
-      end
-    end
-  end
-
-  // counters, 16 bits saturating, and the 5-bit maximum latency
-  logic [COUNTERS-2:0][15:0] count;
-  logic [4:0]                count_max;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-      count_max <= '0;
-    end else begin
-      for (int c = 0; c < COUNTERS - 1; c++) begin
-        logic [16:0] sum;
-        sum = {1'b0, count[c]} + {13'd0, event_count[c]};
-        if (counter_clear && counter_index == 4'(c)) begin
-          count[c] <= '0;
-        end else if (sum[16]) begin
-          count[c] <= 16'hffff;
-        end else begin
-          count[c] <= sum[15:0];
-        end
-      end
-      if (counter_clear && counter_index == 4'(COUNT_LAT_MAX)) begin
-        count_max <= '0;
-      end else if (event_max > count_max) begin
-        count_max <= event_max;
-      end
-    end
-  end
-
-  always_comb begin
-    counter_value = '0;
-    if (counter_index == 4'(COUNT_LAT_MAX)) begin
-      counter_value = {11'd0, count_max};
-    end else if (counter_index < 4'(COUNT_LAT_MAX)) begin
-      counter_value = count[counter_index];
-    end
-  end
+  // the backlogs drain faster than lookups and deadlines can fill them
+  assert property (@(posedge clk) |answer_lookup |-> hit_total < 4'd8 && miss_total < 4'd8 && parity_total < 4'd8);
+  assert property (@(posedge clk) late_count != 4'd0 |-> late_total < 5'd23);
 
 endmodule
