@@ -93,11 +93,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # layout stages
-#   Stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell. The script reads
-#   $env(STAGE_INPUT), the previous checkpoint (the netlist for the first stage), and writes
-#   $env(STAGE_OUTPUT), build/LEVEL/N_NAME.odb. The other scripts of flow/LEVEL/ and flow/common/,
-#   but for the picture and the drop report, are the level's settings, and a change there reruns
-#   every stage.
+# stage N_NAME of LEVEL runs flow/LEVEL/NAME.tcl in the layout tool's shell, reads $env(STAGE_INPUT)
+# (the previous checkpoint, or the netlist for the first stage) and writes $env(STAGE_OUTPUT)
+# the other scripts of flow/LEVEL/ and flow/common/ are the level's settings and rerun every stage
 fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place 8_cts 9_route 10_finish
 fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
 fdb_bank_CI_STAGE := 7_place
@@ -236,7 +234,6 @@ floorplan-check-top: $(fdb_top_FINAL).def $(BANK_LEF)
 	  && { echo "the top's floorplan check passed an unmirrored bank"; exit 1; } || true
 	grep '^FLOORPLAN TOP CHECK FAIL' $(BUILD)/fdb_top/logs/floorplan_case.log
 
-# pictures of the placed levels
 # static drop of the placed bank
 .PHONY: ir-report
 ir-report: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).odb
@@ -244,6 +241,7 @@ ir-report: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).odb
 	STAGE_INPUT=$< SDC=constraints/fdb_bank.sdc REPORTS=$(BUILD)/fdb_bank/reports \
 	  $(call PNR,$(BUILD)/fdb_bank/logs/ir_report.log) flow/fdb_bank/ir_report.tcl
 
+# pictures of the placed levels
 .PHONY: pictures
 pictures: $(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE).png $(fdb_top_FINAL).png
 

@@ -37,10 +37,10 @@ set outside [at_mean_arrival clk]
 
 # crossbar budgets, out of the top's 8.0 ns cycles
 # req_*: the top's request register (0.5 ns clock to output) drives them through the crossbar's bank
-# decode and up to 1.4 mm of buffered wire, 3.2 ns at the slow corner, leaving 4.6 ns for the queue capture.
-# rsp_*: combinational from the capture register. The top needs 4.0 ns for the wire to the farthest port,
-# the requester decode and the response register's load enable, which leaves 3.8 ns for the tag compare and parity.
-# req_credit: registered here. The top's credit counters take 5.0 ns with the wire.
+# decode and up to 1.4 mm of buffered wire, 3.2 ns at the slow corner, leaving 4.6 ns for the queue capture
+# rsp_*: combinational from the capture register; the top needs 4.0 ns for the wire to the farthest port,
+# the requester decode and the response register's load enable, which leaves 3.8 ns for the tag compare and parity
+# req_credit: registered here; the top's credit counters take 5.0 ns with the wire
 set requests [get_ports {req_valid req_op req_index req_mask req_data req_id}]
 set_input_delay {*}$outside -max 3.2 $requests
 set_input_delay {*}$outside -min 0.0 $requests
@@ -54,8 +54,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports req_credit]
 
 # reset and scan
 # rst_n comes from the top's bank reset register in function and from the pin in test mode, and
-# scan_en from the pin: a quarter of the period. The chains pass the top's pins (a quarter each)
-# and the wire across the band, so scan_in and scan_out leave the bank a quarter of the period.
+# scan_en from the pin: a quarter of the period; the chains pass the top's pins (a quarter each)
+# and the wire across the band, so scan_in and scan_out leave the bank a quarter of the period
 set test_budget [expr {0.25 * $period}]
 set chain_budget [expr {0.75 * $period}]
 set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en}]

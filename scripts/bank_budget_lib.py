@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # usage: bank_budget_lib.py BANK_NETLIST SIGNOFF_CONFIG OUTPUT
-# An input budget B of the bank becomes a setup time of PERIOD - B at its pin, and an output
-# budget B a clock to output delay of PERIOD - B, so the top is left exactly its share.
+# an input budget B of the bank becomes a setup time of PERIOD - B at its pin, and an output
+# budget B a clock to output delay of PERIOD - B, so the top is left exactly its share
 import fnmatch
 import os
 import re

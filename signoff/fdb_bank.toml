@@ -22,14 +22,14 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
-# Port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc).
+# port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc)
 # req_*: the top's request register (0.5 ns clock to output), the crossbar's bank decode and up to
-# 1.4 mm of buffered wire take 3.2 ns, which leaves 4.6 ns for the queue capture.
-# rsp_*: combinational from the capture register. The top takes 4.0 ns for the wire to the farthest
-# port, the requester decode and the response register's load enable, which leaves 3.8 ns here.
-# req_credit: registered here. The top's credit counters take 5.0 ns with the wire.
-# rst_n and scan_en: a quarter of the period. scan_in and scan_out: the chains pass the top's pins
-# (a quarter each) and the wire across the band, which leaves the bank a quarter of the period.
+# 1.4 mm of buffered wire take 3.2 ns, which leaves 4.6 ns for the queue capture
+# rsp_*: combinational from the capture register; the top takes 4.0 ns for the wire to the farthest
+# port, the requester decode and the response register's load enable, which leaves 3.8 ns here
+# req_credit: registered here; the top's credit counters take 5.0 ns with the wire
+# rst_n and scan_en: a quarter of the period; scan_in and scan_out: the chains pass the top's pins
+# (a quarter each) and the wire across the band, which leaves the bank a quarter of the period
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
