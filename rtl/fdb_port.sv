@@ -168,7 +168,16 @@ module fdb_port
     .stage(middle)
   );
 
-  assign late_in = {middle[DUE-LOOKUP_DUE-1][WIDTH-2:F_TAG_FIRST+1], middle[DUE-LOOKUP_DUE-1][F_TAG_FIRST-1:0]};
+  // read bytes are spliced on the way to the last stage
+  logic        read_hit;
+  logic [7:0]  read_byte;
+
+  always_comb begin
+    late_in = {middle[DUE-LOOKUP_DUE-1][WIDTH-2:F_TAG_FIRST+1], middle[DUE-LOOKUP_DUE-1][F_TAG_FIRST-1:0]};
+    if (read_hit) begin
+      late_in[F_DATA +: 8] = read_byte;
+    end
+  end
 
   fdb_port_delay #(
     .WIDTH(WIDTH - 2),
@@ -187,7 +196,8 @@ module fdb_port
   // lookups and datagram contexts
   logic [3:0]        response_valid;
   logic [3:0][2:0]   response_id;
-  logic [3:0][63:0]  response_data;
+  logic [3:0][63:0]  slot_data;
+  logic [3:0]        slot_loaded;
   logic [3:0]        response_hit;
   logic [3:0]        response_error;
   logic [3:0][35:0]  response_entry;
@@ -219,7 +229,7 @@ module fdb_port
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      response_entry[b] = response_data[b][40:5];
+      response_entry[b] = slot_data[b][40:5];
     end
   end
 
@@ -247,6 +257,7 @@ module fdb_port
     .response_valid(response_valid),
     .response_id(response_id),
     .response_entry(response_entry),
+    .response_loaded(slot_loaded),
     .response_hit(response_hit),
     .due_valid(due_tap[F_TAG_LOOKUP_DUE]),
     .due_context(due_tap[F_TAG_CONTEXT]),
@@ -287,8 +298,6 @@ module fdb_port
   logic [3:0][3:0]   slot_older;
   logic [3:0]        slot_sent;
   logic [1:0]        reads;
-  logic              read_hit;
-  logic [7:0]        read_byte;
   logic              read_late;
   logic              read_late_context;
   logic              write_context;
@@ -321,9 +330,12 @@ module fdb_port
     .slot_older(slot_older),
     .slot_sent(slot_sent),
     .sent_id(sent_id),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
     .response_valid(response_valid),
     .response_id(response_id),
-    .response_data(response_data),
+    .slot_data(slot_data),
+    .slot_loaded(slot_loaded),
     .reads(reads),
     .lane(lane),
     .word(word),
@@ -331,11 +343,9 @@ module fdb_port
     .end_context(end_context),
     .check_data(check_tap[F_TAG_DATA]),
     .check_first(check_tap[F_TAG_FIRST]),
+    .check_final(check_tap[F_TAG_FINAL]),
+    .check_last(check_tap[F_VALID] && check_tap[F_LAST]),
     .check_context(check_tap[F_TAG_CONTEXT]),
-    .splice_data(splice_tap[F_TAG_DATA]),
-    .splice_final(splice_tap[F_TAG_FINAL]),
-    .splice_last(splice_tap[F_VALID] && splice_tap[F_LAST]),
-    .splice_context(splice_tap[F_TAG_CONTEXT]),
     .splice_hit(read_hit),
     .splice_byte(read_byte),
     .read_late(read_late),
@@ -401,12 +411,10 @@ module fdb_port
     .credit(credit),
     .rsp_valid(rsp_valid),
     .rsp_id(rsp_id),
-    .rsp_data(rsp_data),
     .rsp_hit(rsp_hit),
     .rsp_error(rsp_error),
     .response_valid(response_valid),
     .response_id(response_id),
-    .response_data(response_data),
     .response_hit(response_hit),
     .response_error(response_error),
     .pending_valid(pending_valid),
@@ -473,8 +481,6 @@ module fdb_port
     .splice_count_low(splice_tap[F_TAG_COUNT_LOW]),
     .splice_count_high(splice_tap[F_TAG_COUNT_HIGH]),
     .splice_context(splice_tap[F_TAG_CONTEXT]),
-    .read_hit(read_hit),
-    .read_byte(read_byte),
     .processed(processed),
     .on_time(on_time),
     .increment(increment),

@@ -28,6 +28,7 @@ module fdb_port_context
   input  logic [3:0]        response_valid,
   input  logic [3:0][2:0]   response_id,
   input  logic [3:0][35:0]  response_entry,
+  input  logic [3:0]        response_loaded,
   input  logic [3:0]        response_hit,
 
   input  logic              due_valid,
@@ -114,7 +115,8 @@ module fdb_port_context
 
   assign entry = response_entry[pending_bank];
   assign hit = response_hit[pending_bank];
-  assign match = sent && response_valid[pending_bank] && response_id[pending_bank] == id;
+  assign match = sent && response_valid[pending_bank] && response_loaded[pending_bank]
+                 && response_id[pending_bank] == id;
   assign entry_length = entry[ENTRY_LENGTH_HIGH-5:ENTRY_LENGTH_LOW-5];
   assign entry_offset = entry[ENTRY_OFFSET_HIGH-5:ENTRY_OFFSET_LOW-5];
   assign length_ok = lookup_length <= entry_length && {1'b0, entry_offset} <= limit;
@@ -213,6 +215,10 @@ module fdb_port_context
       end
     end
   end
+
+  // the entry of an open lookup always finds its slot open
+  assert property (@(posedge clk) sent && response_valid[pending_bank] && response_id[pending_bank] == id
+                   |-> response_loaded[pending_bank]);
 
   // a new lookup never overtakes an open one
   assert property (@(posedge clk) lookup_new |-> (!pending && !sent) || due || match);

@@ -16,13 +16,11 @@ module fdb_port_issue
 
   input  logic [3:0]        rsp_valid,
   input  logic [11:0]       rsp_id,
-  input  logic [255:0]      rsp_data,
   input  logic [3:0]        rsp_hit,
   input  logic [3:0]        rsp_error,
 
   output logic [3:0]        response_valid,
   output logic [3:0][2:0]   response_id,
-  output logic [3:0][63:0]  response_data,
   output logic [3:0]        response_hit,
   output logic [3:0]        response_error,
 
@@ -66,19 +64,17 @@ module fdb_port_issue
   localparam logic [1:0] KIND_READ = 2'd1;
   localparam logic [1:0] KIND_WRITE = 2'd2;
 
-  // response registers load in every cycle, and only a valid slot is read
+  // response fields of every slot, loaded in every cycle; the data goes to the read buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= '0;
       response_id <= '0;
-      response_data <= '0;
       response_hit <= '0;
       response_error <= '0;
     end else begin
       response_valid <= rsp_valid;
       for (int b = 0; b < 4; b++) begin
         response_id[b] <= rsp_id[3*b +: 3];
-        response_data[b] <= rsp_data[64*b +: 64];
         response_hit[b] <= rsp_hit[b];
         response_error[b] <= rsp_error[b];
       end

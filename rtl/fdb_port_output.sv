@@ -15,9 +15,6 @@ module fdb_port_output
   input  logic             splice_count_high,
   input  logic             splice_context,
 
-  input  logic             read_hit,
-  input  logic [7:0]       read_byte,
-
   input  logic [1:0]       processed,
   input  logic [1:0]       on_time,
   input  logic [1:0][1:0]  increment,
@@ -51,8 +48,6 @@ module fdb_port_output
       out_data = low_sum[7:0];
     end else if (splice_count_high) begin
       out_data = splice_data + {7'd0, carry};
-    end else if (read_hit) begin
-      out_data = read_byte;
     end
   end
 

@@ -20,9 +20,12 @@ module fdb_port_readbuf
   input  logic [3:0]        slot_sent,
   input  logic [2:0]        sent_id,
 
+  input  logic [3:0]        rsp_valid,
+  input  logic [255:0]      rsp_data,
   input  logic [3:0]        response_valid,
   input  logic [3:0][2:0]   response_id,
-  input  logic [3:0][63:0]  response_data,
+  output logic [3:0][63:0]  slot_data,
+  output logic [3:0]        slot_loaded,
 
   input  logic [1:0]        reads,
   input  logic [1:0][2:0]   lane,
@@ -32,11 +35,9 @@ module fdb_port_readbuf
 
   input  logic              check_data,
   input  logic              check_first,
+  input  logic              check_final,
+  input  logic              check_last,
   input  logic              check_context,
-  input  logic              splice_data,
-  input  logic              splice_final,
-  input  logic              splice_last,
-  input  logic              splice_context,
   output logic              splice_hit,
   output logic [7:0]        splice_byte,
   output logic              read_late,
@@ -61,7 +62,6 @@ module fdb_port_readbuf
   slot_state_t [3:0]  state;
   logic [3:0]         owner;
   logic [3:0][2:0]    id;
-  logic [3:0][63:0]   data;
 
   logic               generating;
   logic               generate_context;
@@ -116,9 +116,10 @@ module fdb_port_readbuf
   assign direct_valid = reads_now && take_first;
   assign direct_word = first_word;
 
-  // deadline of the word whose first byte is at the deadline stage. An unchecked slot of the same
-  // datagram in the word's bank holds this word, since a slot is reused only after its word was spliced.
-  // A word that no slot holds at its deadline is the next one of the generator, which skips it.
+  // deadline and splice of the byte at the deadline stage. At a word's first byte an unchecked slot
+  // of the same datagram in the word's bank holds this word, since a slot is reused only after its
+  // word was spliced. A word that no slot holds at its deadline is the next one of the generator,
+  // which skips it. The later bytes of a checked word find its slot done or late.
   logic [2:0]  check_lane;
   logic [11:0] check_word;
   logic        word_start;
@@ -126,6 +127,8 @@ module fdb_port_readbuf
   logic        check_holds;
   logic        check_on_time;
   logic        skip;
+  logic        word_holds;
+  logic        splice_release;
 
   assign check_lane = check_first ? lane[check_context] : lane_previous + 3'd1;
   assign check_word = check_first ? word[check_context] : word_previous + {11'd0, lane_previous == 3'd7};
@@ -140,17 +143,12 @@ module fdb_port_readbuf
   assign read_late = word_start && !check_on_time;
   assign read_late_context = check_context;
 
-  // splice of the byte at the last stage before the transmit register
-  logic [1:0] splice_slot;
-  logic       splice_holds;
-  logic       splice_release;
-
-  assign splice_slot = word_previous[1:0];
-  assign splice_holds = (state[splice_slot] == SLOT_DONE || state[splice_slot] == SLOT_LATE)
-                        && owner[splice_slot] == splice_context && slot_row[splice_slot] == word_previous[11:2];
-  assign splice_hit = splice_data && splice_holds && state[splice_slot] == SLOT_DONE;
-  assign splice_byte = data[splice_slot][8*lane_previous +: 8];
-  assign splice_release = splice_data && splice_holds && (lane_previous == 3'd7 || splice_final || splice_last);
+  assign word_holds = (state[check_slot] == SLOT_DONE || state[check_slot] == SLOT_LATE)
+                      && owner[check_slot] == check_context && slot_row[check_slot] == check_word[11:2];
+  assign splice_hit = check_data && (word_start ? check_on_time : word_holds && state[check_slot] == SLOT_DONE);
+  assign splice_byte = slot_data[check_slot][8*check_lane +: 8];
+  assign splice_release = check_data && (word_start ? check_holds : word_holds)
+                          && (check_lane == 3'd7 || check_final || check_last);
 
   // allocation, at most two slots in the cycle of a start
   logic        allocate_a;
@@ -228,12 +226,12 @@ module fdb_port_readbuf
           state[b] <= SLOT_PENDING;
           owner[b] <= start_context;
           slot_row[b] <= second_word[11:2];
+        end else if (splice_release && check_slot == 2'(b)) begin
+          state[b] <= SLOT_FREE;
         end else if (word_start && check_holds && check_slot == 2'(b)) begin
           state[b] <= check_on_time ? SLOT_DONE : SLOT_LATE;
         end else if (end_valid && owner[b] == end_context
                      && (state[b] == SLOT_PENDING || state[b] == SLOT_SENT || state[b] == SLOT_READY)) begin
-          state[b] <= SLOT_FREE;
-        end else if (splice_release && splice_slot == 2'(b)) begin
           state[b] <= SLOT_FREE;
         end else if (answered[b]) begin
           state[b] <= SLOT_READY;
@@ -281,13 +279,37 @@ module fdb_port_readbuf
     end
   end
 
-  // read data, one clock gate per slot
+  // Read data and lookup entries are captured straight from the crossbar, one clock gate per slot.
+  // A slot takes every response of its bank unless it holds data for the splice. A lookup answers
+  // no earlier than the cycle in which the last word of the datagram before it is spliced, so its
+  // entry always finds the slot of its bank open; slot_loaded tells the lookup that it did.
+  logic [3:0] slot_hold;
+  logic [3:0] slot_open;
+  logic [3:0] slot_load;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      slot_hold[b] = state[b] == SLOT_READY || state[b] == SLOT_DONE || answered[b];
+      slot_open[b] = !slot_hold[b] || (splice_release && check_slot == 2'(b))
+                     || (end_valid && owner[b] == end_context && (state[b] == SLOT_READY || answered[b]));
+      slot_load[b] = rsp_valid[b] && slot_open[b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_loaded <= '0;
+    end else begin
+      slot_loaded <= slot_load;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_data
     logic data_clk;
 
     fdb_clock_gate u_gate (
       .clk(clk),
-      .enable(answered[b]),
+      .enable(slot_load[b]),
       .test_enable(scan_en),
       .gated_clk(data_clk)
     );
@@ -298,11 +320,11 @@ module fdb_port_readbuf
       if (!rst_n) begin
         word_data <= '0;
       end else begin
-        word_data <= response_data[b];
+        word_data <= rsp_data[64*b +: 64];
       end
     end
 
-    assign data[b] = word_data;
+    assign slot_data[b] = word_data;
   end
 
   // the reads of a datagram are all placed before the next datagram starts
