@@ -144,22 +144,29 @@ fdb_top_FINAL := $(BUILD)/fdb_top/$(lastword $(fdb_top_STAGES))
 # views of a checkpoint
 GDS_TECH := $(PDK)/libs.tech/klayout/tech/sg13g2.lyt
 export GDS_CELLS := $(CELLS)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_NAME).gds
-$(BUILD)/fdb_top/%.gds: GDS_CELLS += $(BANK_GDS)
+$(addsuffix .gds,$(addprefix $(BUILD)/fdb_top/,$(fdb_top_STAGES))): GDS_CELLS += $(BANK_GDS)
 $(fdb_top_FINAL).gds: $(BANK_GDS)
 
 VIEW_SCRIPT := scripts/write_views.tcl
 view = VIEW_INPUT=$(1) $(2) $(call PNR,$(3)) $(VIEW_SCRIPT)
 
-$(BUILD)/%.def: $(call hashes,$(BUILD)/%.odb $(VIEW_SCRIPT))
-	$(call view,$(BUILD)/$*.odb,VIEW_DEF=$@,$@.log)
+# views are explicit targets of every stage, so that content stamps may depend on them
+STAGE_BASES := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$($(level)_STAGES)))
+
+$(addsuffix .def,$(STAGE_BASES)): %.def: $(call hashes,%.odb $(VIEW_SCRIPT))
+	$(call view,$*.odb,VIEW_DEF=$@,$@.log)
 	test -s $@
 
-$(BUILD)/%.net.v: $(call hashes,$(BUILD)/%.odb $(VIEW_SCRIPT))
-	$(call view,$(BUILD)/$*.odb,VIEW_NETLIST=$@,$@.log)
+$(addsuffix .net.v,$(STAGE_BASES)): %.net.v: $(call hashes,%.odb $(VIEW_SCRIPT))
+	$(call view,$*.odb,VIEW_NETLIST=$@,$@.log)
 	test -s $@
 
-$(BUILD)/%.gds: $(call hashes,$(BUILD)/%.odb tools/write_gds.tcl)
-	VIEW_INPUT=$(BUILD)/$*.odb VIEW_GDS=$@ GDS_TECH=$(GDS_TECH) $(call PNR,$@.log) tools/write_gds.tcl
+$(addsuffix .spef,$(STAGE_BASES)): %.spef: $(call hashes,%.odb $(VIEW_SCRIPT))
+	$(call view,$*.odb,VIEW_SPEF=$@,$@.log)
+	test -s $@
+
+$(addsuffix .gds,$(STAGE_BASES)): %.gds: $(call hashes,%.odb tools/write_gds.tcl)
+	VIEW_INPUT=$*.odb VIEW_GDS=$@ GDS_TECH=$(GDS_TECH) $(call PNR,$@.log) tools/write_gds.tcl
 	test -s $@
 
 $(BANK_GDS): $(call hashes,$(fdb_bank_FINAL).gds)
@@ -183,6 +190,15 @@ endef
 BANK_CI_VIEWS_DIR := $(BUILD)/fdb_bank/views_ci
 $(eval $(call bank_views_rule,$(BANK_VIEWS_DIR),$(fdb_bank_FINAL)))
 $(eval $(call bank_views_rule,$(BANK_CI_VIEWS_DIR),$(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE)))
+
+# hand-off: the bank's abstract, timing views and GDS, and each level's netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BANK_VIEWS) $(foreach level,$(LEVELS),$($(level)_FINAL).net.v $($(level)_FINAL).spef $($(level)_FINAL).gds)
+	@mkdir -p $(HANDOFF)
+	cp $(BANK_VIEWS) $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $($(level)_FINAL).net.v $(HANDOFF)/$(level).v; cp $($(level)_FINAL).spef $(HANDOFF)/$(level).spef; \
+	  cp $($(level)_FINAL).gds $(HANDOFF)/$(level).gds; cp constraints/$(level).sdc constraints/$(level).shift.sdc $(HANDOFF)/;)
 
 .PHONY: layout layout-fdb_bank layout-fdb_top views
 layout: layout-fdb_bank layout-fdb_top

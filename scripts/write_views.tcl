@@ -24,6 +24,12 @@ if {[info exists ::env(VIEW_NETLIST)]} {
   write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
 }
 
+if {[info exists ::env(VIEW_SPEF)]} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $::env(VIEW_SPEF)
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef $::env(VIEW_LEF)
 }
