@@ -167,13 +167,13 @@ module fdb_mgmt
   assign accept_word = transfer_in && !continuation;
   assign packet_done = accept_word && host_in_last;
 
-  // The word registers load the bus in every cycle in which they wait for
-  // their word, without host_in_valid, to keep the late input off their
-  // enables. The word counter moves on with the transfer and freezes them.
+  // the word registers load the bus in every cycle in which they wait for their word,
+  // without host_in_valid, to keep the late input off their enables; the word counter
+  // moves on with the transfer and freezes them
   assign capture_word = in_ready_q && !continuation;
 
-  // This tracker has no reset because it must follow the host stream during
-  // reset, so that the rest of a packet cut by the reset is discarded after it.
+  // no reset: the tracker follows the host stream during reset, so that the rest of a
+  // packet cut by the reset is discarded after it
   always_ff @(posedge clk) begin
     if (transfer_in) begin
       packet_open_q <= !host_in_last;
@@ -345,8 +345,7 @@ module fdb_mgmt
     end
   end
 
-  // The clear waits a cycle in a register to keep the decode off the
-  // counters' inputs.
+  // the clear waits a cycle in a register to keep the decode off the counters' inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_clear_q <= '0;
@@ -372,10 +371,9 @@ module fdb_mgmt
     end
   end
 
-  // An event reaches its counter at the third edge after the port raised it:
-  // the input register, the sum over the ports and the counter. A clear
-  // restarts the counter from the sum that arrives with it, so it loses only
-  // the events that had reached the counter.
+  // an event reaches its counter at the third edge after the port raised it (input
+  // register, sum over the ports, counter); a clear restarts the counter from the sum
+  // that arrives with it, so it loses only the events that had reached the counter
   for (genvar c = 0; c < COUNTERS - 1; c++) begin : gen_count
     localparam int WIDTH = event_width(c);
     localparam int SUM_WIDTH = WIDTH + 3;
@@ -398,10 +396,9 @@ module fdb_mgmt
       end
     end
 
-    // The sum adds to the low bits only. The high bits are incremented from
-    // the register alone and chosen by the low carry, so the long carry chain
-    // is off the sum's path. The counter can only overflow when its high bits
-    // are all ones.
+    // the sum adds to the low bits only; the high bits are incremented from the register
+    // alone and chosen by the low carry, which keeps the long carry chain off the sum's path,
+    // and the counter can overflow only while its high bits are all ones
     assign low_total = {1'b0, count_q[SUM_WIDTH-1:0]} + (SUM_WIDTH + 1)'(sum_q);
     assign high = count_q[COUNT_WIDTH-1:SUM_WIDTH];
     assign high_next = high + HIGH_WIDTH'(1);
@@ -570,10 +567,9 @@ module fdb_mgmt
     end
   end
 
-  // The host has one request outstanding, so the response comes from the
-  // bank of the request register. While a response is awaited the register
-  // loads that bank's slot in every cycle, which keeps the late rsp_valid
-  // off the enables of the data bits.
+  // the host has one request outstanding, so the response comes from the bank of the
+  // request register; while it is awaited the register loads that bank's slot in every
+  // cycle, which keeps the late rsp_valid off the enables of the data bits
   assign response_open = state_q == RESPONSE && !response_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

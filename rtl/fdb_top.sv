@@ -113,9 +113,8 @@ module fdb_top
     .reset_late_n(reset_late_n)
   );
 
-  // One register per bank releases the bank a cycle after the top. In scan
-  // test the pin bypasses it, because a scanned register would reset the
-  // bank's chains during shift.
+  // one register per bank releases the bank a cycle after the top; in scan test the pin
+  // bypasses it, because a scanned register would reset the bank's chains during shift
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bank_reset_q <= '0;
