@@ -29,12 +29,12 @@ module fdb_bank
   logic [REQUESTERS-1:0][11:0]            arrival_target;
   logic [REQUESTERS-1:0][DEPTH-1:0]       tail;
   logic [REQUESTERS-1:0][DEPTH-1:0]       enqueue;
-  logic [REQUESTERS-1:0][DEPTH-1:0]       granted_last;
   logic [REQUESTERS-1:0][DEPTH-1:0]       slot_valid;
   logic [REQUESTERS-1:0][DEPTH-1:0][11:0] slot_target;
 
-  // heads
+  // heads and grant
   logic [REQUESTERS-1:0]                  pop;
+  logic [REQUESTERS-1:0][DEPTH-1:0]       grant_slot;
   logic [REQUESTERS-1:0][DEPTH-1:0]       head;
   logic [REQUESTERS-1:0]                  head_valid;
   logic [REQUESTERS-1:0]                  head_pending;
@@ -68,11 +68,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[0]),
-    .granted_last       (granted_last[0]),
     .head               (head[0]),
     .head_valid         (head_valid[0]),
     .head_pending       (head_pending[0]),
@@ -105,11 +104,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[1]),
-    .granted_last       (granted_last[1]),
     .head               (head[1]),
     .head_valid         (head_valid[1]),
     .head_pending       (head_pending[1]),
@@ -142,11 +140,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[2]),
-    .granted_last       (granted_last[2]),
     .head               (head[2]),
     .head_valid         (head_valid[2]),
     .head_pending       (head_pending[2]),
@@ -179,11 +176,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[3]),
-    .granted_last       (granted_last[3]),
     .head               (head[3]),
     .head_valid         (head_valid[3]),
     .head_pending       (head_pending[3]),
@@ -216,11 +212,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[4]),
-    .granted_last       (granted_last[4]),
     .head               (head[4]),
     .head_valid         (head_valid[4]),
     .head_pending       (head_pending[4]),
@@ -253,11 +248,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[5]),
-    .granted_last       (granted_last[5]),
     .head               (head[5]),
     .head_valid         (head_valid[5]),
     .head_pending       (head_pending[5]),
@@ -290,11 +284,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[6]),
-    .granted_last       (granted_last[6]),
     .head               (head[6]),
     .head_valid         (head_valid[6]),
     .head_pending       (head_pending[6]),
@@ -327,11 +320,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[7]),
-    .granted_last       (granted_last[7]),
     .head               (head[7]),
     .head_valid         (head_valid[7]),
     .head_pending       (head_pending[7]),
@@ -364,11 +356,10 @@ module fdb_bank
     .all_arrival_valid  (req_valid),
     .all_arrival_target (arrival_target),
     .all_tail           (tail),
-    .all_granted_last   (granted_last),
+    .all_granted        (grant_slot),
     .all_slot_valid     (slot_valid),
     .all_slot_target    (slot_target),
     .pop                (pop[8]),
-    .granted_last       (granted_last[8]),
     .head               (head[8]),
     .head_valid         (head_valid[8]),
     .head_pending       (head_pending[8]),
@@ -384,7 +375,6 @@ module fdb_bank
   );
 
   // arbiter
-  logic [REQUESTERS-1:0][DEPTH-1:0] grant_slot;
   logic [8:0]                       grant_row;
   logic [2:0]                       write_back;
   logic [2:0]                       request_sram;

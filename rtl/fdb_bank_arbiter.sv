@@ -78,44 +78,11 @@ module fdb_bank_arbiter
     end
   end
 
-  // ports: reads before writes, oldest first; both winners are found in parallel
-  logic             any_read;
-  logic             any_port;
-  logic [PORTS-1:0] read;
-  logic [PORTS-1:0] write;
-  logic [PORTS-1:0] read_win;
-  logic [PORTS-1:0] write_win;
-  logic [PORTS-1:0] win;
-
-  assign read = eligible[PORTS-1:0] & ~head_write[PORTS-1:0];
-  assign write = eligible[PORTS-1:0] & head_write[PORTS-1:0];
-  assign any_read = |read;
-  assign any_port = |eligible[PORTS-1:0];
-
-  for (genvar a = 0; a < PORTS; a++) begin : g_win
-    logic [PORTS-1:0] read_ahead;
-    logic [PORTS-1:0] write_ahead;
-
-    for (genvar b = 0; b < PORTS; b++) begin : g_other
-      assign read_ahead[b] = read[b] && older[b][a];
-      assign write_ahead[b] = write[b] && older[b][a];
-    end
-
-    assign read_win[a] = read[a] && !(|read_ahead);
-    assign write_win[a] = write[a] && !(|write_ahead);
-  end
-
-  assign win = any_read ? read_win : write_win;
-
-  // host: last, or first after 64 cycles at the head
+  // host age
   logic [5:0] host_wait_q;
   logic       host_aged;
-  logic       host_first;
 
   assign host_aged = &host_wait_q;
-  assign host_first = eligible[HOST] && host_aged;
-  assign grant[PORTS-1:0] = win & {PORTS{!host_first}};
-  assign grant[HOST] = eligible[HOST] && (host_aged || !any_port);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,6 +92,35 @@ module fdb_bank_arbiter
     end else if (!host_aged) begin
       host_wait_q <= host_wait_q + 6'd1;
     end
+  end
+
+  // ahead[a][b]: head a goes before head b if both are eligible (reads first, then the older, the
+  // host last until aged), from registers alone so that eligibility meets it in one level
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+
+  for (genvar a = 0; a < REQUESTERS; a++) begin : g_ahead
+    for (genvar b = 0; b < REQUESTERS; b++) begin : g_over
+      if (a == b) begin : g_self
+        assign ahead[a][b] = 1'b0;
+      end else if (a == HOST) begin : g_host
+        assign ahead[a][b] = host_aged;
+      end else if (b == HOST) begin : g_port
+        assign ahead[a][b] = !host_aged;
+      end else begin : g_ports
+        assign ahead[a][b] = head_write[a] == head_write[b] ? older[a][b] : !head_write[a];
+      end
+    end
+  end
+
+  // grant to the eligible head that no other eligible head goes before
+  for (genvar a = 0; a < REQUESTERS; a++) begin : g_grant
+    logic [REQUESTERS-1:0] beaten;
+
+    for (genvar b = 0; b < REQUESTERS; b++) begin : g_by
+      assign beaten[b] = eligible[b] && ahead[b][a];
+    end
+
+    assign grant[a] = eligible[a] && !(|beaten);
   end
 
   // granted head; the pipeline reads the rest of the entry from its slot in the next cycle

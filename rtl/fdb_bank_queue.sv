@@ -27,13 +27,12 @@ module fdb_bank_queue
   input  logic [REQUESTERS-1:0]                  all_arrival_valid,
   input  logic [REQUESTERS-1:0][11:0]            all_arrival_target,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_tail,
-  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_granted_last,
+  input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_granted,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]       all_slot_valid,
   input  logic [REQUESTERS-1:0][DEPTH-1:0][11:0] all_slot_target,
 
   // head
   input  logic                                   pop,
-  output logic [DEPTH-1:0]                       granted_last,
   output logic [DEPTH-1:0]                       head,
   output logic                                   head_valid,
   output logic                                   head_pending,
@@ -87,7 +86,7 @@ module fdb_bank_queue
   assign enqueue = {DEPTH{in_valid}} & tail;
   assign granted = {DEPTH{pop}} & head;
   assign slot_valid_next = (slot_valid & ~granted) | enqueue;
-  assign single = $onehot(slot_valid);
+  assign single = slot_valid == head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,9 +94,7 @@ module fdb_bank_queue
       tail <= DEPTH'(1);
       slot_valid <= '0;
       occupied_q <= 1'b0;
-      granted_last <= '0;
     end else begin
-      granted_last <= granted;
       if (pop) begin
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
@@ -171,8 +168,8 @@ module fdb_bank_queue
       end
     end
 
-    // dependency bits: ignored from the edge that grants the slot they name, cleared at the next edge,
-    // so that the grant itself reaches no dependency bit
+    // dependency bits clear at the edge that grants the slot they name; an entry granted at the
+    // edge that queues this one is no dependency
     for (genvar q = 0; q < REQUESTERS; q++) begin : g_queue
       for (genvar t = 0; t < DEPTH; t++) begin : g_entry
         if (q == REQUESTER) begin : g_own
@@ -184,13 +181,13 @@ module fdb_bank_queue
             if (!rst_n) begin
               depend_q <= 1'b0;
             end else if (enqueue[s]) begin
-              depend_q <= depend_set[q][t];
-            end else if (all_granted_last[q][t]) begin
+              depend_q <= depend_set[q][t] && !all_granted[q][t];
+            end else if (all_granted[q][t]) begin
               depend_q <= 1'b0;
             end
           end
 
-          assign waiting[q][t] = depend_q && !all_granted_last[q][t];
+          assign waiting[q][t] = depend_q;
         end
       end
     end
@@ -203,24 +200,55 @@ module fdb_bank_queue
     assign slot_pending[s] = |waiting;
   end
 
-  // head
-  logic [OP_WIDTH-1:0] head_op;
-  logic [11:0]         head_target;
+  // class and target of the head entry in registers of their own, so that the arbiter sees no slot
+  // multiplexer and the grant only picks between the held head and the entry after it
+  function automatic logic is_write(input logic [OP_WIDTH-1:0] op);
+    return op == OP_IMAGE_WRITE || op == OP_ENTRY_WRITE;
+  endfunction
 
+  logic [DEPTH-1:0] after_head;
+  logic [DEPTH-1:0] after_valid;
+  logic             after_write;
+  logic [11:0]      after_target;
+  logic             head_write_q;
+  logic [11:0]      head_target_q;
+
+  assign after_head = {head[DEPTH-2:0], head[DEPTH-1]};
+  assign after_valid = after_head & slot_valid;
+
+  // the entry after the head, or the arriving request when that slot is empty
   always_comb begin
-    head_op = '0;
-    head_target = '0;
-    for (int s = 0; s < DEPTH; s++) begin
-      head_op |= {OP_WIDTH{head[s]}} & slot_op[s];
-      head_target |= {12{head[s]}} & slot_target[s];
+    after_write = is_write(in_op);
+    after_target = arrival_target;
+    if (|after_valid) begin
+      after_write = 1'b0;
+      after_target = '0;
+      for (int s = 0; s < DEPTH; s++) begin
+        after_write |= after_valid[s] && is_write(slot_op[s]);
+        after_target |= {12{after_valid[s]}} & slot_target[s];
+      end
+    end
+  end
+
+  // an empty queue takes the arriving request as its head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_write_q <= 1'b0;
+      head_target_q <= '0;
+    end else if (pop) begin
+      head_write_q <= after_write;
+      head_target_q <= after_target;
+    end else if (!occupied_q) begin
+      head_write_q <= is_write(in_op);
+      head_target_q <= arrival_target;
     end
   end
 
   assign head_valid = occupied_q;
   assign head_pending = |(head & slot_pending);
-  assign head_write = head_op == OP_IMAGE_WRITE || head_op == OP_ENTRY_WRITE;
-  assign head_row = head_target[8:0];
-  assign head_sram = head_target[11:9];
+  assign head_write = head_write_q;
+  assign head_row = head_target_q[8:0];
+  assign head_sram = head_target_q[11:9];
 
   // granted slot
   always_comb begin
@@ -240,7 +268,7 @@ module fdb_bank_queue
 
   // inputs that this queue does not compare against
   logic unused_inputs;
-  assign unused_inputs = ^{all_arrival_valid, all_arrival_target, all_tail, all_granted_last[REQUESTER],
+  assign unused_inputs = ^{all_arrival_valid, all_arrival_target, all_tail, all_granted[REQUESTER],
                            all_slot_valid[REQUESTER], all_slot_target[REQUESTER], depend_set[REQUESTER]};
 
 endmodule
