@@ -28,7 +28,7 @@ module fdb_bank
   // queue state shared by all queues
   logic [REQUESTERS-1:0][11:0]            arrival_target;
   logic [REQUESTERS-1:0][DEPTH-1:0]       tail;
-  logic [REQUESTERS-1:0][DEPTH-1:0]       enqueue;
+  logic [REQUESTERS-1:0][DEPTH-1:0]       vacant;
   logic [REQUESTERS-1:0][DEPTH-1:0]       slot_valid;
   logic [REQUESTERS-1:0][DEPTH-1:0][11:0] slot_target;
 
@@ -62,7 +62,7 @@ module fdb_bank
     .in_id              (req_id[0*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[0]),
     .tail               (tail[0]),
-    .enqueue            (enqueue[0]),
+    .vacant             (vacant[0]),
     .slot_valid         (slot_valid[0]),
     .slot_target        (slot_target[0]),
     .all_arrival_valid  (req_valid),
@@ -98,7 +98,7 @@ module fdb_bank
     .in_id              (req_id[1*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[1]),
     .tail               (tail[1]),
-    .enqueue            (enqueue[1]),
+    .vacant             (vacant[1]),
     .slot_valid         (slot_valid[1]),
     .slot_target        (slot_target[1]),
     .all_arrival_valid  (req_valid),
@@ -134,7 +134,7 @@ module fdb_bank
     .in_id              (req_id[2*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[2]),
     .tail               (tail[2]),
-    .enqueue            (enqueue[2]),
+    .vacant             (vacant[2]),
     .slot_valid         (slot_valid[2]),
     .slot_target        (slot_target[2]),
     .all_arrival_valid  (req_valid),
@@ -170,7 +170,7 @@ module fdb_bank
     .in_id              (req_id[3*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[3]),
     .tail               (tail[3]),
-    .enqueue            (enqueue[3]),
+    .vacant             (vacant[3]),
     .slot_valid         (slot_valid[3]),
     .slot_target        (slot_target[3]),
     .all_arrival_valid  (req_valid),
@@ -206,7 +206,7 @@ module fdb_bank
     .in_id              (req_id[4*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[4]),
     .tail               (tail[4]),
-    .enqueue            (enqueue[4]),
+    .vacant             (vacant[4]),
     .slot_valid         (slot_valid[4]),
     .slot_target        (slot_target[4]),
     .all_arrival_valid  (req_valid),
@@ -242,7 +242,7 @@ module fdb_bank
     .in_id              (req_id[5*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[5]),
     .tail               (tail[5]),
-    .enqueue            (enqueue[5]),
+    .vacant             (vacant[5]),
     .slot_valid         (slot_valid[5]),
     .slot_target        (slot_target[5]),
     .all_arrival_valid  (req_valid),
@@ -278,7 +278,7 @@ module fdb_bank
     .in_id              (req_id[6*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[6]),
     .tail               (tail[6]),
-    .enqueue            (enqueue[6]),
+    .vacant             (vacant[6]),
     .slot_valid         (slot_valid[6]),
     .slot_target        (slot_target[6]),
     .all_arrival_valid  (req_valid),
@@ -314,7 +314,7 @@ module fdb_bank
     .in_id              (req_id[7*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[7]),
     .tail               (tail[7]),
-    .enqueue            (enqueue[7]),
+    .vacant             (vacant[7]),
     .slot_valid         (slot_valid[7]),
     .slot_target        (slot_target[7]),
     .all_arrival_valid  (req_valid),
@@ -350,7 +350,7 @@ module fdb_bank
     .in_id              (req_id[8*ID_WIDTH +: ID_WIDTH]),
     .arrival_target     (arrival_target[8]),
     .tail               (tail[8]),
-    .enqueue            (enqueue[8]),
+    .vacant             (vacant[8]),
     .slot_valid         (slot_valid[8]),
     .slot_target        (slot_target[8]),
     .all_arrival_valid  (req_valid),
@@ -388,7 +388,7 @@ module fdb_bank
     .head_sram    (head_sram),
     .head_row     (head_row),
     .head         (head),
-    .enqueue      (enqueue[PORTS-1:0]),
+    .vacant       (vacant[PORTS-1:0]),
     .write_back   (write_back),
     .request_sram (request_sram),
     .grant        (pop),
@@ -465,6 +465,6 @@ module fdb_bank
 
   // the host takes no part in the age order or the read-first rule
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in, enqueue[HOST], head_write[HOST]};
+  assign unused_inputs = ^{scan_in, vacant[HOST], head_write[HOST]};
 
 endmodule

@@ -13,7 +13,7 @@ module fdb_bank_arbiter
   input  logic [REQUESTERS-1:0][2:0]          head_sram,
   input  logic [REQUESTERS-1:0][8:0]          head_row,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]    head,
-  input  logic [PORTS-1:0][DEPTH-1:0]         enqueue,
+  input  logic [PORTS-1:0][DEPTH-1:0]         vacant,
 
   // SRAMs that write back at the next edge
   input  logic [2:0]                          write_back,
@@ -30,7 +30,8 @@ module fdb_bank_arbiter
   for (genvar a = 0; a < PORTS; a++) begin : g_row
     for (genvar b = 0; b < PORTS; b++) begin : g_column
       if (a < b) begin : g_stored
-        // before_q[s][t]: slot s of queue a arrived before slot t of queue b
+        // before_q[s][t]: slot s of queue a arrived before slot t of queue b, a tie going to a.
+        // the bit follows the empty tail slots and holds the order once both are filled
         logic [DEPTH-1:0][DEPTH-1:0] before_q;
         logic [DEPTH-1:0][DEPTH-1:0] heads;
 
@@ -40,9 +41,9 @@ module fdb_bank_arbiter
           end else begin
             for (int s = 0; s < DEPTH; s++) begin
               for (int t = 0; t < DEPTH; t++) begin
-                if (enqueue[b][t]) begin
+                if (vacant[b][t]) begin
                   before_q[s][t] <= 1'b1;
-                end else if (enqueue[a][s]) begin
+                end else if (vacant[a][s]) begin
                   before_q[s][t] <= 1'b0;
                 end
               end

@@ -19,7 +19,7 @@ module fdb_bank_queue
   // own state, seen by the other queues
   output logic [11:0]                            arrival_target,
   output logic [DEPTH-1:0]                       tail,
-  output logic [DEPTH-1:0]                       enqueue,
+  output logic [DEPTH-1:0]                       vacant,
   output logic [DEPTH-1:0]                       slot_valid,
   output logic [DEPTH-1:0][11:0]                 slot_target,
 
@@ -78,6 +78,7 @@ module fdb_bank_queue
   assign arrival_target = target_of(in_op, in_index);
 
   // pointers; the arbiter sees a flag of its own rather than the widely read slot valid bits
+  logic [DEPTH-1:0] enqueue;
   logic [DEPTH-1:0] granted;
   logic [DEPTH-1:0] slot_valid_next;
   logic             occupied_q;
@@ -87,6 +88,10 @@ module fdb_bank_queue
   assign granted = {DEPTH{pop}} & head;
   assign slot_valid_next = (slot_valid & ~granted) | enqueue;
   assign single = slot_valid == head;
+
+  // the empty tail slot takes the next request; registers that note the order of arrivals load
+  // while it is empty, so that the request valid reaches none of them
+  assign vacant = tail & ~slot_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,8 +173,8 @@ module fdb_bank_queue
       end
     end
 
-    // dependency bits clear at the edge that grants the slot they name; an entry granted at the
-    // edge that queues this one is no dependency
+    // dependency bits load while the slot waits empty at the tail and clear at the edge that grants
+    // the slot they name; an entry granted at the edge that queues this one is no dependency
     for (genvar q = 0; q < REQUESTERS; q++) begin : g_queue
       for (genvar t = 0; t < DEPTH; t++) begin : g_entry
         if (q == REQUESTER) begin : g_own
@@ -180,7 +185,7 @@ module fdb_bank_queue
           always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
               depend_q <= 1'b0;
-            end else if (enqueue[s]) begin
+            end else if (vacant[s]) begin
               depend_q <= depend_set[q][t] && !all_granted[q][t];
             end else if (all_granted[q][t]) begin
               depend_q <= 1'b0;
