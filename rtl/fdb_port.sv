@@ -55,25 +55,24 @@ module fdb_port
   output logic [4:0]   latency_max
 );
 
-  // the input register is stage 1 of the delay line and the transmit register stage DELAY;
-  // a lookup is due early enough for its first read to make the splice at 4 cycles
+  // The input register is stage 1 of the delay line and the transmit register stage DELAY. Data
+  // bytes reach the write ring at stage 4, or at the lookup's deadline stage when the lookup
+  // answered after the datagram's first data byte passed stage 4.
+  localparam int RING_EARLY = 4;
   localparam int LOOKUP_DUE = DELAY - 7;
   localparam int DUE = DELAY - 2;
   localparam int SPLICE = DELAY - 1;
 
-  // fields of a delay line entry
+  // fields of a delay line entry; the final-byte tag is carried only as far as the write ring
   localparam int F_VALID = 0;
   localparam int F_DATA = 1;
   localparam int F_LAST = 9;
   localparam int F_ERROR = 10;
   localparam int F_TAG_DATA = 11;
-  localparam int F_TAG_FIRST = 12;
-  localparam int F_TAG_FINAL = 13;
-  localparam int F_TAG_COUNT_LOW = 14;
-  localparam int F_TAG_COUNT_HIGH = 15;
-  localparam int F_TAG_CONTEXT = 16;
-  localparam int F_TAG_LOOKUP_DUE = 17;
-  localparam int WIDTH = 18;
+  localparam int F_TAG_COUNT_LOW = 12;
+  localparam int F_TAG_CONTEXT = 13;
+  localparam int F_TAG_FINAL = 14;
+  localparam int WIDTH = 15;
 
   // parser at the input register
   logic        byte_valid;
@@ -81,11 +80,8 @@ module fdb_port
   logic        byte_last;
   logic        byte_error;
   logic        tag_data;
-  logic        tag_first;
   logic        tag_final;
   logic        tag_count_low;
-  logic        tag_count_high;
-  logic        tag_lookup_due;
   logic        tag_context;
   logic        lookup_new;
   logic        lookup_profinet;
@@ -116,11 +112,8 @@ module fdb_port
     .byte_last(byte_last),
     .byte_error(byte_error),
     .tag_data(tag_data),
-    .tag_first(tag_first),
     .tag_final(tag_final),
     .tag_count_low(tag_count_low),
-    .tag_count_high(tag_count_high),
-    .tag_lookup_due(tag_lookup_due),
     .tag_context(tag_context),
     .lookup_new(lookup_new),
     .lookup_profinet(lookup_profinet),
@@ -135,18 +128,14 @@ module fdb_port
     .drop_event(drop_event)
   );
 
-  // delay line from stage 2 to stage DELAY-1, with each tag carried only as far as it is read
+  // delay line from stage 2 to stage DELAY-1
   logic [WIDTH-1:0]                          line_in;
   logic [LOOKUP_DUE-2:0][WIDTH-1:0]          early;
   logic [DUE-LOOKUP_DUE-1:0][WIDTH-2:0]      middle;
-  logic [WIDTH-3:0]                          late_in;
-  logic [SPLICE-DUE-1:0][WIDTH-3:0]          late;
-  logic [WIDTH-1:0]                          due_tap;
-  logic [WIDTH-1:0]                          check_tap;
-  logic [WIDTH-1:0]                          splice_tap;
+  logic [WIDTH-2:0]                          late_in;
+  logic [SPLICE-DUE-1:0][WIDTH-2:0]          late;
 
-  assign line_in = {tag_lookup_due, tag_context, tag_count_high, tag_count_low, tag_final, tag_first,
-                    tag_data, byte_error, byte_last, byte_data, byte_valid};
+  assign line_in = {tag_final, tag_context, tag_count_low, tag_data, byte_error, byte_last, byte_data, byte_valid};
 
   fdb_port_delay #(
     .WIDTH(WIDTH),
@@ -173,14 +162,14 @@ module fdb_port
   logic [7:0]  read_byte;
 
   always_comb begin
-    late_in = {middle[DUE-LOOKUP_DUE-1][WIDTH-2:F_TAG_FIRST+1], middle[DUE-LOOKUP_DUE-1][F_TAG_FIRST-1:0]};
+    late_in = middle[DUE-LOOKUP_DUE-1];
     if (read_hit) begin
       late_in[F_DATA +: 8] = read_byte;
     end
   end
 
   fdb_port_delay #(
-    .WIDTH(WIDTH - 2),
+    .WIDTH(WIDTH - 1),
     .STAGES(SPLICE - DUE)
   ) u_delay_late (
     .clk(clk),
@@ -189,9 +178,43 @@ module fdb_port
     .stage(late)
   );
 
+  // Taps by stage. A datagram's data bytes are contiguous and datagrams lie at least twelve bytes
+  // apart, so its first data byte is the one whose older neighbour (a stage further) carries no
+  // data tag, and its last the one whose younger neighbour carries none.
+  logic [WIDTH-1:0]  ring_tap;
+  logic              ring_tap_first;
+  logic [WIDTH-1:0]  due_tap;
+  logic              due_lookup;
+  logic [WIDTH-2:0]  track_tap;
+  logic              track_first;
+  logic [WIDTH-2:0]  check_tap;
+  logic              check_first;
+  logic              check_final;
+  logic [WIDTH-2:0]  splice_tap;
+  logic              splice_count_high;
+  logic              count_low_before;
+
+  assign ring_tap = early[RING_EARLY-2];
+  assign ring_tap_first = ring_tap[F_TAG_DATA] && !early[RING_EARLY-1][F_TAG_DATA];
   assign due_tap = early[LOOKUP_DUE-2];
-  assign check_tap = {1'b0, middle[DUE-LOOKUP_DUE-1]};
-  assign splice_tap = {1'b0, late[SPLICE-DUE-1][WIDTH-3:F_TAG_FIRST], 1'b0, late[SPLICE-DUE-1][F_TAG_FIRST-1:0]};
+  // a lookup is due at the first data byte, or at the working counter when there is no data
+  assign due_lookup = (due_tap[F_TAG_DATA] || due_tap[F_TAG_COUNT_LOW]) && !middle[0][F_TAG_DATA];
+  assign track_tap = middle[DUE-LOOKUP_DUE-2];
+  assign track_first = track_tap[F_TAG_DATA] && !middle[DUE-LOOKUP_DUE-1][F_TAG_DATA];
+  assign check_tap = middle[DUE-LOOKUP_DUE-1];
+  assign check_first = check_tap[F_TAG_DATA] && !late[0][F_TAG_DATA];
+  assign check_final = check_tap[F_TAG_DATA] && !track_tap[F_TAG_DATA];
+  assign splice_tap = late[SPLICE-DUE-1];
+  // the working counter's high byte follows its low byte within the frame
+  assign splice_count_high = count_low_before && splice_tap[F_VALID];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_low_before <= 1'b0;
+    end else begin
+      count_low_before <= splice_tap[F_TAG_COUNT_LOW] && !splice_tap[F_LAST];
+    end
+  end
 
   // lookups and datagram contexts
   logic [3:0]        response_valid;
@@ -213,14 +236,16 @@ module fdb_port
   logic              end_context;
   logic              start_valid;
   logic              start_context;
-  logic [14:0]       start_offset;
-  logic [10:0]       start_length;
   logic [1:0]        start_command;
+  logic [11:0]       start_word;
+  logic [2:0]        start_lane;
+  logic [11:0]       start_last_word;
+  logic [2:0]        start_last_lane;
   logic [1:0]        processed;
   logic [1:0]        on_time;
   logic [1:0][1:0]   increment;
-  logic [1:0][2:0]   lane;
-  logic [1:0][11:0]  word;
+  logic [2:0]        lane;
+  logic [1:0]        bank;
   logic [1:0][1:0]   command;
   logic              mask_set;
   logic [7:0]        mask_value;
@@ -259,7 +284,7 @@ module fdb_port
     .response_entry(response_entry),
     .response_loaded(slot_loaded),
     .response_hit(response_hit),
-    .due_valid(due_tap[F_TAG_LOOKUP_DUE]),
+    .due_valid(due_lookup),
     .due_context(due_tap[F_TAG_CONTEXT]),
     .check_valid(check_tap[F_VALID]),
     .check_last(check_tap[F_LAST]),
@@ -267,21 +292,23 @@ module fdb_port
     .check_context(check_tap[F_TAG_CONTEXT]),
     .splice_valid(splice_tap[F_VALID]),
     .splice_last(splice_tap[F_LAST]),
-    .splice_count_high(splice_tap[F_TAG_COUNT_HIGH]),
+    .splice_count_high(splice_count_high),
     .splice_context(splice_tap[F_TAG_CONTEXT]),
     .fail(fail),
     .end_valid(end_valid),
     .end_context(end_context),
     .start_valid(start_valid),
     .start_context(start_context),
-    .start_offset(start_offset),
-    .start_length(start_length),
     .start_command(start_command),
+    .start_word(start_word),
+    .start_lane(start_lane),
+    .start_last_word(start_last_word),
+    .start_last_lane(start_last_lane),
     .processed(processed),
     .on_time(on_time),
     .increment(increment),
     .lane(lane),
-    .word(word),
+    .bank(bank),
     .command(command),
     .mask_set(mask_set),
     .mask_value(mask_value),
@@ -294,14 +321,12 @@ module fdb_port
   logic [11:0]       direct_word;
   logic              direct_sent;
   logic [3:0]        slot_valid;
-  logic [3:0][9:0]   slot_row;
-  logic [3:0][3:0]   slot_older;
+  logic [11:0]       slot_base;
   logic [3:0]        slot_sent;
   logic [1:0]        reads;
   logic              read_late;
   logic              read_late_context;
   logic              write_context;
-  logic [1:0][8:0]   order_number;
   logic [1:0]        order_block;
   logic [1:0]        write_valid;
   logic [1:0][11:0]  write_word;
@@ -319,15 +344,14 @@ module fdb_port
     .scan_en(scan_en),
     .start_valid(start_valid),
     .start_context(start_context),
-    .start_offset(start_offset),
-    .start_length(start_length),
     .start_reads(start_command[0]),
+    .start_word(start_word),
+    .start_last_word(start_last_word),
     .direct_valid(direct_valid),
     .direct_word(direct_word),
     .direct_sent(direct_sent),
     .slot_valid(slot_valid),
-    .slot_row(slot_row),
-    .slot_older(slot_older),
+    .slot_base(slot_base),
     .slot_sent(slot_sent),
     .sent_id(sent_id),
     .rsp_valid(rsp_valid),
@@ -338,12 +362,14 @@ module fdb_port
     .slot_loaded(slot_loaded),
     .reads(reads),
     .lane(lane),
-    .word(word),
+    .bank(bank),
     .end_valid(end_valid),
     .end_context(end_context),
+    .track_data(track_tap[F_TAG_DATA]),
+    .track_first(track_first),
     .check_data(check_tap[F_TAG_DATA]),
-    .check_first(check_tap[F_TAG_FIRST]),
-    .check_final(check_tap[F_TAG_FINAL]),
+    .check_first(check_first),
+    .check_final(check_final),
     .check_last(check_tap[F_VALID] && check_tap[F_LAST]),
     .check_context(check_tap[F_TAG_CONTEXT]),
     .splice_hit(read_hit),
@@ -352,7 +378,6 @@ module fdb_port
     .read_late_context(read_late_context),
     .order_context(write_context),
     .order_word(write_word),
-    .order_number(order_number),
     .order_block(order_block)
   );
 
@@ -366,17 +391,23 @@ module fdb_port
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .ring_valid(tag_data),
-    .ring_first(tag_first),
-    .ring_context(tag_context),
-    .ring_byte(byte_data),
+    .early_data(ring_tap[F_TAG_DATA]),
+    .early_first(ring_tap_first),
+    .early_final(ring_tap[F_TAG_FINAL]),
+    .early_context(ring_tap[F_TAG_CONTEXT]),
+    .early_byte(ring_tap[F_DATA +: 8]),
+    .due_data(due_tap[F_TAG_DATA]),
+    .due_final(due_tap[F_TAG_FINAL]),
+    .due_context(due_tap[F_TAG_CONTEXT]),
+    .due_byte(due_tap[F_DATA +: 8]),
     .lookup_new(lookup_new),
     .lookup_context(context_next),
     .start_valid(start_valid),
     .start_context(start_context),
-    .start_offset(start_offset),
-    .start_length(start_length),
     .start_command(start_command),
+    .start_word(start_word),
+    .start_lane(start_lane),
+    .start_last_lane(start_last_lane),
     .end_valid(end_valid),
     .end_context(end_context),
     .write_context(write_context),
@@ -386,7 +417,6 @@ module fdb_port
     .select(write_select),
     .select_data(write_data),
     .sent(write_sent),
-    .order_number(order_number),
     .order_block(order_block),
     .write_late(write_late)
   );
@@ -426,8 +456,7 @@ module fdb_port
     .new_row(lookup_row),
     .new_tag(lookup_tag),
     .slot_valid(slot_valid),
-    .slot_row(slot_row),
-    .slot_older(slot_older),
+    .slot_base(slot_base),
     .direct_valid(direct_valid),
     .direct_word(direct_word),
     .write_valid(write_valid),
@@ -467,7 +496,7 @@ module fdb_port
     late_count = {3'd0, lookup_late} + {3'd0, read_late} + {2'd0, write_late} + ticket_late;
   end
 
-  // splice, working counter and output registers
+  // working counter and output registers
   fdb_port_output #(
     .PORT(PORT)
   ) u_output (
@@ -479,7 +508,7 @@ module fdb_port
     .splice_last(splice_tap[F_LAST]),
     .splice_error(splice_tap[F_ERROR]),
     .splice_count_low(splice_tap[F_TAG_COUNT_LOW]),
-    .splice_count_high(splice_tap[F_TAG_COUNT_HIGH]),
+    .splice_count_high(splice_count_high),
     .splice_context(splice_tap[F_TAG_CONTEXT]),
     .processed(processed),
     .on_time(on_time),

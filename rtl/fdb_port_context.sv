@@ -47,14 +47,16 @@ module fdb_port_context
   output logic              end_context,
   output logic              start_valid,
   output logic              start_context,
-  output logic [14:0]       start_offset,
-  output logic [10:0]       start_length,
   output logic [1:0]        start_command,
+  output logic [11:0]       start_word,
+  output logic [2:0]        start_lane,
+  output logic [11:0]       start_last_word,
+  output logic [2:0]        start_last_lane,
   output logic [1:0]        processed,
   output logic [1:0]        on_time,
   output logic [1:0][1:0]   increment,
-  output logic [1:0][2:0]   lane,
-  output logic [1:0][11:0]  word,
+  output logic [2:0]        lane,
+  output logic [1:0]        bank,
   output logic [1:0][1:0]   command,
   output logic              mask_set,
   output logic [7:0]        mask_value,
@@ -79,8 +81,8 @@ module fdb_port_context
   logic        sent;
   logic        owner;
   logic [2:0]  id;
-  logic [10:0] lookup_length;
-  logic [15:0] limit;
+  logic        length_zero;
+  logic [10:0] length_less;
 
   // end of a datagram or of the frame at the deadline stage
   logic count_end;
@@ -112,6 +114,7 @@ module fdb_port_context
   logic [35:0] entry;
   logic [10:0] entry_length;
   logic [14:0] entry_offset;
+  logic [15:0] last_byte;
 
   assign entry = response_entry[pending_bank];
   assign hit = response_hit[pending_bank];
@@ -119,16 +122,20 @@ module fdb_port_context
                  && response_id[pending_bank] == id;
   assign entry_length = entry[ENTRY_LENGTH_HIGH-5:ENTRY_LENGTH_LOW-5];
   assign entry_offset = entry[ENTRY_OFFSET_HIGH-5:ENTRY_OFFSET_LOW-5];
-  assign length_ok = lookup_length <= entry_length && {1'b0, entry_offset} <= limit;
+
+  // L <= N and O + L <= 32768, from the datagram's last byte O + L - 1
+  assign last_byte = {1'b0, entry_offset} + {5'd0, length_less};
+  assign length_ok = length_zero || (length_less < entry_length && !last_byte[15]);
   assign due = (due_valid && due_context == owner) || (end_valid && end_context == owner);
   assign pending_valid = pending && !due;
 
   assign start_context = owner;
-  assign start_offset = entry_offset;
-  assign start_length = lookup_length;
   assign start_command = command[owner];
-  assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0
-                       && lookup_length != 11'd0;
+  assign start_word = entry_offset[14:3];
+  assign start_lane = entry_offset[2:0];
+  assign start_last_word = last_byte[14:3];
+  assign start_last_lane = last_byte[2:0];
+  assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0 && !length_zero;
 
   assign mask_set = match && hit && first[owner];
   assign mask_value = entry[ENTRY_MASK_HIGH-5:ENTRY_MASK_LOW-5];
@@ -148,13 +155,13 @@ module fdb_port_context
       on_time <= '0;
       increment <= '0;
       lane <= '0;
-      word <= '0;
+      bank <= '0;
       pending <= 1'b0;
       sent <= 1'b0;
       owner <= 1'b0;
       id <= '0;
-      lookup_length <= '0;
-      limit <= '0;
+      length_zero <= 1'b1;
+      length_less <= '0;
       pending_bank <= '0;
       pending_row <= '0;
       pending_tag <= '0;
@@ -169,8 +176,8 @@ module fdb_port_context
         sent <= 1'b0;
         processed[owner] <= hit && length_ok && !profinet[owner];
         increment[owner] <= entry[ENTRY_INCREMENT_HIGH-5:ENTRY_INCREMENT_LOW-5];
-        lane[owner] <= entry_offset[2:0];
-        word[owner] <= entry_offset[14:3];
+        lane <= entry_offset[2:0];
+        bank <= entry_offset[4:3];
       end else if (due) begin
         pending <= 1'b0;
         sent <= 1'b0;
@@ -190,8 +197,8 @@ module fdb_port_context
 
       // the length arrives after the lookup of its datagram was made
       if (length_valid) begin
-        lookup_length <= length_value;
-        limit <= 16'h8000 - {5'd0, length_value};
+        length_zero <= length_value == 11'd0;
+        length_less <= length_value - 11'd1;
       end
 
       if (lookup_new) begin
@@ -207,8 +214,8 @@ module fdb_port_context
         sent <= new_sent;
         owner <= context_next;
         id <= sent_id;
-        lookup_length <= '0;
-        limit <= 16'h8000;
+        length_zero <= 1'b1;
+        length_less <= '0;
         pending_bank <= lookup_bank;
         pending_row <= lookup_row;
         pending_tag <= lookup_tag;

@@ -33,8 +33,7 @@ module fdb_port_issue
   input  logic [8:0]        new_row,
   input  logic [21:0]       new_tag,
   input  logic [3:0]        slot_valid,
-  input  logic [3:0][9:0]   slot_row,
-  input  logic [3:0][3:0]   slot_older,
+  input  logic [11:0]       slot_base,
   input  logic              direct_valid,
   input  logic [11:0]       direct_word,
   input  logic [1:0]        write_valid,
@@ -110,23 +109,28 @@ module fdb_port_issue
   logic       new_ok;
   logic [3:0] slot_ok;
   logic [3:0] slot_pick;
+  logic [1:0] pick_offset;
+  logic [2:0] pick_slot;
+  logic [9:0] pick_row;
   logic       direct_ok;
   logic [1:0] write_ok;
 
+  // the read slots hold words slot_base-4 to slot_base-1, so the oldest is in bank slot_base[1:0]
   always_comb begin
     pending_ok = pending_valid && credit_ok[pending_bank];
     new_ok = new_valid && credit_ok[new_bank];
     for (int b = 0; b < 4; b++) begin
       slot_ok[b] = slot_valid[b] && credit_ok[b];
     end
-    for (int b = 0; b < 4; b++) begin
-      slot_pick[b] = slot_ok[b];
-      for (int j = 0; j < 4; j++) begin
-        if (slot_ok[j] && slot_older[j][b]) begin
-          slot_pick[b] = 1'b0;
-        end
+    pick_offset = 2'd3;
+    for (int i = 2; i >= 0; i--) begin
+      if (slot_ok[2'(slot_base[1:0] + 2'(i))]) begin
+        pick_offset = 2'(i);
       end
     end
+    pick_slot = {1'b0, slot_base[1:0]} + {1'b0, pick_offset};
+    pick_row = pick_slot[2] ? slot_base[11:2] : slot_base[11:2] - 10'd1;
+    slot_pick = 4'b0001 << pick_slot[1:0];
     direct_ok = direct_valid && credit_ok[direct_word[1:0]];
     for (int k = 0; k < 2; k++) begin
       write_ok[k] = write_valid[k] && credit_ok[write_word[k][1:0]];
@@ -169,12 +173,7 @@ module fdb_port_issue
   always_comb begin
     access_word = write_word[write_select];
     if (choose_slot) begin
-      access_word = '0;
-      for (int b = 0; b < 4; b++) begin
-        if (slot_pick[b]) begin
-          access_word = {slot_row[b], 2'(b)};
-        end
-      end
+      access_word = {pick_row, pick_slot[1:0]};
     end else if (choose_direct) begin
       access_word = direct_word;
     end

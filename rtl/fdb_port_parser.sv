@@ -18,11 +18,8 @@ module fdb_port_parser
   output logic        byte_last,
   output logic        byte_error,
   output logic        tag_data,
-  output logic        tag_first,
   output logic        tag_final,
   output logic        tag_count_low,
-  output logic        tag_count_high,
-  output logic        tag_lookup_due,
   output logic        tag_context,
 
   output logic        lookup_new,
@@ -124,10 +121,8 @@ module fdb_port_parser
   logic [1:0]  command;
   logic        tracked;
   logic        datagram_context;
-  logic [10:0] length;
   logic        more;
   logic [10:0] remaining;
-  logic        first_data;
 
   phase_t      phase_now;
   logic [4:0]  offset_now;
@@ -181,7 +176,7 @@ module fdb_port_parser
   assign lookup_tag = {key_type, key[31:11]};
 
   assign length_valid = keep && phase_now == PHASE_DATAGRAM && step == 4'd7 && tracked;
-  assign length_value = {in_data[2:0], length[7:0]};
+  assign length_value = {in_data[2:0], remaining[7:0]};
 
   // byte tags
   logic in_data_field;
@@ -191,11 +186,8 @@ module fdb_port_parser
   assign in_count_field = keep && phase_now == PHASE_COUNT && tracked;
 
   assign tag_data = in_data_field;
-  assign tag_first = in_data_field && first_data;
   assign tag_final = in_data_field && remaining == 11'd1;
   assign tag_count_low = in_count_field && step == 4'd0;
-  assign tag_count_high = in_count_field && step == 4'd1;
-  assign tag_lookup_due = tag_first || (tag_count_low && length == 11'd0);
   assign tag_context = datagram_context;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,10 +205,8 @@ module fdb_port_parser
       command <= '0;
       tracked <= 1'b0;
       datagram_context <= 1'b0;
-      length <= '0;
       more <= 1'b0;
       remaining <= '0;
-      first_data <= 1'b0;
     end else if (keep) begin
       frame_enable <= enable_now;
       frame_looked_up <= looked_up_now || lookup_new;
@@ -274,16 +264,14 @@ module fdb_port_parser
               tracked <= lookup_new;
               datagram_context <= context_next;
             end
-            4'd6: length[7:0] <= in_data;
+            4'd6: remaining[7:0] <= in_data;
             4'd7: begin
-              length[10:8] <= in_data[2:0];
+              remaining[10:8] <= in_data[2:0];
               more <= in_data[7];
             end
             4'd9: begin
               step <= '0;
-              remaining <= length;
-              first_data <= 1'b1;
-              phase <= (length == 11'd0) ? PHASE_COUNT : PHASE_DATA;
+              phase <= (remaining == 11'd0) ? PHASE_COUNT : PHASE_DATA;
             end
             default: ;
           endcase
@@ -291,7 +279,6 @@ module fdb_port_parser
 
         PHASE_DATA: begin
           remaining <= remaining - 11'd1;
-          first_data <= 1'b0;
           step <= '0;
           if (remaining == 11'd1) begin
             phase <= PHASE_COUNT;

@@ -7,16 +7,15 @@ module fdb_port_readbuf
 
   input  logic              start_valid,
   input  logic              start_context,
-  input  logic [14:0]       start_offset,
-  input  logic [10:0]       start_length,
   input  logic              start_reads,
+  input  logic [11:0]       start_word,
+  input  logic [11:0]       start_last_word,
 
   output logic              direct_valid,
   output logic [11:0]       direct_word,
   input  logic              direct_sent,
   output logic [3:0]        slot_valid,
-  output logic [3:0][9:0]   slot_row,
-  output logic [3:0][3:0]   slot_older,
+  output logic [11:0]       slot_base,
   input  logic [3:0]        slot_sent,
   input  logic [2:0]        sent_id,
 
@@ -28,11 +27,13 @@ module fdb_port_readbuf
   output logic [3:0]        slot_loaded,
 
   input  logic [1:0]        reads,
-  input  logic [1:0][2:0]   lane,
-  input  logic [1:0][11:0]  word,
+  input  logic [2:0]        lane,
+  input  logic [1:0]        bank,
   input  logic              end_valid,
   input  logic              end_context,
 
+  input  logic              track_data,
+  input  logic              track_first,
   input  logic              check_data,
   input  logic              check_first,
   input  logic              check_final,
@@ -45,11 +46,12 @@ module fdb_port_readbuf
 
   input  logic              order_context,
   input  logic [1:0][11:0]  order_word,
-  input  logic [1:0][8:0]   order_number,
   output logic [1:0]        order_block
 );
 
-  // one slot per bank, so consecutive words of a datagram take consecutive slots
+  // One slot per bank, so consecutive words of a datagram take consecutive slots. The generator
+  // places words in order and one datagram's slots are free before the next one starts, so the
+  // slots hold words slot_base-4 to slot_base-1, the oldest in bank slot_base[1:0].
   typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_PENDING,
@@ -63,22 +65,18 @@ module fdb_port_readbuf
   logic [3:0]         owner;
   logic [3:0][2:0]    id;
 
+  // generator of the words after the first two of a datagram
   logic               generating;
   logic               generate_context;
-  logic [11:0]        generate_base;
-  logic [8:0]         generate_count;
-  logic [2:0]         generate_lane;
-  logic [10:0]        generate_length;
-  logic [8:0]         generate_words;
   logic [11:0]        generate_word;
+  logic [11:0]        generate_last;
   logic               generate_left;
+  logic               generate_end;
 
-  assign generate_words = 9'(({8'd0, generate_lane} + {1'b0, generate_length} + 12'd7) >> 3);
-  assign generate_word = generate_base + {3'd0, generate_count};
-  assign generate_left = generating && generate_count < generate_words;
-
-  logic [2:0]         lane_previous;
-  logic [11:0]        word_previous;
+  // the last word of the image is word 4095, so the generator stops at its last word, not after it
+  assign generate_left = generating;
+  assign generate_end = generate_word == generate_last;
+  assign slot_base = generate_word;
 
   logic [3:0]         slot_free;
   logic [3:0]         answered;
@@ -91,7 +89,7 @@ module fdb_port_readbuf
   end
 
   // start of the reads of a processed datagram
-  logic [11:0] first_word;
+  logic        reads_now;
   logic        two_words;
   logic [11:0] second_word;
   logic [1:0]  first_slot;
@@ -99,80 +97,82 @@ module fdb_port_readbuf
   logic        take_first;
   logic        take_second;
 
-  logic        reads_now;
-
   assign reads_now = start_valid && start_reads;
-  assign first_word = start_offset[14:3];
-  assign two_words = start_length > 11'(4'd8 - {1'b0, start_offset[2:0]});
-  assign second_word = first_word + 12'd1;
-  assign first_slot = first_word[1:0];
+  assign two_words = start_last_word != start_word;
+  assign second_word = start_word + 12'd1;
+  assign first_slot = start_word[1:0];
   assign second_slot = second_word[1:0];
   assign take_first = slot_free[first_slot];
   assign take_second = take_first && two_words && slot_free[second_slot];
-
-  logic [1:0] taken;
-
-  assign taken = {take_second, take_first && !take_second};
   assign direct_valid = reads_now && take_first;
-  assign direct_word = first_word;
+  assign direct_word = start_word;
 
-  // deadline and splice of the byte at the deadline stage. At a word's first byte an unchecked slot
-  // of the same datagram in the word's bank holds this word, since a slot is reused only after its
-  // word was spliced. A word that no slot holds at its deadline is the next one of the generator,
-  // which skips it. The later bytes of a checked word find its slot done or late.
+  // lane and bank of the data byte at the deadline stage, set as it leaves the stage before
   logic [2:0]  check_lane;
-  logic [11:0] check_word;
-  logic        word_start;
   logic [1:0]  check_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_lane <= '0;
+      check_slot <= '0;
+    end else if (track_data) begin
+      if (track_first) begin
+        check_lane <= lane;
+        check_slot <= bank;
+      end else begin
+        check_lane <= check_lane + 3'd1;
+        check_slot <= check_slot + {1'b0, check_lane == 3'd7};
+      end
+    end
+  end
+
+  // Deadline and splice at the deadline stage. At a word's first byte an unchecked slot of the
+  // same datagram in the word's bank holds this word, since a slot is reused only after its word
+  // was spliced. A word that no slot holds at its deadline is the next one of the generator,
+  // which skips it. The later bytes of a checked word find its slot done or late, and it is
+  // freed at the word's last byte.
+  logic        word_start;
   logic        check_holds;
   logic        check_on_time;
-  logic        skip;
   logic        word_holds;
+  logic        skip;
   logic        splice_release;
 
-  assign check_lane = check_first ? lane[check_context] : lane_previous + 3'd1;
-  assign check_word = check_first ? word[check_context] : word_previous + {11'd0, lane_previous == 3'd7};
-  assign word_start = check_data && reads[check_context] && (check_first || lane_previous == 3'd7);
-  assign check_slot = check_word[1:0];
+  assign word_start = check_data && reads[check_context] && (check_first || check_lane == 3'd0);
   assign check_holds = (state[check_slot] == SLOT_PENDING || state[check_slot] == SLOT_SENT
                         || state[check_slot] == SLOT_READY)
                        && owner[check_slot] == check_context;
   assign check_on_time = check_holds && (state[check_slot] == SLOT_READY || answered[check_slot]);
+  assign word_holds = (state[check_slot] == SLOT_DONE || state[check_slot] == SLOT_LATE)
+                      && owner[check_slot] == check_context;
   assign skip = word_start && !check_holds && generate_left && generate_context == check_context;
 
   assign read_late = word_start && !check_on_time;
   assign read_late_context = check_context;
 
-  assign word_holds = (state[check_slot] == SLOT_DONE || state[check_slot] == SLOT_LATE)
-                      && owner[check_slot] == check_context && slot_row[check_slot] == check_word[11:2];
-  assign splice_hit = check_data && (word_start ? check_on_time : word_holds && state[check_slot] == SLOT_DONE);
+  assign splice_hit = check_data && reads[check_context]
+                      && (word_start ? check_on_time : word_holds && state[check_slot] == SLOT_DONE);
   assign splice_byte = slot_data[check_slot][8*check_lane +: 8];
-  assign splice_release = check_data && (word_start ? check_holds : word_holds)
+  assign splice_release = check_data && reads[check_context] && (word_start ? check_holds : word_holds)
                           && (check_lane == 3'd7 || check_final || check_last);
 
   // allocation, at most two slots in the cycle of a start
   logic        allocate_a;
   logic [1:0]  allocate_a_slot;
-  logic [9:0]  allocate_a_row;
   logic        allocate_a_sent;
   logic        allocate_b;
-  logic [1:0]  allocate_b_slot;
   logic        generate_step;
 
-  assign generate_step = !reads_now && generate_left && !skip
-                         && slot_free[generate_word[1:0]];
+  assign generate_step = !reads_now && generate_left && !skip && slot_free[generate_word[1:0]];
 
   always_comb begin
     allocate_a = 1'b0;
     allocate_a_slot = generate_word[1:0];
-    allocate_a_row = generate_word[11:2];
     allocate_a_sent = 1'b0;
     allocate_b = 1'b0;
-    allocate_b_slot = second_slot;
     if (reads_now) begin
       allocate_a = take_first;
       allocate_a_slot = first_slot;
-      allocate_a_row = first_word[11:2];
       allocate_a_sent = direct_sent;
       allocate_b = take_second;
     end else if (generate_step) begin
@@ -189,14 +189,14 @@ module fdb_port_readbuf
     end
   end
 
-  // own read before own write
+  // Own read before own write. A pending slot in the write's bank blocks it even when it holds a
+  // later word, which only delays the write behind a read that goes first anyway.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [1:0] s;
       s = order_word[k][1:0];
-      order_block[k] = (state[s] == SLOT_PENDING && owner[s] == order_context
-                        && slot_row[s] == order_word[k][11:2])
-                       || (generate_left && generate_context == order_context && generate_count <= order_number[k]);
+      order_block[k] = (state[s] == SLOT_PENDING && owner[s] == order_context)
+                       || (generate_left && generate_context == order_context && generate_word <= order_word[k]);
     end
   end
 
@@ -205,27 +205,19 @@ module fdb_port_readbuf
       state <= {4{SLOT_FREE}};
       owner <= '0;
       id <= '0;
-      slot_row <= '0;
-      slot_older <= '0;
       generating <= 1'b0;
       generate_context <= 1'b0;
-      generate_base <= '0;
-      generate_count <= '0;
-      generate_lane <= '0;
-      generate_length <= '0;
-      lane_previous <= '0;
-      word_previous <= '0;
+      generate_word <= '0;
+      generate_last <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (allocate_a && allocate_a_slot == 2'(b)) begin
           state[b] <= allocate_a_sent ? SLOT_SENT : SLOT_PENDING;
           owner[b] <= reads_now ? start_context : generate_context;
-          slot_row[b] <= allocate_a_row;
           id[b] <= sent_id;
-        end else if (allocate_b && allocate_b_slot == 2'(b)) begin
+        end else if (allocate_b && second_slot == 2'(b)) begin
           state[b] <= SLOT_PENDING;
           owner[b] <= start_context;
-          slot_row[b] <= second_word[11:2];
         end else if (splice_release && check_slot == 2'(b)) begin
           state[b] <= SLOT_FREE;
         end else if (word_start && check_holds && check_slot == 2'(b)) begin
@@ -241,40 +233,19 @@ module fdb_port_readbuf
         end
       end
 
-      if (allocate_a) begin
-        for (int j = 0; j < 4; j++) begin
-          slot_older[allocate_a_slot][j] <= 1'b0;
-          if (2'(j) != allocate_a_slot) begin
-            slot_older[j][allocate_a_slot] <= 1'b1;
-          end
-        end
-      end
-      if (allocate_b) begin
-        for (int j = 0; j < 4; j++) begin
-          slot_older[allocate_b_slot][j] <= 1'b0;
-          if (2'(j) != allocate_b_slot) begin
-            slot_older[j][allocate_b_slot] <= 1'b1;
-          end
-        end
-      end
-
       if (end_valid && generate_context == end_context) begin
         generating <= 1'b0;
       end
       if (reads_now) begin
-        generating <= 1'b1;
+        generating <= !take_first || (take_second ? start_last_word != second_word : two_words);
         generate_context <= start_context;
-        generate_base <= first_word;
-        generate_count <= {7'd0, taken};
-        generate_lane <= start_offset[2:0];
-        generate_length <= start_length;
+        generate_word <= take_second ? second_word + 12'd1 : take_first ? second_word : start_word;
+        generate_last <= start_last_word;
       end else if (skip || generate_step) begin
-        generate_count <= generate_count + 9'd1;
-      end
-
-      if (check_data) begin
-        lane_previous <= check_lane;
-        word_previous <= check_word;
+        generate_word <= generate_word + 12'd1;
+        if (generate_end) begin
+          generating <= 1'b0;
+        end
       end
     end
   end
