@@ -263,14 +263,15 @@ foreach {station where} $stations {
     if {[string match "${station}\[./\]*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
       incr flops
       set box [$inst getBBox]
-      set x [microns [center x $box]]
+      set bus_pin [expr {[string match *_in [dict get $where bus]] ? "D" : "Q"}]
+      set x [microns [center x [[$inst findITerm $bus_pin] getBBox]]]
       if {$x < $x0 || $x > $x1 || [microns [$box yMin]] < $band_y0 || [microns [$box yMax]] > $band_y1} {
         incr outside
       }
     }
   }
   verdict [expr {$flops == $bus_width && $outside == 0}] \
-    "$station: $flops registers, $outside centered outside the band under the corridor of $corridor_bank"
+    "$station: $flops registers, $outside with their bus pin outside the band under the corridor of $corridor_bank"
 }
 
 # layers: the flow's settings and the supply on TopMetal2; routed wires are

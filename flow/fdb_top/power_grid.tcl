@@ -49,6 +49,17 @@ foreach {x0 x1} $stretches {
   puts [format "TopMetal1 straps from x %.2f, %d pairs" [expr {$x0 + $width}] $pairs]
 }
 
+# One pair of TopMetal1 straps runs the whole height of the channels, the
+# only place where the top has TopMetal1 across the banks' edges. It joins the
+# TopMetal2 straps over the banks to the band's grid, which would otherwise
+# stand apart from them.
+set width [dict get $channel_strap width]
+set margin [dict get $channel_strap margin]
+add_pdn_stripe -grid band -layer TopMetal1 -width $width -pitch [expr {4 * ($channel_x1 - $channel_x0)}] \
+  -spacing [expr {$channel_x1 - $channel_x0 - 2 * ($width + $margin)}] -offset [expr {$channel_x0 + $margin}] \
+  -number_of_straps 1
+puts [format "TopMetal1 straps in the channels at x %.2f and %.2f" [expr {$channel_x0 + $margin}] [expr {$channel_x1 - $margin - $width}]]
+
 # Under the corridors, where the bus keeps TopMetal1, Metal4 straps take the
 # rails' current and rise to TopMetal2 through via stacks. The rails alone
 # dropped 66 mV across a corridor of 500 um.
