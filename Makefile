@@ -278,6 +278,9 @@ $(BUILD)/eq/fdb_bank.ok: $(call hashes,$(BANK_CI).net.v $(BANK_RTL) $(BUILD)/fdb
 	$(call EQUIV,fdb_bank,$(BUILD)/eq/fdb_bank,$(BANK_CI).net.v,$(BUILD)/fdb_bank/1_synth/stages,$(BANK_RTL),$(LIB_SLOW) $(SRAM_LIB_SLOW))
 	touch $@
 
+# protocol and pipeline models, outside CI
+include model/model.mk
+
 # testbench on the RTL, outside sign-off
 PLUSARGS ?= +test=workload
 
