@@ -4,6 +4,7 @@ SHELL := bash
 .SECONDARY:
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
+.DEFAULT_GOAL := all
 
 BUILD := build
 THREADS ?= 4
