@@ -35,9 +35,10 @@ model_runs := \
   pipe-no-writeback-stall \
   pipe-wait-limit-5
 
-.PHONY: model $(addprefix model-,$(model_runs))
+.PHONY: model model-arbiter model-arbiter-self-test model-arbiter-self-test-posted \
+  $(addprefix model-,$(model_runs))
 
-model: $(addprefix model-,$(model_runs))
+model: $(addprefix model-,$(model_runs)) model-arbiter
 
 # protocol
 model-messages:
@@ -82,5 +83,16 @@ model-pipe-no-writeback-stall:
 	$(model_check) -s WRITEBACK_STALL=false -e "image SRAM read and write-back at one edge" pipe_no_writeback_stall $(pipe_model)
 model-pipe-wait-limit-5:
 	$(model_check) -s WAIT_LIMIT=5 -e "queue head waits beyond the limit" pipe_wait_limit_5 $(pipe_model)
+
+# arbiter cycle model
+model-arbiter-self-test:
+	python3 model/arbiter_model.py --self-test
+model-arbiter-self-test-posted:
+	! python3 model/arbiter_model.py --self-test --posted-writeback
+model-arbiter: model-arbiter-self-test model-arbiter-self-test-posted
+	mkdir -p $(MODEL_BUILD)
+	python3 model/arbiter_model.py > $(MODEL_BUILD)/arbiter.txt
+	python3 model/arbiter_model.py --posted-writeback > $(MODEL_BUILD)/arbiter_posted.txt
+	cat $(MODEL_BUILD)/arbiter.txt $(MODEL_BUILD)/arbiter_posted.txt
 
 .DEFAULT_GOAL := $(model_default_goal)
