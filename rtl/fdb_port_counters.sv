@@ -77,21 +77,26 @@ module fdb_port_counters
     parity_total = {1'b0, parity_backlog} + {1'b0, parities};
   end
 
-  // up to twelve late accesses can end in one cycle, and at most seven leave
+  // Up to twelve late accesses can end in one cycle, and at most seven leave. The count is
+  // registered first, because it ends a long path through the request choice.
+  logic [3:0] late_input;
   logic [3:0] late_backlog;
   logic [4:0] late_total;
   logic [2:0] late_now;
 
-  assign late_total = {1'b0, late_backlog} + {1'b0, late_count};
+  assign late_total = {1'b0, late_backlog} + {1'b0, late_input};
   assign late_now = (late_total > 5'd7) ? 3'd7 : late_total[2:0];
 
-  // latency of this cycle's lookup and read responses
-  logic [2:0] count_4;
-  logic [2:0] count_5;
-  logic [2:0] count_6;
-  logic [2:0] count_7;
-  logic [2:0] count_over;
-  logic [4:0] maximum;
+  // latency of this cycle's lookup and read responses, 0 for a slot without one
+  logic [3:0][4:0] latency;
+  logic [2:0]      count_4;
+  logic [2:0]      count_5;
+  logic [2:0]      count_6;
+  logic [2:0]      count_7;
+  logic [2:0]      count_over;
+  logic [4:0]      maximum_low;
+  logic [4:0]      maximum_high;
+  logic [4:0]      maximum;
 
   always_comb begin
     count_4 = '0;
@@ -99,25 +104,26 @@ module fdb_port_counters
     count_6 = '0;
     count_7 = '0;
     count_over = '0;
-    maximum = '0;
     for (int b = 0; b < 4; b++) begin
-      if (answer_lookup[b] || answer_read[b]) begin
-        if (answer_latency[b] <= 5'd4) begin
+      latency[b] = (answer_lookup[b] || answer_read[b]) ? answer_latency[b] : 5'd0;
+      if (latency[b] != 5'd0) begin
+        if (latency[b] <= 5'd4) begin
           count_4 = count_4 + 3'd1;
-        end else if (answer_latency[b] == 5'd5) begin
+        end else if (latency[b] == 5'd5) begin
           count_5 = count_5 + 3'd1;
-        end else if (answer_latency[b] == 5'd6) begin
+        end else if (latency[b] == 5'd6) begin
           count_6 = count_6 + 3'd1;
-        end else if (answer_latency[b] == 5'd7) begin
+        end else if (latency[b] == 5'd7) begin
           count_7 = count_7 + 3'd1;
         end else begin
           count_over = count_over + 3'd1;
         end
-        if (answer_latency[b] > maximum) begin
-          maximum = answer_latency[b];
-        end
       end
     end
+    // a tree of two levels, not a chain of four
+    maximum_low = (latency[1] > latency[0]) ? latency[1] : latency[0];
+    maximum_high = (latency[3] > latency[2]) ? latency[3] : latency[2];
+    maximum = (maximum_high > maximum_low) ? maximum_high : maximum_low;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,6 +146,7 @@ module fdb_port_counters
       hit_backlog <= '0;
       miss_backlog <= '0;
       parity_backlog <= '0;
+      late_input <= '0;
       late_backlog <= '0;
     end else begin
       event_frame <= frame_event;
@@ -160,12 +167,13 @@ module fdb_port_counters
       hit_backlog <= 3'(hit_total - {3'd0, hit_total != 4'd0});
       miss_backlog <= 3'(miss_total - {3'd0, miss_total != 4'd0});
       parity_backlog <= 3'(parity_total - {3'd0, parity_total != 4'd0});
+      late_input <= late_count;
       late_backlog <= 4'(late_total - {2'd0, late_now});
     end
   end
 
   // the backlogs drain faster than lookups and deadlines can fill them
   assert property (@(posedge clk) |answer_lookup |-> hit_total < 4'd8 && miss_total < 4'd8 && parity_total < 4'd8);
-  assert property (@(posedge clk) late_count != 4'd0 |-> late_total < 5'd23);
+  assert property (@(posedge clk) late_input != 4'd0 |-> late_total < 5'd23);
 
 endmodule

@@ -91,9 +91,12 @@ module fdb_port_issue
   logic            id_free;
   logic [2:0]      free_id;
 
+  logic [3:0]      credit_spent;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      credit_ok[b] = credit_count[b] != 3'd0;
+      credit_spent[b] = req_valid && req_bank == 2'(b);
+      credit_ok[b] = credit_count[b] > {2'd0, credit_spent[b]};
     end
     id_free = !(&ticket_busy);
     free_id = '0;
@@ -239,6 +242,7 @@ module fdb_port_issue
     end
   end
 
+  // the request register spends its credit at the edge after it loads, and credit_ok counts it before
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -246,7 +250,7 @@ module fdb_port_issue
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        credit_count[b] <= credit_count[b] - {2'd0, grant && next_bank == 2'(b)} + {2'd0, credit[b]};
+        credit_count[b] <= credit_count[b] - {2'd0, credit_spent[b]} + {2'd0, credit[b]};
       end
     end
   end
