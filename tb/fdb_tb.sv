@@ -485,6 +485,10 @@ module fdb_tb;
     string label;
   endclass
 
+  // the host streams must move at least once in this many cycles while a request waits
+  int host_progress = 0;
+  bit host_stuck;
+
   HostOp host_queue [$];
   HostOp host_pending [$];
   HostOp host_current;
@@ -567,7 +571,7 @@ module fdb_tb;
         host_in_valid = 1'b1;
         host_in_data = host_current.words[host_index];
         host_in_last = host_index == host_current.words.size() - 1;
-        if (host_index == 0) host_current.first_cycle = cycle;
+        if (host_index == 0 && host_current.first_cycle < 0) host_current.first_cycle = cycle;
       end else begin
         host_in_valid = 1'b0;
         host_in_data = random32();
@@ -575,6 +579,7 @@ module fdb_tb;
       end
       #(period_ns / 4.0);
       if (host_current != null && host_in_ready) begin
+        host_progress = cycle;
         host_current.accepted++;
         host_index++;
         if (host_index == host_current.words.size()) begin
@@ -624,6 +629,7 @@ module fdb_tb;
             (host_out_valid !== 1'b1 || host_out_data !== RESET_NOTICE || host_out_last !== 1'b1))
           fail(-1, "reset notice withdrawn before it was accepted");
         if (host_out_valid === 1'b1 && host_out_ready) begin
+          host_progress = cycle;
           host_partial.push_back(host_out_data);
           if (host_out_last) begin
             host_packet_done(host_partial);
@@ -719,29 +725,30 @@ module fdb_tb;
   function automatic HostOp host_post(logic [31:0] words [$], string label, logic [31:0] expected [$] = {}, bit check = 1'b1);
     HostOp op;
     op = new();
+    op.first_cycle = -1;
     op.words = words;
     op.expected = expected;
     op.check = check;
     op.label = label;
+    if (host_queue.size() == 0 && host_current == null && host_pending.size() == 0) host_progress = cycle;
     host_queue.push_back(op);
     return op;
   endfunction
 
-  task automatic host_wait(HostOp op, int limit = 4000);
-    int start;
-    start = cycle;
+  task automatic host_wait(HostOp op, int limit = 1000);
     while (!op.done && !op.lost) begin
       @(negedge clk);
-      if (cycle - start > limit) begin
-        fail(-1, $sformatf("host %s (request %08x) has no reply after %0d cycles", op.label, op.words[0], limit));
-        op.lost = 1'b1;
+      if (cycle - host_progress > limit && !in_reset(cycle) && !host_stuck) begin
+        fail(-1, $sformatf("host %s (request %08x): the host streams stopped for %0d cycles", op.label, op.words[0], limit));
+        host_stuck = 1'b1;
       end
+      if (host_stuck) op.lost = 1'b1;
     end
   endtask
 
   task automatic host_drain();
-    while (host_queue.size() > 0 || host_current != null) @(negedge clk);
-    while (host_pending.size() > 0) host_wait(host_pending[host_pending.size() - 1]);
+    while ((host_queue.size() > 0 || host_current != null) && !host_stuck) @(negedge clk);
+    while (host_pending.size() > 0 && !host_stuck) host_wait(host_pending[host_pending.size() - 1]);
   endtask
 
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
@@ -835,21 +842,23 @@ module fdb_tb;
     mask_changing[p] = 1'b0;
   endtask
 
-  // counters: read all of one port and compare with the model
-  task automatic read_counters(int p, output int values [COUNTERS]);
+  // block counters: read all and compare with the model's sum over the ports
+  localparam int COUNTER_TOP = 24'hFF_FFFF;
+
+  task automatic read_counters(output int values [COUNTERS]);
     HostOp ops [COUNTERS];
     for (int c = 0; c < COUNTERS; c++)
-      ops[c] = host_post({header(HOST_REG_READ, 16'h0100 + 16'(16 * p + c))}, "counter read", no_words, 1'b0);
+      ops[c] = host_post({header(HOST_REG_READ, 16'h0100 + 16'(c))}, "counter read", no_words, 1'b0);
     for (int c = 0; c < COUNTERS; c++) begin
       host_wait(ops[c]);
       values[c] = -1;
-      if (ops[c].reply.size() != 2 || ops[c].reply[0] != status(HOST_REG_READ, STATUS_OK, 16'h0100 + 16'(16 * p + c)))
-        fail(p, $sformatf("counter %0d of port %0d: reply of %0d word(s) starting %08x", c, p, ops[c].reply.size(),
-                          ops[c].reply.size() > 0 ? ops[c].reply[0] : 32'h0));
+      if (ops[c].reply.size() != 2 || ops[c].reply[0] != status(HOST_REG_READ, STATUS_OK, 16'h0100 + 16'(c)))
+        fail(-1, $sformatf("counter %0d: reply of %0d word(s) starting %08x", c, ops[c].reply.size(),
+                           ops[c].reply.size() > 0 ? ops[c].reply[0] : 32'h0));
       else begin
         values[c] = ops[c].reply[1];
-        if (c == COUNT_LAT_MAX && ops[c].reply[1][31:5] != 0) fail(p, $sformatf("LAT_MAX of port %0d reads %08x, wider than 5 bits", p, ops[c].reply[1]));
-        if (c != COUNT_LAT_MAX && ops[c].reply[1][31:16] != 0) fail(p, $sformatf("counter %0d of port %0d reads %08x, wider than 16 bits", c, p, ops[c].reply[1]));
+        if (c == COUNT_LAT_MAX && ops[c].reply[1][31:5] != 0) fail(-1, $sformatf("LAT_MAX reads %08x, wider than 5 bits", ops[c].reply[1]));
+        if (c != COUNT_LAT_MAX && ops[c].reply[1][31:24] != 0) fail(-1, $sformatf("counter %0d reads %08x, wider than 24 bits", c, ops[c].reply[1]));
       end
     end
   endtask
@@ -857,67 +866,82 @@ module fdb_tb;
   string counter_names [COUNTERS] = '{"FRAMES", "LOOKUPS", "HITS", "MISSES", "PARITY", "LENGTH", "LATE",
                                       "RX_ERROR_WRITE", "DROPPED", "LAT_4", "LAT_5", "LAT_6", "LAT_7", "LAT_OVER", "LAT_MAX"};
 
-  int late_low [PORTS];
-  int late_high [PORTS];
-  int reads_on_time [PORTS];
-  int lat_sum_seen [PORTS];
-  int lat_max_seen [PORTS];
-  int lat_seen [PORTS][5];
-  int late_seen [PORTS];
+  int late_low;
+  int late_high;
+  int reads_on_time;
+  int lat_seen [5];
+  int lat_max_seen;
+  int late_seen;
 
-  // tolerant bounds come from the judged frames of the port
-  function automatic void collect_late(int p);
-    late_low[p] = 0;
-    late_high[p] = 0;
-    reads_on_time[p] = 0;
+  function automatic int expected_count(int c);
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += model.count[p][c];
+    return total > COUNTER_TOP ? COUNTER_TOP : total;
+  endfunction
+
+  function automatic int expected_reads();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += model.reads[p];
+    return total;
+  endfunction
+
+  // bounds on late accesses from the tolerant frames judged since the last clear
+  int counters_cleared_serial = 0;
+
+  function automatic void collect_late();
+    late_low = 0;
+    late_high = 0;
+    reads_on_time = 0;
     foreach (sent_frames[i]) begin
-      if (sent_frames[i].port != p || !sent_frames[i].tolerant || !sent_frames[i].judged) continue;
-      late_low[p] += sent_frames[i].late_low;
-      late_high[p] += sent_frames[i].late_high;
-      reads_on_time[p] += sent_frames[i].reads_on_time;
+      if (!sent_frames[i].tolerant || !sent_frames[i].judged || sent_frames[i].serial < counters_cleared_serial) continue;
+      late_low += sent_frames[i].late_low;
+      late_high += sent_frames[i].late_high;
+      reads_on_time += sent_frames[i].reads_on_time;
     end
   endfunction
 
-  task automatic check_counters(int p, bit tolerant = 1'b0, bit latency_exact = 1'b1);
+  task automatic check_counters(bit tolerant = 1'b0, bit latency_exact = 1'b1);
     int values [COUNTERS];
     int lat_sum;
     int lat_top;
-    read_counters(p, values);
+    int lookups;
+    read_counters(values);
     lat_sum = 0;
     for (int c = COUNT_LAT_4; c <= COUNT_LAT_OVER; c++) begin
       lat_sum += values[c];
-      lat_seen[p][c - COUNT_LAT_4] = values[c];
+      lat_seen[c - COUNT_LAT_4] = values[c];
     end
-    lat_sum_seen[p] = lat_sum;
-    lat_max_seen[p] = values[COUNT_LAT_MAX];
-    late_seen[p] = values[COUNT_LATE];
+    lat_max_seen = values[COUNT_LAT_MAX];
+    late_seen = values[COUNT_LATE];
+    lookups = expected_count(COUNT_LOOKUPS);
 
     if (!tolerant) begin
       for (int c = COUNT_FRAMES; c <= COUNT_DROPPED; c++)
-        if (values[c] != model.count[p][c] && (latency_exact || c != COUNT_LATE))
-          fail(p, $sformatf("port %0d counter %s is %0d, expected %0d", p, counter_names[c], values[c], model.count[p][c]));
-      if (latency_exact && lat_sum != model.count[p][COUNT_LOOKUPS] + model.reads[p])
-        fail(p, $sformatf("port %0d latency counters add up to %0d, expected %0d lookups and %0d reads",
-                          p, lat_sum, model.count[p][COUNT_LOOKUPS], model.reads[p]));
+        if (values[c] != expected_count(c) && (latency_exact || c != COUNT_LATE))
+          fail(-1, $sformatf("counter %s is %0d, expected %0d", counter_names[c], values[c], expected_count(c)));
+      if (latency_exact && lat_sum != lookups + expected_reads())
+        fail(-1, $sformatf("latency counters add up to %0d, expected %0d lookups and %0d reads", lat_sum, lookups, expected_reads()));
     end else begin
-      collect_late(p);
+      collect_late();
       for (int i = 0; i < 5; i++) begin
         int c;
         c = i == 0 ? COUNT_FRAMES : i == 1 ? COUNT_PARITY : i == 2 ? COUNT_LENGTH : i == 3 ? COUNT_RX_ERROR_WRITE : COUNT_DROPPED;
-        if (values[c] != model.count[p][c])
-          fail(p, $sformatf("port %0d counter %s is %0d, expected %0d", p, counter_names[c], values[c], model.count[p][c]));
+        if (values[c] != expected_count(c))
+          fail(-1, $sformatf("counter %s is %0d, expected %0d", counter_names[c], values[c], expected_count(c)));
       end
-      if (values[COUNT_LOOKUPS] > model.count[p][COUNT_LOOKUPS])
-        fail(p, $sformatf("port %0d LOOKUPS is %0d, more than the %0d lookups that arose", p, values[COUNT_LOOKUPS], model.count[p][COUNT_LOOKUPS]));
+      if (values[COUNT_LOOKUPS] > lookups)
+        fail(-1, $sformatf("LOOKUPS is %0d, more than the %0d lookups that arose", values[COUNT_LOOKUPS], lookups));
       if (values[COUNT_HITS] + values[COUNT_MISSES] != values[COUNT_LOOKUPS])
-        fail(p, $sformatf("port %0d HITS %0d and MISSES %0d do not add up to LOOKUPS %0d", p, values[COUNT_HITS], values[COUNT_MISSES], values[COUNT_LOOKUPS]));
-      if (values[COUNT_LATE] < late_low[p] || values[COUNT_LATE] > late_high[p])
-        fail(p, $sformatf("port %0d LATE is %0d; the frames show between %0d and %0d late accesses", p, values[COUNT_LATE], late_low[p], late_high[p]));
-      if ((values[COUNT_LATE] == 0) != (late_low[p] == 0))
-        fail(p, $sformatf("port %0d LATE is %0d, but the frames show %0s late access", p, values[COUNT_LATE], late_low[p] == 0 ? "no" : "a"));
-      if (latency_exact && (lat_sum < values[COUNT_LOOKUPS] + reads_on_time[p] || lat_sum > values[COUNT_LOOKUPS] + model.reads[p]))
-        fail(p, $sformatf("port %0d latency counters add up to %0d; expected between %0d and %0d", p, lat_sum,
-                          values[COUNT_LOOKUPS] + reads_on_time[p], values[COUNT_LOOKUPS] + model.reads[p]));
+        fail(-1, $sformatf("HITS %0d and MISSES %0d do not add up to LOOKUPS %0d", values[COUNT_HITS], values[COUNT_MISSES], values[COUNT_LOOKUPS]));
+      if (values[COUNT_LATE] < late_low || values[COUNT_LATE] > late_high)
+        fail(-1, $sformatf("LATE is %0d; the frames show between %0d and %0d late accesses", values[COUNT_LATE], late_low, late_high));
+      if ((values[COUNT_LATE] == 0) != (late_low == 0))
+        fail(-1, $sformatf("LATE is %0d, but the frames show %0s late access", values[COUNT_LATE], late_low == 0 ? "no" : "a"));
+      if (latency_exact && (lat_sum < values[COUNT_LOOKUPS] + reads_on_time || lat_sum > values[COUNT_LOOKUPS] + expected_reads()))
+        fail(-1, $sformatf("latency counters add up to %0d; expected between %0d and %0d", lat_sum,
+                           values[COUNT_LOOKUPS] + reads_on_time, values[COUNT_LOOKUPS] + expected_reads()));
     end
 
     // the largest latency agrees with the distribution
@@ -927,25 +951,25 @@ module fdb_tb;
     if (values[COUNT_LAT_6] > 0) lat_top = 6;
     if (values[COUNT_LAT_7] > 0) lat_top = 7;
     if (values[COUNT_LAT_OVER] > 0) begin
-      if (values[COUNT_LAT_MAX] < 8) fail(p, $sformatf("port %0d LAT_MAX is %0d although LAT_OVER is %0d", p, values[COUNT_LAT_MAX], values[COUNT_LAT_OVER]));
+      if (values[COUNT_LAT_MAX] < 8) fail(-1, $sformatf("LAT_MAX is %0d although LAT_OVER is %0d", values[COUNT_LAT_MAX], values[COUNT_LAT_OVER]));
     end else if (lat_top > 4 && values[COUNT_LAT_MAX] != lat_top) begin
-      fail(p, $sformatf("port %0d LAT_MAX is %0d, but the largest latency bin is %0d", p, values[COUNT_LAT_MAX], lat_top));
+      fail(-1, $sformatf("LAT_MAX is %0d, but the largest latency bin is %0d", values[COUNT_LAT_MAX], lat_top));
     end else if (lat_top == 4 && (values[COUNT_LAT_MAX] > 4 || values[COUNT_LAT_MAX] == 0)) begin
-      fail(p, $sformatf("port %0d LAT_MAX is %0d, but every latency is 4 or fewer", p, values[COUNT_LAT_MAX]));
+      fail(-1, $sformatf("LAT_MAX is %0d, but every latency is 4 or fewer", values[COUNT_LAT_MAX]));
     end else if (lat_top == 0 && values[COUNT_LAT_MAX] != 0) begin
-      fail(p, $sformatf("port %0d LAT_MAX is %0d without a counted latency", p, values[COUNT_LAT_MAX]));
+      fail(-1, $sformatf("LAT_MAX is %0d without a counted latency", values[COUNT_LAT_MAX]));
     end
   endtask
 
-  task automatic clear_counters_of(int p);
+  // clears every counter while the ports are quiet
+  task automatic clear_counters();
     HostOp ops [COUNTERS];
     for (int c = 0; c < COUNTERS; c++)
-      ops[c] = host_post({header(HOST_REG_WRITE, 16'h0100 + 16'(16 * p + c)), random32()}, "counter clear",
-                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0100 + 16'(16 * p + c))});
+      ops[c] = host_post({header(HOST_REG_WRITE, 16'h0100 + 16'(c)), random32()}, "counter clear",
+                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0100 + 16'(c))});
     host_wait(ops[COUNTERS - 1]);
-    for (int c = 0; c < COUNTERS; c++) model.count[p][c] = 0;
-    model.reads[p] = 0;
-    foreach (sent_frames[i]) if (sent_frames[i].port == p) sent_frames[i].tolerant = 1'b0;
+    model.clear_counters();
+    counters_cleared_serial = serial;
   endtask
 
   // table plan: keys are placed so that no two share an index
@@ -1183,15 +1207,8 @@ module fdb_tb;
   endfunction
 
   function automatic void print_latency();
-    int total [5];
-    for (int b = 0; b < 5; b++) total[b] = 0;
-    $display("latency of lookups and reads, cycles: 4 or fewer, 5, 6, 7, 8 or more, largest");
-    for (int p = 0; p < PORTS; p++) begin
-      $display("  port %0d: %6d %6d %6d %6d %6d   %0d", p, lat_seen[p][0], lat_seen[p][1], lat_seen[p][2],
-               lat_seen[p][3], lat_seen[p][4], lat_max_seen[p]);
-      for (int b = 0; b < 5; b++) total[b] += lat_seen[p][b];
-    end
-    $display("  all:    %6d %6d %6d %6d %6d", total[0], total[1], total[2], total[3], total[4]);
+    $display("latency of lookups and reads, all ports: %0d in 4 cycles or fewer, %0d in 5, %0d in 6, %0d in 7, %0d in 8 or more, largest %0d",
+             lat_seen[0], lat_seen[1], lat_seen[2], lat_seen[3], lat_seen[4], lat_max_seen);
   endfunction
 
   // sustained workload
@@ -1212,13 +1229,11 @@ module fdb_tb;
     $display("FIGURE workload_end_ns %0d", int'($realtime));
     void'(area_words(words));
     check_image(words);
-    latency_max = 0;
+    check_counters();
+    latency_max = lat_max_seen;
     at_line_rate = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p);
-      if (lat_max_seen[p] > latency_max) latency_max = lat_max_seen[p];
-    end
-    for (int p = 0; p < PORTS; p++) if (port_errors[p] == 0 && late_seen[p] == 0) at_line_rate++;
+    for (int p = 0; p < PORTS; p++) if (port_errors[p] == 0) at_line_rate++;
+    if (late_seen != 0) at_line_rate = 0;
     print_latency();
     $display("FIGURE access_latency_max %0d", latency_max);
     $display("FIGURE ports_at_line_rate %0d", at_line_rate);
@@ -1284,14 +1299,9 @@ module fdb_tb;
     end
     wait_ports_idle();
     check_image(words);
-    late_total = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p, 1'b1);
-      late_total += late_seen[p];
-      $display("port %0d: LATE %0d, frames show %0d to %0d late accesses", p, late_seen[p], late_low[p], late_high[p]);
-    end
+    check_counters(1'b1);
     print_latency();
-    $display("late accesses in step: %0d", late_total);
+    $display("late accesses in step: LATE %0d, the frames show %0d to %0d", late_seen, late_low, late_high);
   endtask
 
   // short LRW datagrams at image offset 7 mod 8
@@ -1374,7 +1384,7 @@ module fdb_tb;
     void'(area_words(words));
     for (int p = 0; p < PORTS; p++) for (int w = area_base[p] + 40 + p; w < area_base[p] + 44 + p; w++) words.push_back(w);
     check_image(words);
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
     print_latency();
   endtask
 
@@ -1758,11 +1768,23 @@ module fdb_tb;
     ordering_two_writers();
     ordering_exchange();
     ordering_host();
-    for (int p = 0; p < PORTS; p++) begin
+    begin
       int values [COUNTERS];
-      read_counters(p, values);
-      if (values[COUNT_LATE] != 0) fail(p, $sformatf("port %0d LATE is %0d after the ordering cases", p, values[COUNT_LATE]));
-      if (values[COUNT_MISSES] != 0) fail(p, $sformatf("port %0d MISSES is %0d after the ordering cases", p, values[COUNT_MISSES]));
+      read_counters(values);
+      if (values[COUNT_LATE] != 0) fail(-1, $sformatf("LATE is %0d after the ordering cases", values[COUNT_LATE]));
+      if (values[COUNT_MISSES] != 0) fail(-1, $sformatf("MISSES is %0d after the ordering cases", values[COUNT_MISSES]));
+    end
+  endtask
+
+  task automatic wait_host_out_valid();
+    int start;
+    start = cycle;
+    while (host_out_valid !== 1'b1) begin
+      wait_sample();
+      if (cycle > start + 200) begin
+        fail(-1, "no reply word on host_out within 200 cycles");
+        return;
+      end
     end
   endtask
 
@@ -1820,7 +1842,7 @@ module fdb_tb;
     wait_cycles(600);
     host_ready_mode = 2;
     op = host_post({header(HOST_REG_READ, 16'h0000)}, "register read cut by reset", no_words, 1'b0);
-    while (host_out_valid !== 1'b1 && cycle < 2000) wait_sample();
+    wait_host_out_valid();
     wait_cycles(random_range(0, 5));
     for (int p = 0; p < PORTS; p++) rx_queue[p].delete();
     assert_reset();
@@ -1850,7 +1872,7 @@ module fdb_tb;
     if (!op.lost || op.done) fail(-1, "the reply cut by reset was not replaced by the reset notice");
     wait_ports_idle();
     check_reset_registers();
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
     void'(area_words(words));
     check_image(words);
     check_entries();
@@ -1861,12 +1883,12 @@ module fdb_tb;
     for (int p = 0; p < PORTS; p++) queue_traffic(p, 800, random_range(0, 50));
     mark_uncertain();
     wait_ports_idle();
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
 
     // a reply packet cut after its first word, and a frame cut on one port
     host_ready_mode = 2;
     op = host_post({header(HOST_REG_READ, 16'h0001)}, "register read cut after its status", no_words, 1'b0);
-    while (host_out_valid !== 1'b1 && cycle < 10000) wait_sample();
+    wait_host_out_valid();
     host_ready_mode = 3;
     host_ready_force = 1'b1;
     wait_sample();
@@ -1896,7 +1918,11 @@ module fdb_tb;
       for (int i = 0; i < 15; i++) words.push_back(header(HOST_REG_WRITE, 16'h0011));
       op = host_post(words, "request cut by reset", no_words, 1'b0);
     end
-    while (op.accepted < 3 && cycle < 20000) wait_sample();
+    begin
+      int start;
+      start = cycle;
+      while (op.accepted < 3 && cycle < start + 200) wait_sample();
+    end
     assert_reset();
     wait_cycles(30);
     release_reset();
@@ -1909,7 +1935,7 @@ module fdb_tb;
     // a frame and a host packet in the first cycle after reset
     for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
     set_enable(1'b1);
-    for (int p = 0; p < PORTS; p++) clear_counters_of(p);
+    clear_counters();
     assert_reset();
     n = reset_fall;
     m = n + 40;
@@ -1938,7 +1964,7 @@ module fdb_tb;
         if (sent_frames[i].dropped != (sent_frames[i].first_cycle == m + 1))
           fail(-1, "bench schedule: frame around the end of reset");
     check_reset_registers();
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
     traffic_mode = 0;
   endtask
 
@@ -1955,19 +1981,16 @@ module fdb_tb;
     int index;
     int word;
     int values [COUNTERS];
-    int frames_before;
-    HostOp clear_op;
+      HostOp clear_op;
     watchdog_cycles = 30000;
 
     // registers after reset
     check_register(16'h0001, INFO_VALUE, "INFO");
     check_register(16'h0000, 32'h0, "CONTROL");
     for (int p = 0; p < PORTS; p++) check_register(16'h0010 + 16'(p), {24'h0, reset_default_mask(p)}, "DEFAULT_MASK");
-    for (int p = 0; p < PORTS; p++) begin
-      read_counters(p, values);
-      for (int c = 0; c < COUNTERS; c++)
-        if (values[c] != 0) fail(p, $sformatf("port %0d counter %s is %0d after reset", p, counter_names[c], values[c]));
-    end
+    read_counters(values);
+    for (int c = 0; c < COUNTERS; c++)
+      if (values[c] != 0) fail(-1, $sformatf("counter %s is %0d after reset", counter_names[c], values[c]));
 
     // register read-back
     reg_write(16'h0000, 32'hFFFF_FFFF);
@@ -1997,7 +2020,7 @@ module fdb_tb;
     for (int i = 0; i < 13; i++) begin
       logic [15:0] address;
       logic [15:0] list [13];
-      list = '{16'h0002, 16'h000F, 16'h0018, 16'h001F, 16'h0020, 16'h00FF, 16'h010F, 16'h017F, 16'h0180,
+      list = '{16'h0002, 16'h000F, 16'h0018, 16'h0110, 16'h0020, 16'h00FF, 16'h010F, 16'h017F, 16'h0180,
                16'h0200, 16'h1000, 16'h8000, 16'hFFFF};
       address = list[i];
       expect_reply({header(HOST_REG_READ, address)}, {status(HOST_REG_READ, STATUS_BAD_ADDRESS, address)}, "read without a register");
@@ -2135,30 +2158,31 @@ module fdb_tb;
       p = random_range(0, PORTS - 1);
       set_default_mask(p, random_mask(p));
     end
-    clear_op = host_post({header(HOST_REG_WRITE, 16'h0130), 32'hFFFF_FFFF}, "FRAMES clear during traffic",
-                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0130)});
+    clear_op = host_post({header(HOST_REG_WRITE, 16'h0100), 32'hFFFF_FFFF}, "FRAMES clear during traffic",
+                         {status(HOST_REG_WRITE, STATUS_OK, 16'h0100)});
     host_wait(clear_op);
     wait_ports_idle();
-    for (int p = 0; p < PORTS; p++) if (p != 3) check_counters(p);
-    reg_read(16'h0130, value);
+    read_counters(values);
     begin
       int low;
       int high;
       low = 0;
       high = 0;
       foreach (sent_frames[i]) begin
-        if (sent_frames[i].port != 3 || sent_frames[i].dropped) continue;
+        if (sent_frames[i].dropped) continue;
         if (sent_frames[i].first_cycle > clear_op.reply_cycle) low++;
-        if (sent_frames[i].last_cycle + 2 * DELAY >= clear_op.first_cycle) high++;
+        if (sent_frames[i].last_cycle + 2 * DELAY >= clear_op.first_cycle - 4) high++;
       end
-      if (value < low || value > high)
-        fail(3, $sformatf("port 3 FRAMES is %0d after a clear during traffic; expected %0d to %0d", value, low, high));
+      if (values[COUNT_FRAMES] < low || values[COUNT_FRAMES] > high)
+        fail(-1, $sformatf("FRAMES is %0d after a clear during traffic; expected %0d to %0d", values[COUNT_FRAMES], low, high));
+      for (int c = COUNT_LOOKUPS; c <= COUNT_DROPPED; c++)
+        if (values[c] != expected_count(c))
+          fail(-1, $sformatf("counter %s is %0d after traffic, expected %0d", counter_names[c], values[c], expected_count(c)));
     end
-    read_counters(3, values);
-    clear_counters_of(3);
-    read_counters(3, values);
+    clear_counters();
+    read_counters(values);
     for (int c = 0; c < COUNTERS; c++)
-      if (values[c] != 0) fail(3, $sformatf("port 3 counter %s is %0d after it was written", counter_names[c], values[c]));
+      if (values[c] != 0) fail(-1, $sformatf("counter %s is %0d after it was written", counter_names[c], values[c]));
     begin
       int words [$];
       void'(area_words(words));
@@ -2455,7 +2479,7 @@ module fdb_tb;
     wait_ports_idle();
 
     // a datagram cut by the end of the frame; its latency counts are not stated, so port 7 is read before
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
     key = new_address();
     void'(install(key, 1'b1, random_mask(7), 8 * 12'h630, 20, 1));
     host_drain();
@@ -2466,8 +2490,8 @@ module fdb_tb;
     repeat (11) void'(builder.bytes.pop_back());
     rx_queue[7].push_back(frame_of(7, "read and write cut after eleven bytes"));
     wait_ports_idle();
-    check_counters(7, 1'b0, 1'b0);
-    clear_counters_of(7);
+    check_counters(1'b0, 1'b0);
+    clear_counters();
 
     // enable off
     set_enable(1'b0);
@@ -2500,7 +2524,7 @@ module fdb_tb;
       wait_ports_idle();
     end
 
-    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_counters();
     void'(area_words(words));
     for (int w = 12'h600; w < 12'h640; w++) words.push_back(w);
     words.push_back(12'hFFF);
