@@ -4,9 +4,9 @@ Top placement, first runs
 These runs took the top through the floorplan, the scan swap, the power grid,
 global placement, scan stitching and legal placement (stages 2_floorplan to
 7_place), and on to a clock tree and a routed layout (8_clock_tree, 9_route)
-to see whether the floorplan routes. Neither the top's synthesized netlist
-nor the bank's views existed yet, so every figure below is an estimate on
-stand-in inputs, none of which is in the repository:
+to see whether the floorplan routes. The bank's timing views did not exist
+yet, and the first runs came before the top's first synthesis, so every
+figure below is an estimate on inputs that are not in the repository:
 
 - The netlist was synthesized from the top RTL as first committed, with a
   stand-in for ``fdb_port`` (same ports, 868 registers a port for the delay
@@ -19,6 +19,11 @@ stand-in inputs, none of which is in the repository:
   runs used a drawn abstract of the planned 1,420.32 x 1,000.02 um bank.
 - Bank timing was the budget model of the bank's port budgets (responses
   4.0 ns after the clock).
+- The last run took the top's first synthesized netlist (64,708 cells,
+  15,444 registers, 168 clock gates, 1,431,010 um2 of cells with scan flops),
+  synthesized before the port's counters moved to the management unit and
+  the port was made smaller, and the abstract of the routed bank (corridor
+  from x 137.62 to 676.66 um).
 
 Timing is at the slow corner with the top's constraints (5% on-chip
 variation, 240 ps setup uncertainty), estimated wires up to the tree and
@@ -41,6 +46,12 @@ The global route also counted more crossbar wires than planned:
   band center line  all         1624 wires on  2286 tracks (71%)
 
 1,624 wires would overfill the 1,619 tracks of a 340 um band.
+
+The synthesized top is twice the stand-in. Its cells need a band of 941 um
+(249 rows), so the outline becomes 2,767.20 x 2,816.10 um, 0.983:1, which
+the floorplan check fails against 1.10 to 1.35. 2,592 wires cross that
+band's center line on 4,482 tracks (58%). Until the top comes down to its
+planned size, the outline follows the cells.
 
 Frame-buffer bus over the banks
 -------------------------------
@@ -66,8 +77,8 @@ banks, and the detailed route with 9 violations::
 With the corridor widened to 580 um the bus fills 86% (west) and 87% (east)
 of the gcells, the global route has no overflow and the detailed route ends
 with no violation and no antenna violation. The floorplan check therefore
-holds the corridor to 88%, which needs about 575 um. The bank's corridor has
-to grow by about 75 um.
+holds the corridor to 88%, which needs about 575 um. The routed bank's
+corridor is 539 um (93%), so it has to grow by about 40 um.
 
 Power grid
 ----------
@@ -87,6 +98,20 @@ Antenna diodes were first put in before the electrical repair, which then
 moved 19 bank inputs behind new buffers and left them bare. They now follow
 the repair.
 
+On the routed bank's abstract the power grid stage stopped (PSM-0069): the
+TopMetal2 straps over the banks joined the banks' pins but nothing else,
+because the band's TopMetal1 straps end at the banks and the abstract now
+blocks TopMetal1 beside the corridor. A pair of TopMetal1 straps the whole
+height of the channels joins them.
+
+The first clock tree on the synthesized top was built only on the net of
+the driver at the band's center, so the nets behind the ports' 168 clock
+gates got none: slews of 4.08 ns at registers and 1.15 ns of skew. Listing
+those nets gave them trees that were not balanced against the rest (1.21 ns
+apart, 2,870 hold buffers). The tree is now built from the pin with the
+driver kept in its trunk: 127 ps of skew in the tree, 346 ps by the timer
+over all ways with derates, and 28 hold buffers.
+
 The first routing stage read the constraints before the clock tree counted
 as built, so the port budgets stood against ideal clocks: 504 endpoints
 missed hold, 478 hold buffers were added and 272 bus inputs still missed by
@@ -95,39 +120,48 @@ up to 1.56 ns. Read after the tree, hold is met everywhere after routing.
 Results
 -------
 
-Both runs use the same netlist and flow. Hold is for the function mode only.
+The stand-in runs use the same netlist with the two corridors; the last column
+is the synthesized top on the routed bank's abstract. Hold is for the
+function mode only.
 
-==============================  ====================  ====================
-Figure                          505 um corridor       580 um corridor
-==============================  ====================  ====================
-stage reached                   9_route               9_route
-band utilization, floorplan     54.7%                 54.7%
-utilization after repair        59.5%                 59.3%
-cell area after repair          789,999 um2           787,923 um2
-WNS at placement                -0.043 ns             +0.256 ns
-WNS at global route             +0.347 ns             +0.513 ns
-overflow at global route        18 gcell edges        0
-south channel                   84 of 176 tracks      84 of 176 tracks
-clock latency                   1.05 to 1.15 ns       1.10 to 1.19 ns
-clock skew of the tree          98 ps                 92 ps
-WNS, TNS after routing          +0.690 ns, 0          +0.201 ns, 0
-hold after routing              +0.105 ns             +0.134 ns
-router violations               9                     0
-antenna violations              172 nets              0
-supply drop VDD / VSS           0.36% / 0.72%         0.35% / 0.45%
-==============================  ====================  ====================
+============================  ==================  ==================  ===================
+Figure                        stand-in, 505 um    stand-in, 580 um    synthesized, 539 um
+============================  ==================  ==================  ===================
+stage reached                 9_route             9_route             9_route
+outline                       2,767 x 2,355 um    2,767 x 2,355 um    2,767 x 2,816 um
+band utilization, floorplan   54.7%               54.7%               54.9%
+utilization after repair      59.5%               59.3%               58.7%
+cell area after repair        789,999 um2         787,923 um2         1,528,705 um2
+WNS at placement              -0.043 ns           +0.256 ns           -0.079 ns
+WNS at global route           +0.347 ns           +0.513 ns           -0.155 ns
+TNS at global route           0                   0                   -0.155 ns
+overflow at global route      18 gcell edges      0                   10 gcell edges
+band center line              71% of tracks       70% of tracks       58% of tracks
+south channel                 84 of 176 tracks    84 of 176 tracks    84 of 176 tracks
+clock latency                 1.05 to 1.15 ns     1.10 to 1.19 ns     1.78 to 1.91 ns
+clock skew of the tree        98 ps               92 ps               127 ps
+WNS, TNS after routing        +0.690 ns, 0        +0.201 ns, 0        +0.521 ns, 0
+hold after routing            +0.105 ns           +0.134 ns           +0.106 ns
+router violations             9                   0                   0
+antenna violations            172 nets            0                   0
+supply drop VDD / VSS         0.36% / 0.72%       0.35% / 0.45%       0.55% / 0.69%
+============================  ==================  ==================  ===================
 
 The drop is at the typical corner with 0.1 toggles per cycle on every net,
 the banks' own current left out, and the TopMetal2 pin straps as sources
-(``flow/fdb_top/ir_report.tcl``). The placed top holds 4,510 to 4,540
-antenna diodes at bank pins and gates driven by banks and 272 at the
-stations' bus inputs, and eight chains of 1,017 or 1,018 scan flops. The
-floorplan check passes on the 580 um corridor and fails on the 505 um one
-(the corridors, and one station register centered past the corridor's edge),
-and fails on ``tests/cases/fdb_top_bank_unmirrored.tcl`` as it should.
+(``flow/fdb_top/ir_report.tcl``). The synthesized top holds 4,732 antenna
+diodes at bank pins and at gates that banks drive, 272 at the stations' bus
+inputs, and eight chains of 1,930 or 1,931 scan flops. Its routed result
+varies with the tree: an earlier tree left 34 router violations, 5 of them
+shorts on the bus, where the corridor is 93% full. The floorplan check
+passes on the stand-in with the 580 um corridor, fails on the synthesized
+top (the outline and the four corridors), and fails on
+``tests/cases/fdb_top_bank_unmirrored.tcl`` as it should. The picture
+(``runs/fdb_top_place.png``) shows the synthesized top placed, with the
+band's placement density.
 
-Not yet checked: the real top netlist and the bank's timing views (the
-stand-in port and the budget model set every slack above), shift-mode hold,
+Not yet checked: the netlist of the present RTL, the bank's timing views
+(the budget model sets every slack above), shift-mode hold,
 the clock tree against the banks' insertion delay, which the budget model
 does not give, flat timing across the levels, and the supply drop with the
 workload's activity and the real feed points.

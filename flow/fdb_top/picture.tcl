@@ -9,5 +9,7 @@ read_lef $kit_cell_lef
 read_lef $bank_lef
 read_def $layout
 
-# cells, banks and pins; the supply straps would cover everything
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+# banks, pins and the band's placement density; at this width a cell is
+# smaller than a pixel, and the supply straps would cover everything
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Heat Maps/Placement Density" true] $picture

@@ -100,7 +100,6 @@ set antenna_master sg13g2_antennanp
 # clock tree
 # The kit's fanout limit of 8 holds for the tree's leaves too.
 set clock_root_cell sg13g2_buf_16
-set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_fanout 8
 set clock_skew_max 0.15
