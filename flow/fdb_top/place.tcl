@@ -36,7 +36,7 @@ proc add_diode {net x y} {
   incr diodes
 }
 
-set row_dbu [expr {round(3.78 * $dbu)}]
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach name $bank_instances {
   set bank [$block findInst $name]
   foreach iterm [$bank getITerms] {

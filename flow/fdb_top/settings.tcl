@@ -57,8 +57,9 @@ set bus_per_gcell 2
 set bus_gcell_fill_max 0.88
 
 # stations
-# Bit i of a station sits under track i of its bus; the bits share as many
-# rows as keep neighbours in a row apart by the widest scan flop.
+# The bits of a station share as many rows as keep neighbours in a row apart
+# by the widest scan flop. The second station of each direction drives its
+# leg to the pins with the stronger flop.
 set station_drive {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set stations {
   u_station_south0 {bus fbs_in  column west side north}
@@ -81,7 +82,6 @@ set die_strap {width 10.0 pitch 60.0}
 set place_density 0.62
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
-set ocv_derate 0.05
 
 # scan
 set scan_chains 8
