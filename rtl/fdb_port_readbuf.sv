@@ -298,7 +298,7 @@ module fdb_port_readbuf
     assign slot_data[b] = word_data;
   end
 
-  // the reads of a datagram are all placed before the next datagram starts
-  assert property (@(posedge clk) reads_now |-> !generate_left);
+  // the reads of a datagram are all placed, and its slots free, before the next datagram starts
+  assert property (@(posedge clk) reads_now |-> !generate_left && slot_free == 4'hf);
 
 endmodule
