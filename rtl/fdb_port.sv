@@ -241,6 +241,8 @@ module fdb_port
   logic [2:0]        start_lane;
   logic [11:0]       start_last_word;
   logic [2:0]        start_last_lane;
+  logic              start_two_words;
+  logic              start_three_words;
   logic [1:0]        processed;
   logic [1:0]        on_time;
   logic [1:0][1:0]   increment;
@@ -304,6 +306,8 @@ module fdb_port
     .start_lane(start_lane),
     .start_last_word(start_last_word),
     .start_last_lane(start_last_lane),
+    .start_two_words(start_two_words),
+    .start_three_words(start_three_words),
     .processed(processed),
     .on_time(on_time),
     .increment(increment),
@@ -347,6 +351,8 @@ module fdb_port
     .start_reads(start_command[0]),
     .start_word(start_word),
     .start_last_word(start_last_word),
+    .start_two_words(start_two_words),
+    .start_three_words(start_three_words),
     .direct_valid(direct_valid),
     .direct_word(direct_word),
     .direct_sent(direct_sent),

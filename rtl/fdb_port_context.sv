@@ -52,6 +52,8 @@ module fdb_port_context
   output logic [2:0]        start_lane,
   output logic [11:0]       start_last_word,
   output logic [2:0]        start_last_lane,
+  output logic              start_two_words,
+  output logic              start_three_words,
   output logic [1:0]        processed,
   output logic [1:0]        on_time,
   output logic [1:0][1:0]   increment,
@@ -135,6 +137,9 @@ module fdb_port_context
   assign start_lane = entry_offset[2:0];
   assign start_last_word = last_byte[14:3];
   assign start_last_lane = last_byte[2:0];
+  // the word count from the first lane and L - 1 alone, ahead of the full sum
+  assign start_two_words = length_less[10:3] != 8'd0 || {1'b0, length_less[2:0]} + {1'b0, entry_offset[2:0]} > 4'd7;
+  assign start_three_words = length_less[10:4] != 7'd0 || {1'b0, length_less[3:0]} + {2'b0, entry_offset[2:0]} > 5'd15;
   assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0 && !length_zero;
 
   assign mask_set = match && hit && first[owner];

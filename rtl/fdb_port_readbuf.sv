@@ -10,6 +10,8 @@ module fdb_port_readbuf
   input  logic              start_reads,
   input  logic [11:0]       start_word,
   input  logic [11:0]       start_last_word,
+  input  logic              start_two_words,
+  input  logic              start_three_words,
 
   output logic              direct_valid,
   output logic [11:0]       direct_word,
@@ -92,14 +94,16 @@ module fdb_port_readbuf
   logic        reads_now;
   logic        two_words;
   logic [11:0] second_word;
+  logic [11:0] third_word;
   logic [1:0]  first_slot;
   logic [1:0]  second_slot;
   logic        take_first;
   logic        take_second;
 
   assign reads_now = start_valid && start_reads;
-  assign two_words = start_last_word != start_word;
+  assign two_words = start_two_words;
   assign second_word = start_word + 12'd1;
+  assign third_word = {start_word[11:1] + 11'd1, start_word[0]};
   assign first_slot = start_word[1:0];
   assign second_slot = second_word[1:0];
   assign take_first = slot_free[first_slot];
@@ -237,9 +241,9 @@ module fdb_port_readbuf
         generating <= 1'b0;
       end
       if (reads_now) begin
-        generating <= !take_first || (take_second ? start_last_word != second_word : two_words);
+        generating <= !take_first || (take_second ? start_three_words : two_words);
         generate_context <= start_context;
-        generate_word <= take_second ? second_word + 12'd1 : take_first ? second_word : start_word;
+        generate_word <= take_second ? third_word : take_first ? second_word : start_word;
         generate_last <= start_last_word;
       end else if (skip || generate_step) begin
         generate_word <= generate_word + 12'd1;

@@ -132,7 +132,7 @@ module fdb_port_write
   assign end_now = active && end_valid && end_context == write_context;
   assign drop = active && store && (ready + {1'b0, skip}) == 2'd2 && !sent[0];
   assign word_plus_one = next_word + 12'd1;
-  assign word_plus_two = {word_plus_one[11:1] + 11'd1, word_plus_one[0]};
+  assign word_plus_two = {next_word[11:1] + 11'd1, next_word[0]};
 
   assign candidate_valid[0] = active && ready != 2'd0 && !end_now && !(lrw && order_block[0]);
   assign candidate_valid[1] = active && ready == 2'd2 && !skip && !end_now && !(lrw && order_block[1]);
