@@ -55,7 +55,7 @@ module fdb_port
   output logic [4:0]   latency_max
 );
 
-  // The input register is stage 1 of the delay line and the transmit register stage DELAY. Data
+  // the input register is stage 1 of the delay line and the transmit register stage DELAY. Data
   // bytes reach the write ring at stage 4, or at the lookup's deadline stage when the lookup
   // answered after the datagram's first data byte passed stage 4.
   localparam int RING_EARLY = 4;
@@ -178,7 +178,7 @@ module fdb_port
     .stage(late)
   );
 
-  // Taps by stage. A datagram's data bytes are contiguous and datagrams lie at least twelve bytes
+  // taps by stage. A datagram's data bytes are contiguous and datagrams lie at least twelve bytes
   // apart, so its first data byte is the one whose older neighbour (a stage further) carries no
   // data tag, and its last the one whose younger neighbour carries none.
   logic [WIDTH-1:0]  ring_tap;

@@ -77,7 +77,7 @@ module fdb_port_counters
     parity_total = {1'b0, parity_backlog} + {1'b0, parities};
   end
 
-  // Up to twelve late accesses can end in one cycle, and at most seven leave. The count is
+  // up to twelve late accesses can end in one cycle, and at most seven leave. The count is
   // registered first, because it ends a long path through the request choice.
   logic [3:0] late_input;
   logic [3:0] late_backlog;

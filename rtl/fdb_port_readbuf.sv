@@ -51,7 +51,7 @@ module fdb_port_readbuf
   output logic [1:0]        order_block
 );
 
-  // One slot per bank, so consecutive words of a datagram take consecutive slots. The generator
+  // one slot per bank, so consecutive words of a datagram take consecutive slots. The generator
   // places words in order and one datagram's slots are free before the next one starts, so the
   // slots hold words slot_base-4 to slot_base-1, the oldest in bank slot_base[1:0].
   typedef enum logic [2:0] {
@@ -130,7 +130,7 @@ module fdb_port_readbuf
     end
   end
 
-  // Deadline and splice at the deadline stage. At a word's first byte an unchecked slot of the
+  // deadline and splice at the deadline stage. At a word's first byte an unchecked slot of the
   // same datagram in the word's bank holds this word, since a slot is reused only after its word
   // was spliced. A word that no slot holds at its deadline is the next one of the generator,
   // which skips it. The later bytes of a checked word find its slot done or late, and it is
@@ -193,7 +193,7 @@ module fdb_port_readbuf
     end
   end
 
-  // Own read before own write. A pending slot in the write's bank blocks it even when it holds a
+  // own read before own write. A pending slot in the write's bank blocks it even when it holds a
   // later word, which only delays the write behind a read that goes first anyway.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -254,7 +254,7 @@ module fdb_port_readbuf
     end
   end
 
-  // Read data and lookup entries are captured straight from the crossbar, one clock gate per slot.
+  // read data and lookup entries are captured straight from the crossbar, one clock gate per slot.
   // A slot takes every response of its bank unless it holds data for the splice. A lookup answers
   // no earlier than the cycle in which the last word of the datagram before it is spliced, so its
   // entry always finds the slot of its bank open; slot_loaded tells the lookup that it did.

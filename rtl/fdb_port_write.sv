@@ -39,7 +39,7 @@ module fdb_port_write
   output logic [1:0]        write_late
 );
 
-  // A datagram's data bytes enter the ring at the early tap when its lookup answered before the
+  // a datagram's data bytes enter the ring at the early tap when its lookup answered before the
   // first data byte passed that tap, else at the deadline tap, where the answer is known by rule.
   // Either way the image offset is known, so a byte goes straight to its image lane and the ring
   // holds two image words, one per half.
@@ -120,7 +120,7 @@ module fdb_port_write
     assign ring[i / 8][8 * (i % 8) +: 8] = ring_data;
   end
 
-  // Up to two complete words wait for their request, the older one in the half of next_word. A
+  // up to two complete words wait for their request, the older one in the half of next_word. A
   // byte of the word after them overwrites the older one, which is then given up as late. After
   // the younger one is sent first, skip holds its place until the older one leaves.
   logic        end_now;
