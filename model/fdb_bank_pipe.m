@@ -28,7 +28,9 @@ const
   WRITEBACK_STALL : true;
   READS_FIRST : true;
 
-  -- longest wait of a queue head, in edges, or 0 to leave waits unchecked
+  -- Longest wait of a queue head, in edges, or 0 to leave waits unchecked.
+  -- The bound stands in for a liveness property, whose check did not finish
+  -- in ten minutes.
   WAIT_LIMIT : 6;
 
 type

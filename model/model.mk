@@ -8,6 +8,7 @@ MODEL_TIMEOUT ?= 300
 model_check = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh model/check_model.sh
 messages_model = model/fdb_messages.m
 pipe_model = model/fdb_bank_pipe.m
+
 # Three ports are needed for the blocked-head case. To stay within five
 # minutes they send no lookups, write whole words, and head waits are not
 # bounded.
@@ -31,6 +32,7 @@ model_runs := \
   pipe-no-forwarding \
   pipe-no-forwarding-writes-only \
   pipe-no-same-word-rule \
+  pipe-no-same-word-rule-oldest-first \
   pipe-three-ports-no-same-word-rule \
   pipe-no-writeback-stall \
   pipe-wait-limit-5
@@ -77,6 +79,10 @@ model-pipe-no-forwarding-writes-only:
 	$(model_check) -s FORWARDING=false -s READ_KINDS=0 -e "image follows arrival order" pipe_no_forwarding_writes_only $(pipe_model)
 model-pipe-no-same-word-rule:
 	$(model_check) -s SAME_WORD_RULE=false -e "same-word access out of arrival order" pipe_no_same_word_rule $(pipe_model)
+# Two requesters cannot produce the blocked-head case, so without the read
+# priority this passes even with the same-word rule off.
+model-pipe-no-same-word-rule-oldest-first:
+	$(model_check) -s SAME_WORD_RULE=false -s READS_FIRST=false pipe_no_same_word_rule_oldest_first $(pipe_model)
 model-pipe-three-ports-no-same-word-rule:
 	$(model_check) $(three_ports) -s SAME_WORD_RULE=false -s READS_FIRST=false -e "same-word access out of arrival order" pipe_three_ports_no_same_word_rule $(pipe_model)
 model-pipe-no-writeback-stall:
