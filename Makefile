@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 .DEFAULT_GOAL := all
@@ -144,8 +144,7 @@ fdb_top_FINAL := $(BUILD)/fdb_top/$(lastword $(fdb_top_STAGES))
 
 # views of a checkpoint
 GDS_TECH := $(PDK)/libs.tech/klayout/tech/sg13g2.lyt
-export GDS_CELLS := $(CELLS)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_NAME).gds
-$(addsuffix .gds,$(addprefix $(BUILD)/fdb_top/,$(fdb_top_STAGES))): GDS_CELLS += $(BANK_GDS)
+GDS_CELLS := $(CELLS)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_NAME).gds
 $(fdb_top_FINAL).gds: $(BANK_GDS)
 
 VIEW_SCRIPT := scripts/write_views.tcl
@@ -167,7 +166,8 @@ $(addsuffix .spef,$(STAGE_BASES)): %.spef: $(call hashes,%.odb $(VIEW_SCRIPT))
 	test -s $@
 
 $(addsuffix .gds,$(STAGE_BASES)): %.gds: $(call hashes,%.odb tools/write_gds.tcl)
-	VIEW_INPUT=$*.odb VIEW_GDS=$@ GDS_TECH=$(GDS_TECH) $(call PNR,$@.log) tools/write_gds.tcl
+	VIEW_INPUT=$*.odb VIEW_GDS=$@ GDS_TECH=$(GDS_TECH) GDS_CELLS="$(GDS_CELLS) $(if $(filter $(BUILD)/fdb_top/%,$@),$(BANK_GDS))" \
+	  $(call PNR,$@.log) tools/write_gds.tcl
 	test -s $@
 
 $(BANK_GDS): $(call hashes,$(fdb_bank_FINAL).gds)
