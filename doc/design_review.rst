@@ -123,3 +123,50 @@ each finding. Testbench runs are named by their ``+test`` argument.
      - A request still waiting in the port at its deadline is cancelled and
        counted as late, and never changes the image.
      - ``test=in-step``
+
+Findings after the review
+-------------------------
+
+Later changes to the architecture were checked the same way, with the
+failing case first. The models and the port's own unit test found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A one-byte LRW followed at once by a two-byte LRW at offset 7 whose
+       lookup goes to the same bank. At 7 cycles per access the first
+       datagram's two accesses hold both credits of that bank, the second
+       lookup waits two cycles, and its reads and last write miss their
+       deadlines with ``QUEUE_DEPTH`` 2.
+     - serious
+     - ``QUEUE_DEPTH`` 3, ``DELAY`` kept at 15 (plan, "Delay line").
+     - port unit test of the chain; ``test=short``
+   * - A2
+     - Under the sustained workload with the host writing the image as
+       fast as it can, two writes granted on consecutive edges hold one
+       image SRAM for two write-back edges, and a read behind them is
+       answered in 8 cycles (one read in 375,000 in the arbiter's cycle
+       model). With the host idle every lookup and read stays within 7.
+     - minor
+     - Open. A posted write-back (a two-entry buffer per image SRAM that
+       writes back at a free edge, with forwarding from it) removed the
+       tail in the cycle model, as an estimate. Not built.
+     - arbiter cycle model (``model/README.rst``)
+   * - A3
+     - Reads go before writes, so a stream of reads from four ports held a
+       write for 13 edges in the cycle model, and writes took up to 16
+       cycles. The short-datagram chain counts 7 cycles for each write, so
+       a datagram's working counter can miss under such contention (one
+       datagram in 41,929 in the model).
+     - minor
+     - Open. The outcome is the stated one for a late write (working
+       counter unchanged, ``LATE`` counted). The posted write-back of A2
+       also bounded writes at 15 cycles in the model.
+     - arbiter cycle model, ``test=in-step``
