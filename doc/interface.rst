@@ -307,16 +307,16 @@ Bits       Header field
 
 Bits 27:24 are ignored.
 
-======  ==============  =========================  ===========================
+======  ==============  ==========================  ==========================
 Code    Operation       Request words after header  Reply words after status
-======  ==============  =========================  ===========================
+======  ==============  ==========================  ==========================
 0x1     REG_WRITE       data                        none
 0x2     REG_READ        none                        data
 0x3     ENTRY_WRITE     entry[31:0], entry[63:32]   none
 0x4     ENTRY_READ      none                        entry[31:0], entry[63:32]
 0x5     IMAGE_WRITE     word[31:0], word[63:32]     none
 0x6     IMAGE_READ      none                        word[31:0], word[63:32]
-======  ==============  =========================  ===========================
+======  ==============  ==========================  ==========================
 
 For ENTRY operations the address is the table index ``h`` (bits 10:0). The
 entry is written as given, parity included, so a bad parity can be planted
