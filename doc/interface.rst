@@ -345,14 +345,14 @@ their bank, at the lowest priority (see "Bank ordering").
 Registers
 ---------
 
-=================  ========  ======  ========================  ===========================================
-Address            Name      Access  Reset                     Meaning
-=================  ========  ======  ========================  ===========================================
-0x0000             CONTROL   RW      0                         bit 0: enable lookups and splicing
-0x0001             INFO      RO      see meaning               bits 3:0 ``QUEUE_DEPTH``, bits 11:4 ``DELAY``
-0x0010 + p         DEFAULT_MASK  RW  all ports but ``p``       bits 7:0: egress mask of port ``p`` on a miss
-0x0100 + c         counter   RO      0                         block counter ``c``, writing clears it
-=================  ========  ======  ========================  ===========================================
+=================  ================  ======  =====================  ==========================================
+Address            Name              Access  Reset                  Meaning
+=================  ================  ======  =====================  ==========================================
+0x0000             ``CONTROL``       RW      0                      bit 0: enable lookups and splicing
+0x0001             ``INFO``          RO      see meaning            bits 3:0 ``QUEUE_DEPTH``, bits 11:4 ``DELAY``
+0x0010 + p         ``DEFAULT_MASK``  RW      all ports but ``p``    bits 7:0: egress mask of port ``p`` on a miss
+0x0100 + c         counter           RO      0                      block counter ``c``, writing clears it
+=================  ================  ======  =====================  ==========================================
 
 Unused bits read as 0. The counters count the events of all eight ports
 together. They are 24 bits wide and stop at 0xFFFFFF, except ``LAT_MAX``,
