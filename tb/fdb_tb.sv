@@ -1406,6 +1406,7 @@ module fdb_tb;
   // a custom frame with one datagram: data at byte 26, working counter after it
   function automatic Frame custom_frame(int p, int command, logic [31:0] address, int length, byte unsigned data [$], int gap);
     Frame frame;
+    if (gap < 0) fail(-1, "bench schedule: negative gap");
     frame = datagram_frame(p, command, address, length, data, random_range(0, 1000));
     frame.custom = 1'b1;
     frame.precomputed = 1'b1;
@@ -1464,7 +1465,11 @@ module fdb_tb;
     logic [63:0] after_both;
     logic [63:0] p1_only;
     int saw_p1 [int][$];
+    int p1_after_p0;
+    int p2_after_p1;
     x = 12'hC00;
+    p1_after_p0 = 0;
+    p2_after_p1 = 0;
     address[0] = new_address(1);
     address[1] = new_address(2);
     address[2] = new_address(3);
@@ -1479,7 +1484,7 @@ module fdb_tb;
     after_both = {p1_byte, p0_word[55:0]};
     p1_only = {p1_byte, old_word[55:0]};
     host_drain();
-    for (int d0 = -7; d0 <= 1; d0++) begin
+    for (int d0 = -14; d0 <= -3; d0++) begin
       for (int d2 = -1; d2 <= 8; d2++) begin
         Frame frames [$];
         byte unsigned data [$];
@@ -1487,13 +1492,13 @@ module fdb_tb;
         logic [7:0] p1_got;
         logic [63:0] p2_got;
         bit with_p0;
-        with_p0 = d0 <= 0;
+        with_p0 = d0 < -3;
         void'(image_post(x, old_word));
         host_drain();
         word_to_bytes(p0_word, data);
-        if (with_p0) frames.push_back(custom_frame(0, CMD_LWR, address[0], 8, data, 12 + d0));
-        frames.push_back(custom_frame(1, CMD_LRW, address[1], 1, {p1_byte}, 12));
-        frames.push_back(custom_frame(2, CMD_LRD, address[2], 8, no_bytes, 12 + d2));
+        if (with_p0) frames.push_back(custom_frame(0, CMD_LWR, address[0], 8, data, 20 + d0));
+        frames.push_back(custom_frame(1, CMD_LRW, address[1], 1, {p1_byte}, 20));
+        frames.push_back(custom_frame(2, CMD_LRD, address[2], 8, no_bytes, 20 + d2));
         send_together(frames);
         read_word_now(x, final_word);
         if (with_p0) check_custom(frames[0], 8, 1, mask[0], "R2 writer");
@@ -1516,6 +1521,9 @@ module fdb_tb;
         else if (final_word == after_both && p2_got == p1_only)
           fail(2, $sformatf("R2 P0 at %0d, P2 at %0d: P2 read P1's write without P0's, which came before it", d0, d2));
         if (final_word == after_both) saw_p1[d2].push_back(p2_got == after_both);
+        if (p1_got == p0_word[63:56]) p1_after_p0++;
+        if ($test$plusargs("trace_r2")) $display("R2 P0 %0d P2 %0d: P1 read %02x, P2 read %016x, word %016x", d0, d2, p1_got, p2_got, final_word);
+        if (p2_got == after_both) p2_after_p1++;
       end
     end
     foreach (saw_p1[d2]) begin
@@ -1524,7 +1532,8 @@ module fdb_tb;
           fail(2, $sformatf("R2: P2's read at offset %0d sees P1's write in some cases and not in others; the order of P1's write and P2's read depends on P0",
                             d2));
     end
-    $display("ordering R2: %0d offsets of P2 compared", saw_p1.num());
+    $display("ordering R2: %0d offsets of P2 compared; P1 read after P0's write in %0d cases, P2 read after both writes in %0d",
+             saw_p1.num(), p1_after_p0, p2_after_p1);
   endtask
 
   // two ports writing one word in one cycle, and two readers at a sweep of offsets
