@@ -105,7 +105,7 @@ of the core. The global route ends with no overflow, 17.8% of the routing
 resources in use and 1.4% of the die above what detailed routing can fill,
 worst at the table's south-west corner (117%). The floorplan check passes
 all 31 targets, and fails on ``tests/cases/fdb_bank_pin_north.tcl`` as it
-should. The picture ``runs/fdb_bank_place.png`` shows this placement.
+should. ``runs/fdb_bank_place.png`` now shows the placement at queue depth 3.
 
 Hold and the sign-off drop with the workload's activity were not judged at
 placement. The grid generator also added two Metal4 straps at x 1,066 and

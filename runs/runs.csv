@@ -1,0 +1,5 @@
+run,level,queue_depth,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cell_area_um2,record
+bank depth 3 placement,fdb_bank,3,7_place,0.671,0.000,,0,,400324,runs/fdb_bank_depth3_place.rst
+bank depth 3 routed,fdb_bank,3,10_finish,0.263,0.000,0.103,1834,0,423505,runs/fdb_bank_depth3_route.rst
+bank depth 3 sign-off timing,fdb_bank,3,signoff slack electrical clocks,0.129,0.000,0.105,,,423505,runs/fdb_bank_depth3_route.rst
+bank depth 3 whole sign-off,fdb_bank,3,signoff all checks,0.129,0.000,0.105,,0,423505,runs/fdb_bank_depth3_route.rst
