@@ -91,6 +91,9 @@ module fdb_tb;
     .host_out_ready(host_out_ready)
   );
 
+  Model model = new();
+  int watchdog_cycles = 60000;
+
   // errors
   int errors = 0;
   int port_errors [PORTS];
@@ -119,8 +122,6 @@ module fdb_tb;
     @(negedge clk);
     #(period_ns / 4.0);
   endtask
-
-  Model model = new();
 
   // reset control: the cycles in which rst_n was driven low and high
   int reset_fall = 0;
@@ -1527,7 +1528,7 @@ module fdb_tb;
       end
     end
     foreach (saw_p1[d2]) begin
-      foreach (saw_p1[d2][i])
+      for (int i = 1; i < saw_p1[d2].size(); i++)
         if (saw_p1[d2][i] != saw_p1[d2][0])
           fail(2, $sformatf("R2: P2's read at offset %0d sees P1's write in some cases and not in others; the order of P1's write and P2's read depends on P0",
                             d2));
@@ -1802,7 +1803,8 @@ module fdb_tb;
   endtask
 
   task automatic mark_uncertain();
-    for (int p = 0; p < PORTS; p++) foreach (rx_queue[p][i]) rx_queue[p][i].uncertain_writes = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < rx_queue[p].size(); i++) rx_queue[p][i].uncertain_writes = 1'b1;
   endtask
 
   task automatic check_reset_registers();
@@ -2542,8 +2544,6 @@ module fdb_tb;
   endtask
 
   // watchdog
-  int watchdog_cycles = 60000;
-
   initial begin
     wait_cycles(10);
     while (cycle < watchdog_cycles) @(negedge clk);
