@@ -1054,6 +1054,15 @@ module fdb_tb;
     end
   endtask
 
+  // every bank holds entries of the plan
+  function automatic void check_banks_used();
+    int per_bank [4];
+    for (int b = 0; b < 4; b++) per_bank[b] = 0;
+    for (int h = 0; h < ENTRIES; h++) if (index_used[h]) per_bank[h % 4]++;
+    for (int b = 0; b < 4; b++) if (per_bank[b] == 0) fail(-1, $sformatf("bench plan: no entry in bank %0d", b));
+    $display("table entries by bank: %0d %0d %0d %0d", per_bank[0], per_bank[1], per_bank[2], per_bank[3]);
+  endfunction
+
   function automatic int area_words(output int words [$]);
     words.delete();
     for (int p = 0; p < PORTS; p++) for (int w = 0; w < AREA_WORDS; w++) words.push_back(area_base[p] + w);
@@ -1221,6 +1230,7 @@ module fdb_tb;
     watchdog_cycles = 40000;
     if (!$value$plusargs("duration=%d", duration)) duration = 6000;
     plan_workload();
+    check_banks_used();
     host_drain();
     for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
     set_enable(1'b1);
@@ -1960,8 +1970,11 @@ module fdb_tb;
       rx_queue[p].push_back(frame);
       if (p >= 4) rx_queue[p].push_back(workload_frame(p));
     end
-    op = host_post({header(HOST_REG_READ, 16'h0001)}, "request in the first cycle after reset",
-                   {status(HOST_REG_READ, STATUS_OK, 16'h0001), INFO_VALUE});
+    // an image read, so that the request reaches a bank that leaves reset a cycle after the top
+    op = host_post({header(HOST_IMAGE_READ, 16'(area_base[5] + 3))}, "image read in the first cycle after reset",
+                   {status(HOST_IMAGE_READ, STATUS_OK, 16'(area_base[5] + 3)), model.word(area_base[5] + 3)[31:0],
+                    model.word(area_base[5] + 3)[63:32]});
+    if (model.image_uncertain[area_base[5] + 3]) op.check = 1'b0;
     op.gap = m + 2 - cycle - 1;
     wait_until_cycle(m);
     rst_n = 1'b1;
