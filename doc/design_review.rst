@@ -26,7 +26,7 @@ each finding. Testbench runs are named by their ``+test`` argument.
        lookup. The sustained workload uses independent ports at random
        phases. All ports in step get their own run with a stated outcome.
      - arbiter cycle model (``model/``), ``test=workload``
-       (``access_latency_max``), ``test=in-step``
+       (``access_latency_max``), ``test=instep``
    * - R2
      - P0 writes X and P1 reads X in one cycle, then P1 writes W and P2
        reads W. While P1's read of X waits, P2's read of W overtakes P1's
@@ -122,7 +122,7 @@ each finding. Testbench runs are named by their ``+test`` argument.
      - serious
      - A request still waiting in the port at its deadline is cancelled and
        counted as late, and never changes the image.
-     - ``test=in-step``
+     - ``test=instep``
 
 Findings after the review
 -------------------------
@@ -169,4 +169,4 @@ failing case first. The models and the port's own unit test found these.
      - Open. The outcome is the stated one for a late write (working
        counter unchanged, ``LATE`` counted). The posted write-back of A2
        also bounded writes at 15 cycles in the model.
-     - arbiter cycle model, ``test=in-step``
+     - arbiter cycle model, ``test=instep``
