@@ -497,15 +497,14 @@ module fdb_tb;
   int host_gap_left;
   int host_ready_mode = 0;
   int host_ready_percent = 100;
-  bit host_ready_force;
+  bit host_ready_force = 1'b0;
   logic [31:0] host_partial [$];
   bit expect_notice = 1'b1;
   int notice_prefix = 0;
   int notices = 0;
   int replies = 0;
-  bit notice_waiting;
   logic [31:0] previous_out_data;
-  bit previous_out_stalled;
+  bit previous_out_stalled = 1'b0;
 
   function automatic void host_reset_bookkeeping();
     foreach (host_pending[i]) host_pending[i].lost = 1'b1;
@@ -974,7 +973,6 @@ module fdb_tb;
   endtask
 
   // table plan: keys are placed so that no two share an index
-  int index_key_owner [ENTRIES];
   bit index_used [ENTRIES];
 
   function automatic bit key_free(logic [31:0] key, logic key_type);
@@ -2565,7 +2563,21 @@ module fdb_tb;
     $finish;
   end
 
+  // bench state starts defined even when the simulator fills variables at random
+  task automatic initialize_bench();
+    for (int p = 0; p < PORTS; p++) begin
+      driving_position[p] = 0;
+      idle_left[p] = 0;
+      mask_changing[p] = 1'b0;
+      mask_previous[p] = '0;
+      tx_open[p] = 1'b0;
+      for (int s = 0; s < RING; s++) slot_valid[p][s] = 1'b0;
+    end
+    for (int h = 0; h < ENTRIES; h++) index_used[h] = 1'b0;
+  endtask
+
   initial begin
+    initialize_bench();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_seed(seed);

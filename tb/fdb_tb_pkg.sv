@@ -150,6 +150,13 @@ package fdb_tb_pkg;
 
     function new();
       for (int p = 0; p < PORTS; p++) default_mask[p] = reset_default_mask(p);
+      for (int h = 0; h < ENTRIES; h++) table_known[h] = 1'b0;
+      for (int w = 0; w < IMAGE_WORDS; w++) begin
+        image_known[w] = 1'b0;
+        image_uncertain[w] = 1'b0;
+      end
+      enable = 1'b0;
+      bench_errors = 0;
       clear_counters();
     endfunction
 
