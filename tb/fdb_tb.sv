@@ -2500,6 +2500,37 @@ module fdb_tb;
     rx_queue[7].push_back(frame_of(7, "first lookup hits but is too long"));
     wait_ports_idle();
 
+    // long datagrams over many words, alone and behind a short one
+    key = new_address();
+    void'(install(key, 1'b1, random_mask(4), 8 * 12'h700 + 5, 600, 2));
+    for (int w = 12'h700; w < 12'h700 + 80; w++) void'(image_post(w, random64()));
+    host_drain();
+    for (int k = 0; k < 6; k++) begin
+      int length;
+      length = k < 3 ? 600 - 37 * k : random_range(200, 600);
+      builder.start(4, ETHERTYPE_ETHERCAT);
+      builder.ethercat_header();
+      if (k >= 3) builder.datagram(CMD_LRW, segment_address[4][0], segment_length[4][0], 1'b1, 3);
+      builder.datagram(CMD_LRD + k % 3, key, length, 1'b0, random32());
+      builder.ethercat_length();
+      rx_queue[4].push_back(frame_of(4, $sformatf("long datagram %02x/%0d", CMD_LRD + k % 3, length)));
+    end
+
+    // frames too short for an EtherType or a datagram, back to back
+    for (int k = 0; k < 24; k++) begin
+      int length;
+      length = random_range(1, 16);
+      builder.start(6, k % 2 ? ETHERTYPE_ETHERCAT : ETHERTYPE_PROFINET);
+      if (length >= 16) builder.ethercat_header();
+      while (builder.bytes.size() > length) void'(builder.bytes.pop_back());
+      frame = frame_of(6, $sformatf("%0d-byte frame", length));
+      // a PROFINET frame without its frame ID has no stated handling, so it is made class other
+      if (length >= 14 && k % 2 == 0) frame.rx[12] = 8'h08;
+      frame.gap = 0;
+      rx_queue[6].push_back(frame);
+    end
+    wait_ports_idle();
+
     // a datagram cut by the end of the frame; its latency counts are not stated, so port 7 is read before
     check_counters();
     key = new_address();
@@ -2549,6 +2580,7 @@ module fdb_tb;
     check_counters();
     void'(area_words(words));
     for (int w = 12'h600; w < 12'h640; w++) words.push_back(w);
+    for (int w = 12'h700; w < 12'h700 + 80; w++) words.push_back(w);
     words.push_back(12'hFFF);
     words.push_back(12'hFFE);
     check_image(words);
