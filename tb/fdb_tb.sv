@@ -1375,6 +1375,57 @@ module fdb_tb;
       wait_ports_idle();
     end
 
+    // one byte lane per port in words shared by all ports: the result does not depend on the
+    // order of the ports, so a merge or forwarding fault shows as another port's lane changed
+    begin
+      logic [31:0] lane_address [PORTS][8];
+      int shared [8];
+      for (int k = 0; k < 8; k++) begin
+        shared[k] = 12'hA00 + 8 * k + k % 4;
+        void'(image_post(shared[k], random64()));
+        words.push_back(shared[k]);
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 8; k++) begin
+          lane_address[p][k] = new_address();
+          void'(install(lane_address[p][k], 1'b1, random_mask(p), 8 * shared[k] + p, 1, random_range(1, 3)));
+        end
+      host_drain();
+      wait_sample();
+      for (int p = 0; p < PORTS; p++) begin
+        int total;
+        total = 0;
+        while (total < 2500) begin
+          Frame frame;
+          int count;
+          string label;
+          count = random_range(1, 4);
+          label = "shared lanes";
+          builder.start(p, ETHERTYPE_ETHERCAT);
+          builder.ethercat_header();
+          for (int d = 0; d < count; d++) begin
+            int k;
+            int command;
+            k = random_range(0, 7);
+            command = random_range(CMD_LRD, CMD_LRW);
+            builder.datagram(command, lane_address[p][k], 1, d < count - 1 || random_chance(30), random_range(0, 50));
+            if (d == count - 1 && builder.bytes[builder.bytes.size() - 6] & 8'h80) begin
+              builder.datagram(CMD_LRD, lane_address[p][k], 1, 1'b0, random_range(0, 50));
+              label = {label, " and a read"};
+            end
+            label = {label, $sformatf(" %0d/%02x", k, command)};
+          end
+          builder.ethercat_length();
+          builder.pad(random_range(60, 110));
+          frame = builder.frame(p, label);
+          frame.gap = total == 0 ? random_range(0, 60) : 0;
+          total += frame.rx.size() + frame.gap;
+          rx_queue[p].push_back(frame);
+        end
+      end
+      wait_ports_idle();
+    end
+
     // ports 0 and 1 under the workload of the other ports
     wait_sample();
     for (int p = 2; p < PORTS; p++) queue_traffic(p, 3000, random_range(0, 150));
@@ -1392,6 +1443,7 @@ module fdb_tb;
     wait_ports_idle();
     void'(area_words(words));
     for (int p = 0; p < PORTS; p++) for (int w = area_base[p] + 40 + p; w < area_base[p] + 44 + p; w++) words.push_back(w);
+    for (int k = 0; k < 8; k++) words.push_back(12'hA00 + 8 * k + k % 4);
     check_image(words);
     check_counters();
     print_latency();
