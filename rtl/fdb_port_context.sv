@@ -108,26 +108,84 @@ module fdb_port_context
     end
   end
 
-  // lookup response
+  // a < b as a tree of halves, so that the length rules take a few gate levels after the entry
+  // select; the default adder and compare build long carry chains here
+  function automatic logic [1:0] compare(input logic [10:0] a, input logic [10:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = '0;
+    equal = '1;
+    for (int i = 0; i < 11; i++) begin
+      less[i] = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    for (int width = 2; width <= 16; width *= 2) begin
+      for (int i = 0; i < 16; i += width) begin
+        less[i] = less[i + width / 2] || (equal[i + width / 2] && less[i]);
+        equal[i] = equal[i + width / 2] && equal[i];
+      end
+    end
+    return {less[0], equal[0]};
+  endfunction
+
+  // lookup response, selected by a one-hot copy of pending_bank. The length rules take their own
+  // copy of the select and of the fields they read, so that no other load slows them.
+  logic [3:0]  pending_slot;
+  logic [3:0]  rule_slot;
+  logic [10:0] rule_length;
+  logic [14:0] rule_offset;
   logic        match;
   logic        hit;
   logic        length_ok;
+  logic        length_fits;
+  logic        image_fits;
   logic        due;
   logic [35:0] entry;
+  logic        answer_valid;
+  logic        answer_loaded;
+  logic [2:0]  answer_id;
   logic [10:0] entry_length;
   logic [14:0] entry_offset;
   logic [15:0] last_byte;
+  logic [1:0]  length_compare;
+  logic [1:0]  image_compare;
 
-  assign entry = response_entry[pending_bank];
-  assign hit = response_hit[pending_bank];
-  assign match = sent && response_valid[pending_bank] && response_loaded[pending_bank]
-                 && response_id[pending_bank] == id;
+  always_comb begin
+    entry = '0;
+    hit = 1'b0;
+    answer_valid = 1'b0;
+    answer_loaded = 1'b0;
+    answer_id = '0;
+    for (int b = 0; b < 4; b++) begin
+      entry = entry | ({36{pending_slot[b]}} & response_entry[b]);
+      hit = hit || (pending_slot[b] && response_hit[b]);
+      answer_valid = answer_valid || (pending_slot[b] && response_valid[b]);
+      answer_loaded = answer_loaded || (pending_slot[b] && response_loaded[b]);
+      answer_id = answer_id | ({3{pending_slot[b]}} & response_id[b]);
+    end
+  end
+
+  always_comb begin
+    rule_length = '0;
+    rule_offset = '0;
+    for (int b = 0; b < 4; b++) begin
+      rule_length = rule_length | ({11{rule_slot[b]}} & response_entry[b][ENTRY_LENGTH_HIGH-5:ENTRY_LENGTH_LOW-5]);
+      rule_offset = rule_offset | ({15{rule_slot[b]}} & response_entry[b][ENTRY_OFFSET_HIGH-5:ENTRY_OFFSET_LOW-5]);
+    end
+  end
+
+  assign match = sent && answer_valid && answer_loaded && answer_id == id;
   assign entry_length = entry[ENTRY_LENGTH_HIGH-5:ENTRY_LENGTH_LOW-5];
   assign entry_offset = entry[ENTRY_OFFSET_HIGH-5:ENTRY_OFFSET_LOW-5];
 
-  // L <= N and O + L <= 32768, from the datagram's last byte O + L - 1
+  // L <= N and O + L <= 32768. The second is O + (L - 1) < 32768, which fails only when
+  // O[14:11] is all ones and O[10:0] > ~(L - 1).
   assign last_byte = {1'b0, entry_offset} + {5'd0, length_less};
-  assign length_ok = length_zero || (length_less < entry_length && !last_byte[15]);
+  assign length_compare = compare(length_less, rule_length);
+  assign image_compare = compare(~length_less, rule_offset[10:0]);
+  assign length_fits = length_compare[1];
+  assign image_fits = rule_offset[14:11] != 4'hf || !image_compare[1];
+  assign length_ok = length_zero || (length_fits && image_fits);
   assign due = (due_valid && due_context == owner) || (end_valid && end_context == owner);
   assign pending_valid = pending && !due;
 
@@ -168,6 +226,8 @@ module fdb_port_context
       length_zero <= 1'b1;
       length_less <= '0;
       pending_bank <= '0;
+      pending_slot <= 4'b0001;
+      rule_slot <= 4'b0001;
       pending_row <= '0;
       pending_tag <= '0;
     end else begin
@@ -222,11 +282,19 @@ module fdb_port_context
         length_zero <= 1'b1;
         length_less <= '0;
         pending_bank <= lookup_bank;
+        pending_slot <= 4'b0001 << lookup_bank;
+        rule_slot <= 4'b0001 << lookup_bank;
         pending_row <= lookup_row;
         pending_tag <= lookup_tag;
       end
     end
   end
+
+  // the one-hot selects follow pending_bank, and the length rules agree with the plain sum
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending_slot == 4'b0001 << pending_bank);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rule_slot == pending_slot);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   match |-> length_ok == (length_zero || (length_less < entry_length && !last_byte[15])));
 
   // the entry of an open lookup always finds its slot open
   assert property (@(posedge clk) sent && response_valid[pending_bank] && response_id[pending_bank] == id

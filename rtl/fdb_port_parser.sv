@@ -161,10 +161,25 @@ module fdb_port_parser
   logic        key_type;
   logic [10:0] hash;
 
-  assign profinet_key = keep && phase_now == PHASE_PROFINET && step == 4'd1;
-  assign ecat_key = keep && phase_now == PHASE_DATAGRAM && step == 4'd5 && command != 2'd0;
-  assign key = profinet_key ? {16'h0000, key_1, in_data} : {in_data, key_2, key_1, key_0};
-  assign key_type = !profinet_key;
+  // a key byte never starts a frame, so its position is flagged as the byte before it is parsed,
+  // which keeps the phase decode off the request choice
+  logic        profinet_next;
+  logic        ecat_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profinet_next <= 1'b0;
+      ecat_next <= 1'b0;
+    end else if (keep) begin
+      profinet_next <= phase_now == PHASE_PROFINET && step == 4'd0 && !in_last;
+      ecat_next <= phase_now == PHASE_DATAGRAM && step == 4'd4 && command != 2'd0 && !in_last;
+    end
+  end
+
+  assign profinet_key = in_valid && in_continued && accepting && profinet_next;
+  assign ecat_key = in_valid && in_continued && accepting && ecat_next;
+  assign key = profinet_next ? {16'h0000, key_1, in_data} : {in_data, key_2, key_1, key_0};
+  assign key_type = !profinet_next;
   assign hash = key[10:0] ^ key[21:11] ^ {key[31:22], key_type};
 
   assign lookup_new = (profinet_key || ecat_key) && context_free;
@@ -303,6 +318,12 @@ module fdb_port_parser
       end
     end
   end
+
+  // the flagged key positions agree with the phase decode
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   profinet_key == (keep && phase_now == PHASE_PROFINET && step == 4'd1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   ecat_key == (keep && phase_now == PHASE_DATAGRAM && step == 4'd5 && command != 2'd0));
 
   // a context is free whenever a lookup is made
   assert property (@(posedge clk) profinet_key || ecat_key |-> context_free);

@@ -204,11 +204,25 @@ module fdb_port_readbuf
     end
   end
 
+  // a slot leaves the free and pending states only as its request is sent, so its id follows the
+  // id on offer in those states and keeps the one it was sent with. The load then waits for no
+  // part of the request choice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (state[b] == SLOT_FREE || state[b] == SLOT_PENDING) begin
+          id[b] <= sent_id;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= {4{SLOT_FREE}};
       owner <= '0;
-      id <= '0;
       generating <= 1'b0;
       generate_context <= 1'b0;
       generate_word <= '0;
@@ -218,7 +232,6 @@ module fdb_port_readbuf
         if (allocate_a && allocate_a_slot == 2'(b)) begin
           state[b] <= allocate_a_sent ? SLOT_SENT : SLOT_PENDING;
           owner[b] <= reads_now ? start_context : generate_context;
-          id[b] <= sent_id;
         end else if (allocate_b && second_slot == 2'(b)) begin
           state[b] <= SLOT_PENDING;
           owner[b] <= start_context;
@@ -233,7 +246,6 @@ module fdb_port_readbuf
           state[b] <= SLOT_READY;
         end else if (slot_sent[b]) begin
           state[b] <= SLOT_SENT;
-          id[b] <= sent_id;
         end
       end
 

@@ -71,28 +71,32 @@ module fdb_port_write
   logic        final_seen;
   logic        final_half;
   logic [11:0] next_word;
+  logic [11:0] following_word;
 
+  // the store of a datagram that starts in this cycle and of the one under way are formed apart and
+  // chosen by starting last, because the start arrives late in the cycle
   logic        starting;
-  logic        engine_context;
-  logic        engine_late_tap;
-  logic        tap_data;
-  logic        tap_final;
-  logic        tap_context;
+  logic        start_tap;
+  logic        start_store;
+  logic        start_final;
+  logic        start_complete;
+  logic [3:0]  start_position;
+  logic        run_store;
+  logic        run_final;
+  logic        run_complete;
   logic [7:0]  tap_byte;
-  logic        store;
-  logic [3:0]  store_position;
-  logic        complete;
 
   assign starting = start_valid && start_command[1];
-  assign engine_context = starting ? start_context : write_context;
-  assign engine_late_tap = starting ? passed[start_context] : late_tap;
-  assign tap_data = engine_late_tap ? due_data : early_data;
-  assign tap_final = engine_late_tap ? due_final : early_final;
-  assign tap_context = engine_late_tap ? due_context : early_context;
-  assign tap_byte = engine_late_tap ? due_byte : early_byte;
-  assign store = (active || starting) && tap_data && tap_context == engine_context;
-  assign store_position = starting ? {start_word[0], start_lane} : position;
-  assign complete = store && (store_position[2:0] == 3'd7 || tap_final);
+  assign start_tap = passed[start_context];
+  assign start_final = start_tap ? due_final : early_final;
+  assign start_store = start_tap ? due_data && due_context == start_context : early_data && early_context == start_context;
+  assign start_position = {start_word[0], start_lane};
+  assign start_complete = start_store && (start_lane == 3'd7 || start_final);
+  assign run_final = late_tap ? due_final : early_final;
+  assign run_store = active && (late_tap ? due_data && due_context == write_context
+                                        : early_data && early_context == write_context);
+  assign run_complete = run_store && (position[2:0] == 3'd7 || run_final);
+  assign tap_byte = starting ? (start_tap ? due_byte : early_byte) : (late_tap ? due_byte : early_byte);
 
   // one clock gate per ring byte
   logic [1:0][63:0] ring;
@@ -102,7 +106,7 @@ module fdb_port_write
 
     fdb_clock_gate u_gate (
       .clk(clk),
-      .enable(store && store_position == 4'(i)),
+      .enable(starting ? start_store && start_position == 4'(i) : run_store && position == 4'(i)),
       .test_enable(scan_en),
       .gated_clk(byte_clk)
     );
@@ -122,22 +126,27 @@ module fdb_port_write
 
   // up to two complete words wait for their request, the older one in the half of next_word. A
   // byte of the word after them overwrites the older one, which is then given up as late. After
-  // the younger one is sent first, skip holds its place until the older one leaves.
+  // the younger one is sent first, skip holds its place until the older one leaves. The younger
+  // word is kept in its own register, because an incrementer in front of the order compare and
+  // the request choice does not fit the cycle.
   logic        end_now;
+  logic        drop_due;
   logic        drop;
-  logic [11:0] word_plus_one;
   logic [11:0] word_plus_two;
-  logic [1:0]  ready_next;
+  logic [11:0] word_plus_three;
 
   assign end_now = active && end_valid && end_context == write_context;
-  assign drop = active && store && (ready + {1'b0, skip}) == 2'd2 && !sent[0];
-  assign word_plus_one = next_word + 12'd1;
-  assign word_plus_two = {next_word[11:1] + 11'd1, next_word[0]};
+  // a start overrides every update that drop makes, so only the late count looks at a store of
+  // the starting datagram
+  assign drop_due = run_store && (ready + {1'b0, skip}) == 2'd2;
+  assign drop = (starting ? active && start_store : run_store) && (ready + {1'b0, skip}) == 2'd2 && !sent[0];
+  assign word_plus_two = following_word + 12'd1;
+  assign word_plus_three = {following_word[11:1] + 11'd1, following_word[0]};
 
   assign candidate_valid[0] = active && ready != 2'd0 && !end_now && !(lrw && order_block[0]);
   assign candidate_valid[1] = active && ready == 2'd2 && !skip && !end_now && !(lrw && order_block[1]);
   assign candidate_word[0] = next_word;
-  assign candidate_word[1] = word_plus_one;
+  assign candidate_word[1] = following_word;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -152,7 +161,67 @@ module fdb_port_write
   assign select_data = ring[next_word[0] ^ select];
 
   assign write_late = end_now ? ready : {1'b0, drop};
-  assign ready_next = ready + {1'b0, complete} - {1'b0, sent[0] || sent[1]} - {1'b0, drop};
+
+  // the send of a write is known last in the cycle, so the word registers are formed for a cycle
+  // without a send (idle) and for one with a send of the older word (select 0) or the younger one
+  // (select 1), and the send chooses between them at the end. A send never meets the end of the
+  // datagram.
+  logic        sending;
+  logic [1:0]  idle_ready;
+  logic        idle_skip;
+  logic        idle_first;
+  logic [11:0] idle_word;
+  logic [11:0] idle_following;
+  logic [1:0]  sent_ready;
+  logic        sent_skip;
+  logic        sent_first;
+  logic [11:0] sent_word;
+  logic [11:0] sent_following;
+
+  assign sending = sent[0] || sent[1];
+
+  always_comb begin
+    idle_ready = ready + {1'b0, run_complete} - {1'b0, drop_due};
+    idle_skip = skip;
+    idle_first = first_pending;
+    idle_word = next_word;
+    idle_following = following_word;
+    if (drop_due) begin
+      idle_skip = 1'b0;
+      idle_first = 1'b0;
+      idle_word = skip ? word_plus_two : following_word;
+      idle_following = skip ? word_plus_three : word_plus_two;
+    end
+    if (end_now) begin
+      idle_ready = '0;
+    end
+
+    sent_ready = ready + {1'b0, run_complete} - 2'd1 - {1'b0, select && drop_due};
+    if (!select) begin
+      sent_skip = 1'b0;
+      sent_first = 1'b0;
+      sent_word = skip ? word_plus_two : following_word;
+      sent_following = skip ? word_plus_three : word_plus_two;
+    end else begin
+      sent_skip = !drop_due;
+      sent_first = first_pending && !drop_due;
+      sent_word = drop_due ? word_plus_two : next_word;
+      sent_following = drop_due ? word_plus_three : following_word;
+    end
+
+    if (starting) begin
+      idle_ready = {1'b0, start_complete};
+      idle_skip = 1'b0;
+      idle_first = 1'b1;
+      idle_word = start_word;
+      idle_following = start_word + 12'd1;
+      sent_ready = idle_ready;
+      sent_skip = idle_skip;
+      sent_first = idle_first;
+      sent_word = idle_word;
+      sent_following = idle_following;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,52 +238,40 @@ module fdb_port_write
       final_seen <= 1'b0;
       final_half <= 1'b0;
       next_word <= '0;
+      following_word <= 12'd1;
     end else begin
-      if (store) begin
-        position <= store_position + 4'd1;
-      end else if (starting) begin
-        position <= store_position;
+      ready <= sending ? sent_ready : idle_ready;
+      skip <= sending ? sent_skip : idle_skip;
+      first_pending <= sending ? sent_first : idle_first;
+      next_word <= sending ? sent_word : idle_word;
+      following_word <= sending ? sent_following : idle_following;
+
+      if (run_store) begin
+        position <= position + 4'd1;
       end
-      if (store && tap_final) begin
+      if (run_store && run_final) begin
         final_seen <= 1'b1;
-        final_half <= store_position[3];
+        final_half <= position[3];
       end
-      ready <= ready_next;
-
-      if (sent[1]) begin
-        skip <= 1'b1;
-      end
-      if (sent[0] || drop) begin
-        first_pending <= 1'b0;
-        if (skip || sent[1]) begin
-          skip <= 1'b0;
-          next_word <= word_plus_two;
-        end else begin
-          next_word <= word_plus_one;
-        end
-      end
-
       if (end_now) begin
         active <= 1'b0;
-        ready <= '0;
       end
 
       if (starting) begin
         active <= 1'b1;
         write_context <= start_context;
-        late_tap <= passed[start_context];
+        late_tap <= start_tap;
         lrw <= start_command == 2'd3;
         first_lane <= start_lane;
         last_lane <= start_last_lane;
-        ready <= {1'b0, complete};
-        skip <= 1'b0;
-        first_pending <= 1'b1;
-        final_seen <= store && tap_final;
+        position <= start_position + {3'd0, start_store};
+        final_seen <= start_store && start_final;
         final_half <= start_word[0];
-        next_word <= start_word;
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) following_word == next_word + 12'd1);
 
   // the writes of a datagram end before the next datagram starts
   assert property (@(posedge clk) starting |-> !active || end_now);
