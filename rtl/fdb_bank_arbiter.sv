@@ -95,8 +95,30 @@ module fdb_bank_arbiter
     end
   end
 
-  // ahead[a][b]: head a goes before head b if both are eligible (reads first, then the older, the
-  // host last until aged), from registers alone so that eligibility meets it in one level
+  // write age. A write that has waited two cycles at its head joins the class of lookups and reads,
+  // so that a stream of reads cannot hold it past its working counter.
+  logic [PORTS-1:0][1:0] write_wait_q;
+  logic [PORTS-1:0]      write_aged;
+  logic [PORTS-1:0]      low_class;
+
+  for (genvar a = 0; a < PORTS; a++) begin : g_write_age
+    assign write_aged[a] = write_wait_q[a] == 2'd2;
+    assign low_class[a] = head_write[a] && !write_aged[a];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_wait_q[a] <= '0;
+      end else if (!head_valid[a] || !head_write[a] || grant[a]) begin
+        write_wait_q[a] <= '0;
+      end else if (!write_aged[a]) begin
+        write_wait_q[a] <= write_wait_q[a] + 2'd1;
+      end
+    end
+  end
+
+  // ahead[a][b]: head a goes before head b if both are eligible (lookups, reads and aged writes
+  // first, then the older, the host last until aged), from registers alone so that eligibility
+  // meets it in one level
   logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
 
   for (genvar a = 0; a < REQUESTERS; a++) begin : g_ahead
@@ -108,7 +130,7 @@ module fdb_bank_arbiter
       end else if (b == HOST) begin : g_port
         assign ahead[a][b] = !host_aged;
       end else begin : g_ports
-        assign ahead[a][b] = head_write[a] == head_write[b] ? older[a][b] : !head_write[a];
+        assign ahead[a][b] = low_class[a] == low_class[b] ? older[a][b] : !low_class[a];
       end
     end
   end
