@@ -98,7 +98,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # (the previous checkpoint, or the netlist for the first stage) and writes $env(STAGE_OUTPUT)
 # the other scripts of flow/LEVEL/ and flow/common/ are the level's settings and rerun every stage
 fdb_bank_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place 8_cts 9_route 10_finish
-fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place
+fdb_top_STAGES := 2_floorplan 3_scan_swap 4_power_grid 5_global_place 6_scan_stitch 7_place 8_clock_tree 9_route 10_finish
 fdb_bank_CI_STAGE := 7_place
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))

@@ -5,10 +5,9 @@ source flow/fdb_top/queries.tcl
 read_lef $kit_tech_lef
 read_lef $kit_cell_lef
 read_lef $bank_lef
-read_liberty [lindex [kit_libraries slow {}] 0]
-read_liberty $bank_lib_slow
+read_corner_libraries $corners
 read_db $stage_input
-read_sdc $top_sdc
+read_mode_scenes func $corners
 kit_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -61,23 +60,26 @@ while {$net ne "NULL"} {
 }
 
 # The constraints read after the tree count port budgets from the tree's
-# mean arrival.
+# mean arrival. Shift mode joins here: scan data paths are timed only with
+# scan_en high, so their hold is repaired under its constraints.
 set ::clock_tree_built 1
-read_sdc $top_sdc
-set_propagated_clock [all_clocks]
+read_mode_scenes {func shift} $corners
 estimate_parasitics -placement
 report_clock_skew > $reports/clock_skew_tree.rpt
 report_clock_latency > $reports/clock_latency_tree.rpt
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_scenes tree
 
-# repair, function mode
-repair_timing -setup -hold -hold_margin $hold_margin
+# repair in both modes
+# The input buses have no logic before the first station, so hold there at
+# the fast corner rests on the clock's skew alone; the bus stays held to
+# TopMetal1 over the banks, and a delay cell stands beside the station.
+with_bus_inputs_open {
+  repair_timing -setup -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_scenes repaired
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end > $reports/endpoints_tree.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/endpoints_tree.rpt

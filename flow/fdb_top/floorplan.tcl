@@ -126,6 +126,15 @@ foreach {name x y facing column} $bank_places {
   }
 }
 
+# channel mouth
+# The blockage starts a row up, clear of the bank reset registers in the
+# first row.
+set mouth_x0 [expr {$bank_width - [dict get $channel_mouth reach]}]
+set mouth_x1 [expr {$die_width - $bank_width + [dict get $channel_mouth reach]}]
+set mouth_y0 [expr {$band_y0 + $row_height}]
+create_blockage -region [list $mouth_x0 $mouth_y0 $mouth_x1 [expr {$mouth_y0 + [dict get $channel_mouth depth]}]] \
+  -max_density [dict get $channel_mouth density]
+
 # corridors in die coordinates, by column
 set corridors [dict create]
 foreach {name x y facing column} $bank_places {

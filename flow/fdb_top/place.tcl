@@ -11,14 +11,18 @@ read_db $stage_input
 read_sdc $top_sdc
 kit_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "bus nets held to $bus_layer: [keep_bus_on_layer $bus_layer]"
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [band_extent] band_y0 band_y1
 
-# electrical repair, the scan enable's tree among it
+# electrical repair, the scan enable's tree among it, and setup on the
+# placed wires; the host ports' paths up the south channel missed by up to
+# 0.6 ns at global route behind the weak buffers of the electrical repair
 repair_design
+repair_timing -setup
 
 # antenna protection
 # The bank's abstract states no antenna areas, so the router cannot see what

@@ -128,3 +128,80 @@ proc corridor_gcells {corridor pitch} {
   set last [expr {int(floor(($x1 - $pitch) / $bus_gcell)) - 1}]
   return [expr {$last - $first + 1}]
 }
+
+# Liberty of the cells and the bank at each corner, kept by corner for the
+# scenes.
+proc read_corner_libraries {corners} {
+  set ::corner_libraries [dict create]
+  foreach corner $corners {
+    set bank [dict get [list slow $::bank_lib_slow fast $::bank_lib_fast] $corner]
+    set files [concat [kit_libraries $corner {}] [list $bank]]
+    foreach file $files {
+      read_liberty $file
+    }
+    dict set ::corner_libraries $corner $files
+  }
+}
+
+# Constraints of each mode, and a scene for each mode and corner (func_slow
+# and so on), so that repairs and reports take every one at once. The shift
+# file sets sdc_mode, which the function file reads, so it is cleared first.
+proc read_mode_scenes {modes corners} {
+  set files [dict create func $::top_sdc shift [setting SDC_SHIFT constraints/fdb_top.shift.sdc]]
+  foreach mode $modes {
+    unset -nocomplain ::sdc_mode
+    read_sdc -mode $mode [dict get $files $mode]
+  }
+  unset -nocomplain ::sdc_mode
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  foreach mode $modes {
+    foreach corner $corners {
+      if {"${mode}_$corner" ni $scenes} {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
+      }
+    }
+  }
+  if {[info exists ::clock_tree_built]} {
+    foreach mode $modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc report_scenes {label} {
+  foreach scene [lsort [lmap scene [get_scenes] {get_name $scene}]] {
+    puts [format "%s, %s: setup %.3f hold %.3f" $label $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+}
+
+# The bus nets keep to one layer, but for the ways into the stations' pins.
+proc keep_bus_on_layer {layer} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^fb[sn]_(in|out)\[} [$bterm getName]]} {
+      lappend nets [[$bterm getNet] getName]
+    }
+  }
+  set_net_routing -layers $layer {*}$nets
+  return [llength $nets]
+}
+
+# Runs the script with the input buses' nets open to repair, so that hold
+# repair may put a delay cell in front of the first station's D pin.
+proc with_bus_inputs_open {script} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^fb[sn]_in\[} [$bterm getName]]} {
+      set net [$bterm getNet]
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  set result [uplevel 1 $script]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  return $result
+}

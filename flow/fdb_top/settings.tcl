@@ -10,24 +10,33 @@ set top_netlist [setting NETLIST $top_build/1_synth.v]
 set top_sdc [setting SDC constraints/fdb_top.sdc]
 set bank_lef [setting BANK_LEF build/fdb_bank/views/fdb_bank.lef]
 set bank_lib_slow [setting BANK_LIB_SLOW build/fdb_bank/views/fdb_bank_slow.lib]
+set bank_lib_fast [setting BANK_LIB_FAST build/fdb_bank/views/fdb_bank_fast.lib]
 set bank_master fdb_bank
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # outline
 # The width is two banks and the channel between them. The band's height is
-# the larger of what the crossbar's wires and the band's cells need:
-# about 1,170 wires cross the band's center line on Metal3 and Metal5
-# (0.42 um tracks) at up to 72% of the tracks, and the cells, with their scan
-# flops, fill at most 55% of the band at the floorplan.
+# the larger of what the crossbar's wires and the band's cells need. The
+# global route counts 2,555 to 2,581 wires across the band's center line on
+# Metal3 and Metal5 (0.42 um tracks), more than twice the 1,170 of the
+# crossbar's own buses, since the mesh of ports, management unit and repair
+# buffers crosses there too; they routed clean at up to 92% of the tracks.
+# The cells, with their scan flops, fill at most 55% of the band at the
+# floorplan.
 set channel_width_max 40.0
 set bank_clearance 1.0
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set bank_pin_margin 2.0
-set crossbar_wires 1170
+set crossbar_wires 2580
 set crossbar_layers 2
 set crossbar_track_pitch 0.42
-set crossbar_fill 0.72
+set crossbar_fill 0.92
 set band_utilization 0.55
+
+# The south channel's wires turn into the band at its mouth, where the first
+# routes left shorts among them and the clock trunk. Cells within the reach
+# of the channel and the depth from the band's edge are held to this density.
+set channel_mouth {reach 40.0 depth 40.0 density 40}
 
 # pins
 # Ports run north to south in the band, port 0 at the north. Edge pins
@@ -50,11 +59,12 @@ set bus_width 136
 set bus_gcell 7.2
 set bus_per_gcell 2
 
-# With the corridor's gcells 99% full, the bus jogged over a bank in a few
-# places and the detailed router left shorts on TopMetal1 there. At 86% and
-# 87% (the two columns of a wider corridor) it routed clean, so the corridor
-# is held to 88%.
-set bus_gcell_fill_max 0.88
+# Left free to take any layer, the global router moved bus wires sideways
+# over a bank on layers that the bank blocks, where the detailed router then
+# shorted them on TopMetal1 (35 shorts at 97% of the gcells). Held to
+# TopMetal1 outside the stations' rows, the bus routed clean at 97%, in a
+# corridor of 517 um. The limit is the densest that has routed clean.
+set bus_gcell_fill_max 0.98
 
 # stations
 # The bits of a station share as many rows as keep neighbours in a row apart
@@ -91,11 +101,18 @@ set scan_flops {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set scan_chain_end_avoid {u_reset_sync*sync_first_q*}
+
+# A chain that ends on a station would drive the scan output from a bus wire,
+# which repair may not buffer.
+set scan_chain_end_avoid {u_reset_sync*sync_first_q* u_station_*}
 set scan_strip_height 30.0
 
 # antenna protection
 set antenna_master sg13g2_antennanp
+
+# corners
+# Setup is repaired at the slow corner and hold at the slow and fast ones.
+set corners {slow fast}
 
 # clock tree
 # The kit's fanout limit of 8 holds for the tree's leaves too.
@@ -104,6 +121,10 @@ set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_fanout 8
 set clock_skew_max 0.15
 set hold_margin 0.05
+
+# Sign-off's extraction read about 0.1 ns more setup than the flow's on the
+# bank, so the repair on routed wires keeps that in hand.
+set routed_setup_margin 0.10
 
 # routing
 # Fill cells only: the kit's decap cells break Metal1 spacing.
