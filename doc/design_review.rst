@@ -166,7 +166,10 @@ failing case first. The models and the port's own unit test found these.
        a datagram's working counter can miss under such contention (one
        datagram in 41,929 in the model).
      - minor
-     - Open. The outcome is the stated one for a late write (working
-       counter unchanged, ``LATE`` counted). The posted write-back of A2
-       also bounded writes at 15 cycles in the model.
-     - arbiter cycle model, ``test=instep``
+     - Fixed in the arbiter: a write that has waited two cycles at its
+       queue head competes by age with the lookups and reads. Before the
+       fix the short run's last phase missed one LRW increment in Verilator
+       (port 3, cycle 11,888); after it every run passes and the workload's
+       largest lookup and read latency stays at 6 cycles. The arbiter's
+       cycle model has not been run again with the write age.
+     - ``test=short``, ``test=workload``, ``test=instep``
