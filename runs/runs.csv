@@ -4,3 +4,4 @@ bank depth 3 routed,fdb_bank,3,10_finish,0.263,0.000,0.103,1834,0,423505,runs/fd
 bank depth 3 sign-off timing,fdb_bank,3,signoff slack electrical clocks,0.129,0.000,0.105,,,423505,runs/fdb_bank_depth3_route.rst
 bank depth 3 whole sign-off,fdb_bank,3,signoff all checks,0.129,0.000,0.105,,0,423505,runs/fdb_bank_depth3_route.rst
 bank write age routed,fdb_bank,3,signoff slack electrical clocks,-0.170,-0.170,0.122,,0,,runs/fdb_bank_write_age.rst
+top placed on the current netlist,fdb_top,3,7_place,1.007,0.000,0.257,,,,runs/fdb_top_place.rst

@@ -28,7 +28,7 @@ The picture is the top's placement density from the run in
 | Bank static IR drop | 2% of the 3% budget | 0.058% | bank whole sign-off, same record | aded3a1 |
 | Bank DRC and LVS | clean | clean | same | aded3a1 |
 | Top cells | at most 48,000 | 44,286 synthesized | top synthesis | 1a3a57f |
-| Top setup | slack >= 0 | -1.14 ns at synthesis (estimate, wire model) | top synthesis | 1a3a57f |
+| Top setup, placed | slack >= 0 | +1.007 ns func slow, hold +0.257 ns, on the global route's wires (estimate; -1.14 ns at synthesis on its wire model) | top 7_place | 1a3a57f |
 | Top routed, flat timing across both levels | met | not measured on the current netlist | open | |
 | Frame-buffer bus | exactly 2 cycles each way | two station registers a direction; the bench checks the delay | bench | dd5d291 |
 | Mutants | 26 of 30 killed | 19 of 30 (bank) | bank whole sign-off | aded3a1 |
@@ -46,8 +46,7 @@ the design review table (`doc/design_review.rst`), the protocol and pipeline
 models (`make model`), the RTL of every unit at full size, the testbench with
 seven runs, and the bank's layout to GDS with clean DRC and LVS.
 
-Open: the top's setup paths in the port's write engine and management unit,
-the top's routed layout and sign-off on the current netlist, flat timing
+Open: the bank's one table address path (-0.170 ns), the top's routed layout and sign-off on the current netlist, flat timing
 across both levels, mutants and coverage, RTL freeze, and the hand-off
 views of the top. Each stands in `signoff/pending` with its figure.
 
