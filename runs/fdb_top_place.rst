@@ -165,3 +165,17 @@ Not yet checked: the netlist of the present RTL, the bank's timing views
 the clock tree against the banks' insertion delay, which the budget model
 does not give, flat timing across the levels, and the supply drop with the
 workload's activity and the real feed points.
+
+Current netlist
+---------------
+
+The top synthesized at commit 1a3a57f (44,286 cells, 10,627 registers,
+-1.14 ns setup on synthesis's wire model, worst in the port's write engine)
+was placed on the rebuilt bank's abstract and timing views. At the global
+route of 7_place it met setup by 1.007 ns and hold by 0.257 ns at the slow
+corner in function, and hold by 0.051 ns at the fast corner; the setup repair
+of the placement stage closed what synthesis's wire model had counted. The
+global route left small overflow at the frame-buffer bus pins on the north
+and south edges (two wires in a gcell with no horizontal capacity). Detailed
+routing of this netlist was started and had not finished when this record
+was written, so no routed figure is given here.
