@@ -5,3 +5,4 @@ bank depth 3 sign-off timing,fdb_bank,3,signoff slack electrical clocks,0.129,0.
 bank depth 3 whole sign-off,fdb_bank,3,signoff all checks,0.129,0.000,0.105,,0,423505,runs/fdb_bank_depth3_route.rst
 bank write age routed,fdb_bank,3,signoff slack electrical clocks,-0.170,-0.170,0.122,,0,,runs/fdb_bank_write_age.rst
 top placed on the current netlist,fdb_top,3,7_place,1.007,0.000,0.257,,,,runs/fdb_top_place.rst
+top routed on the current netlist,fdb_top,3,10_finish,1.155,0.000,0.039,,4561,,runs/fdb_top_route.rst
