@@ -6,8 +6,8 @@ bank_views = "build/fdb_bank/views"
 
 [files]
 synth = "build/fdb_top/1_synth.v"
-def = "build/fdb_top/7_place.def"
-gds = "build/fdb_top/7_place.gds"
+def = "build/fdb_top/10_finish.def"
+gds = "build/fdb_top/10_finish.gds"
 
 [[mode]]
 name = "func"
