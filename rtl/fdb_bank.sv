@@ -375,7 +375,7 @@ module fdb_bank
   );
 
   // arbiter
-  logic [8:0]                       grant_row;
+  logic [2:0][8:0]                  sram_row;
   logic [2:0]                       write_back;
   logic [2:0]                       request_sram;
 
@@ -393,7 +393,7 @@ module fdb_bank
     .request_sram (request_sram),
     .grant        (pop),
     .grant_slot   (grant_slot),
-    .grant_row    (grant_row)
+    .sram_row     (sram_row)
   );
 
   // pipeline
@@ -410,7 +410,7 @@ module fdb_bank
     .request_sram    (request_sram),
     .grant           (pop),
     .grant_slot      (grant_slot),
-    .grant_row       (grant_row),
+    .sram_row        (sram_row),
     .write_back      (write_back),
     .read_slot       (read_slot),
     .read_op         (read_op),

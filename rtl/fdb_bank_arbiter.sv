@@ -21,7 +21,7 @@ module fdb_bank_arbiter
   output logic [2:0]                          request_sram,
   output logic [REQUESTERS-1:0]               grant,
   output logic [REQUESTERS-1:0][DEPTH-1:0]    grant_slot,
-  output logic [8:0]                          grant_row
+  output logic [2:0][8:0]                     sram_row
 );
 
   // age matrix of the port slots: older[a][b] when the head of port a arrived before the head of port b
@@ -148,10 +148,45 @@ module fdb_bank_arbiter
 
   // granted head; the pipeline reads the rest of the entry from its slot in the next cycle
   always_comb begin
-    grant_row = '0;
     for (int a = 0; a < REQUESTERS; a++) begin
       grant_slot[a] = {DEPTH{grant[a]}} & head[a];
-      grant_row |= {9{grant[a]}} & head_row[a];
+    end
+  end
+
+  // SRAM addresses. Each SRAM takes the row of the first of its own heads that are valid and not
+  // pending, in the grant's order. A write-back to that SRAM makes all of its heads ineligible
+  // alike and drives the address itself, so the row needs no write-back term: if the grant goes
+  // to a head of the SRAM it is this one, and otherwise the SRAM's read is not used.
+  logic [REQUESTERS-1:0] ready;
+
+  for (genvar a = 0; a < REQUESTERS; a++) begin : g_ready
+    assign ready[a] = head_valid[a] && !head_pending[a];
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_sram_row
+    logic [REQUESTERS-1:0] first;
+
+    for (genvar a = 0; a < REQUESTERS; a++) begin : g_first
+      logic [REQUESTERS-1:0] beaten;
+
+      for (genvar b = 0; b < REQUESTERS; b++) begin : g_by
+        assign beaten[b] = ready[b] && head_sram[b][s] && ahead[b][a];
+      end
+
+      assign first[a] = ready[a] && head_sram[a][s] && !(|beaten);
+    end
+
+    always_comb begin
+      sram_row[s] = '0;
+      for (int a = 0; a < REQUESTERS; a++) begin
+        sram_row[s] |= {9{first[a]}} & head_row[a];
+      end
+    end
+
+    for (genvar a = 0; a < REQUESTERS; a++) begin : g_check
+      // the granted head's row is on its SRAM's address
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                       grant[a] && head_sram[a][s] |-> sram_row[s] == head_row[a]);
     end
   end
 

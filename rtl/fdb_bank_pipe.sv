@@ -11,7 +11,7 @@ module fdb_bank_pipe
   input  logic [2:0]                            request_sram,
   input  logic [REQUESTERS-1:0]                 grant,
   input  logic [REQUESTERS-1:0][DEPTH-1:0]      grant_slot,
-  input  logic [8:0]                            grant_row,
+  input  logic [2:0][8:0]                       sram_row,
   output logic [2:0]                            write_back,
 
   // read of the granted queue slot
@@ -215,13 +215,13 @@ module fdb_bank_pipe
 
   assign write_back = write_back_q;
 
-  // SRAM inputs: a write-back holds its SRAM, the grant drives the others.
+  // SRAM inputs: a write-back holds its SRAM, the arbiter's row drives the others.
   // The enable comes from the eligible heads ahead of the grant, so an SRAM may be read for
   // nothing in a cycle that grants another one; its capture register is not used then.
   for (genvar s = 0; s < 3; s++) begin : g_sram
     assign sram_enable[s] = write_back_q[s] || request_sram[s];
     assign sram_write[s] = write_back_q[s];
-    assign sram_address[s] = write_back_q[s] ? reply_row_q : grant_row;
+    assign sram_address[s] = write_back_q[s] ? reply_row_q : sram_row[s];
   end
 
   assign sram_write_data = merged;
