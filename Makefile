@@ -148,20 +148,21 @@ GDS_CELLS := $(CELLS)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_NAME).gds
 $(fdb_top_FINAL).gds: $(BANK_GDS)
 
 VIEW_SCRIPT := scripts/write_views.tcl
+VIEW_DEPS := $(VIEW_SCRIPT) flow/common/kit.tcl
 view = VIEW_INPUT=$(1) $(2) $(call PNR,$(3)) $(VIEW_SCRIPT)
 
 # views are explicit targets of every stage, so that content stamps may depend on them
 STAGE_BASES := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$($(level)_STAGES)))
 
-$(addsuffix .def,$(STAGE_BASES)): %.def: $(call hashes,%.odb $(VIEW_SCRIPT))
+$(addsuffix .def,$(STAGE_BASES)): %.def: $(call hashes,%.odb $(VIEW_DEPS))
 	$(call view,$*.odb,VIEW_DEF=$@,$@.log)
 	test -s $@
 
-$(addsuffix .net.v,$(STAGE_BASES)): %.net.v: $(call hashes,%.odb $(VIEW_SCRIPT))
+$(addsuffix .net.v,$(STAGE_BASES)): %.net.v: $(call hashes,%.odb $(VIEW_DEPS))
 	$(call view,$*.odb,VIEW_NETLIST=$@,$@.log)
 	test -s $@
 
-$(addsuffix .spef,$(STAGE_BASES)): %.spef: $(call hashes,%.odb $(VIEW_SCRIPT))
+$(addsuffix .spef,$(STAGE_BASES)): %.spef: $(call hashes,%.odb $(VIEW_DEPS))
 	$(call view,$*.odb,VIEW_SPEF=$@,$@.log)
 	test -s $@
 
@@ -177,13 +178,13 @@ $(BANK_GDS): $(call hashes,$(fdb_bank_FINAL).gds)
 # abstract and timing views of a bank stage: views/ from the last one, views_ci/ from CI's
 # $(1) folder, $(2) stage
 define bank_views_rule
-$(1)/fdb_bank.lef: $(call hashes,$(2).odb $(VIEW_SCRIPT))
+$(1)/fdb_bank.lef: $(call hashes,$(2).odb $(VIEW_DEPS))
 	@mkdir -p $$(@D)
 	$$(call view,$(2).odb,VIEW_LEF=$$@,$$@.log)
 	test -s $$@
 
 # one corner a session, from constraints without the slow library's drivers
-$(1)/fdb_bank_%.lib: $(call hashes,$(2).odb $(VIEW_SCRIPT) constraints/fdb_bank.sdc)
+$(1)/fdb_bank_%.lib: $(call hashes,$(2).odb $(VIEW_DEPS) constraints/fdb_bank.sdc)
 	@mkdir -p $$(@D)
 	$$(call view,$(2).odb,VIEW_LIB=$$@ VIEW_CORNER=$$* VIEW_SDC=constraints/fdb_bank.sdc SDC_TIMING_VIEW=1,$$@.log)
 	test -s $$@
@@ -282,6 +283,10 @@ $(BUILD)/eq/fdb_bank.ok: $(call hashes,$(BANK_CI).net.v $(BANK_RTL) $(BUILD)/fdb
 # protocol and pipeline models, outside CI
 include model/model.mk
 
+# the project's own checks beside sign-off: scan shift, unknowns after reset, flat timing, targets;
+# each with a case in tests/cases on which it must fail
+include scripts/checks.mk
+
 # testbench on the RTL, outside sign-off
 PLUSARGS ?= +test=workload
 
@@ -323,7 +328,8 @@ signoff-fdb_top: synth-fdb_top layout-fdb_top $(BANK_GDS)
 	$(SIGNOFF) run signoff/fdb_top.toml --out $(BUILD)/signoff_top
 
 signoff:
-	status=0; $(MAKE) signoff-fdb_bank || status=1; $(MAKE) signoff-fdb_top || status=1; exit $$status
+	status=0; $(MAKE) signoff-fdb_bank || status=1; $(MAKE) signoff-fdb_top || status=1; \
+	  $(MAKE) checks || status=1; exit $$status
 
 ci:
 	python3 scripts/ci.py

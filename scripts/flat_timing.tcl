@@ -34,12 +34,30 @@ if {[info exists ::env(FLAT_CASE)]} {
   source $::env(FLAT_CASE)
   result note "case $::env(FLAT_CASE)"
 }
+# Each level's parasitics are scaled to the corner as sign-off scales its
+# own: capacitance 1.12 times at the slow corner, 0.88 times at the fast one.
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+proc scaled_spef {spef name} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale PF" text]} {
+    error "$spef has no C_UNIT line of 1 PF"
+  }
+  set copy $::env(FLAT_RESULTS).$name.spef
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  result note "$name parasitics $spef, capacitance scaled by $::capacitance_scale"
+  return $copy
+}
 if {$top_spef ne ""} {
-  read_spef $top_spef
+  read_spef [scaled_spef $top_spef top]
 }
 if {$bank_spef ne ""} {
+  set copy [scaled_spef $bank_spef bank]
   foreach bank $banks {
-    read_spef -path $bank $bank_spef
+    read_spef -path $bank $copy
   }
 }
 

@@ -1,3 +1,5 @@
+source flow/common/kit.tcl
+
 # timing views need the corner's libraries before the database
 if {[info exists ::env(VIEW_LIB)]} {
   set corner $::env(VIEW_CORNER)
@@ -24,9 +26,10 @@ if {[info exists ::env(VIEW_NETLIST)]} {
   write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
 }
 
+# parasitics at the typical corner, unscaled; cut layers take the technology LEF's resistance
 if {[info exists ::env(VIEW_SPEF)]} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  kit_cut_resistance
+  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
   write_spef $::env(VIEW_SPEF)
 }
 
@@ -38,7 +41,7 @@ if {[info exists ::env(VIEW_LIB)]} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  kit_wire_values
 
   # a placed bank gives estimates until it is routed
   set routed 0
@@ -49,7 +52,7 @@ if {[info exists ::env(VIEW_LIB)]} {
     }
   }
   if {$routed} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    kit_corner_parasitics $corner $::env(VIEW_LIB).spef
   } else {
     puts "views of an unrouted layout: wire parasitics are estimates"
     estimate_parasitics -placement

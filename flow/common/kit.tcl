@@ -27,8 +27,68 @@ proc kit_make_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Wire values for estimates. The estimates set each cut layer's resistance
+# to a tenth of the technology LEF's; extraction of routed wires is to see the
+# LEF's own, so they are put back.
 proc kit_wire_values {} {
   source $::kit_platform/setRC.tcl
+  kit_cut_resistance
+}
+
+proc kit_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set file [open $::kit_tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      END { set layer "" }
+      RESISTANCE {
+        if {$cut && $layer ne "" && [string is double -strict [lindex $words 1]]} {
+          [$tech findLayer $layer] setResistance [lindex $words 1]
+        }
+      }
+    }
+  }
+  close $file
+}
+
+# Sign-off extracts each corner's parasitics with the capacitance scaled:
+# 1.12 times at the slow corner and 0.88 times at the fast one (the C_UNIT of
+# the SPEF files that it writes). Timing views and parasitics for other tools
+# are scaled exactly here. The repair on routed wires needs an extraction
+# that judges every net, which takes no scale, so the levels keep a setup
+# margin for it instead; the stages' reports are unscaled as well. On the
+# routed bank, sign-off read 0.30 to 0.31 ns less setup slack than the flow's
+# unscaled extraction, and 0.33 ns more than the extraction's own rough scale
+# (-roughly 0.12), so the reports stay unscaled.
+set kit_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# extraction for repair and reports
+proc kit_extract_args {} {
+  return [list -ext_model_file $::kit_platform/rcx_patterns.rules]
+}
+
+# extracts the routed wires and hands the timer one corner's parasitics,
+# scaled as sign-off scales them; the SPEF stays at spef
+proc kit_corner_parasitics {corner spef} {
+  kit_cut_resistance
+  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+  write_spef $spef
+  set scale [dict get $::kit_capacitance_scale $corner]
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "$spef has no C_UNIT line of 1 PF"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef $spef
 }
 
 # opens a checkpoint for timing at the slow corner.

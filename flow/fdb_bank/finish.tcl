@@ -22,7 +22,8 @@ write_db $checkpoint
 write_def [file rootname $checkpoint].def
 
 # extracted timing
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+kit_cut_resistance
+extract_parasitics {*}[kit_extract_args] -for_timing
 foreach corner {slow fast} {
   puts "$corner: setup [format %.3f [sta::worst_slack -max -scene $corner]] hold [format %.3f [sta::worst_slack -min -scene $corner]]"
 }

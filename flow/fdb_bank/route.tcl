@@ -36,7 +36,7 @@ check_placement
 
 # detailed route and repair on extracted wires
 detailed_route -output_drc $reports/route_drc.rpt
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules] \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -extract_args [kit_extract_args] \
   -design_args [list -cap_margin $cap_margin]
 check_antennas -report_file $reports/route_antennas.txt
 

@@ -74,10 +74,14 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60
 
 # repairs keep this share of each capacitance limit and this setup slack in
-# hand, because the sign-off extraction at the slow corner reads more than
-# the flow's (0.09 ns of setup on the first routed bank)
+# hand.
 set cap_margin 10
 set setup_margin 0.10
+# On the routed bank of commit 435b63e the flow's unscaled extraction read
+# +0.181 ns of setup and sign-off -0.132 ns: the repair on routed wires keeps
+# that difference and the margin above in hand. With this margin the flow
+# reached +0.432 ns and sign-off read +0.129 ns.
+set routed_setup_margin 0.40
 set place_seed [setting PLACE_SEED 1]
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

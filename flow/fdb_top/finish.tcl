@@ -20,7 +20,8 @@ write_db $stage_output
 write_def [file rootname $stage_output].def
 
 # extracted timing
-extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
+kit_cut_resistance
+extract_parasitics -for_timing {*}[kit_extract_args]
 report_scenes finish
 report_tns -digits 3
 report_clock_skew > $reports/finish_skew.rpt

@@ -36,8 +36,8 @@ check_antennas -report_file $reports/antenna_route.rpt
 # The management unit's host paths spread over a millimetre of the band and
 # came out of routing with weak gates on long wires (0.18 ns of slack).
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::kit_platform/rcx_patterns.rules]
-extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
+  -extract_args [kit_extract_args]
+extract_parasitics -for_timing {*}[kit_extract_args]
 report_scenes routed
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end > $reports/endpoints_route.rpt

@@ -122,8 +122,9 @@ set clock_leaf_fanout 8
 set clock_skew_max 0.15
 set hold_margin 0.05
 
-# Sign-off's extraction read about 0.1 ns more setup than the flow's on the
-# bank, so the repair on routed wires keeps that in hand.
+# The repair on routed wires keeps this setup margin for the difference
+# between the flow's extraction and sign-off's (flow/common/kit.tcl); the top
+# has had over 1 ns of routed setup slack, so it stays small.
 set routed_setup_margin 0.10
 
 # routing
