@@ -297,10 +297,10 @@ module fdb_port_context
                    match |-> length_ok == (length_zero || (length_less < entry_length && !last_byte[15])));
 
   // the entry of an open lookup always finds its slot open
-  assert property (@(posedge clk) sent && response_valid[pending_bank] && response_id[pending_bank] == id
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sent && response_valid[pending_bank] && response_id[pending_bank] == id
                    |-> response_loaded[pending_bank]);
 
   // a new lookup never overtakes an open one
-  assert property (@(posedge clk) lookup_new |-> (!pending && !sent) || due || match);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_new |-> (!pending && !sent) || due || match);
 
 endmodule

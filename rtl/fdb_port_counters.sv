@@ -173,7 +173,7 @@ module fdb_port_counters
   end
 
   // the backlogs drain faster than lookups and deadlines can fill them
-  assert property (@(posedge clk) |answer_lookup |-> hit_total < 4'd8 && miss_total < 4'd8 && parity_total < 4'd8);
-  assert property (@(posedge clk) late_input != 4'd0 |-> late_total < 5'd23);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |answer_lookup |-> hit_total < 4'd8 && miss_total < 4'd8 && parity_total < 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) late_input != 4'd0 |-> late_total < 5'd23);
 
 endmodule

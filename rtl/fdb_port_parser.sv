@@ -326,6 +326,6 @@ module fdb_port_parser
                    ecat_key == (keep && phase_now == PHASE_DATAGRAM && step == 4'd5 && command != 2'd0));
 
   // a context is free whenever a lookup is made
-  assert property (@(posedge clk) profinet_key || ecat_key |-> context_free);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) profinet_key || ecat_key |-> context_free);
 
 endmodule

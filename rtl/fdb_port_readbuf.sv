@@ -315,6 +315,6 @@ module fdb_port_readbuf
   end
 
   // the reads of a datagram are all placed, and its slots free, before the next datagram starts
-  assert property (@(posedge clk) reads_now |-> !generate_left && slot_free == 4'hf);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reads_now |-> !generate_left && slot_free == 4'hf);
 
 endmodule

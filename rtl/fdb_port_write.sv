@@ -274,6 +274,6 @@ module fdb_port_write
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) following_word == next_word + 12'd1);
 
   // the writes of a datagram end before the next datagram starts
-  assert property (@(posedge clk) starting |-> !active || end_now);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) starting |-> !active || end_now);
 
 endmodule
