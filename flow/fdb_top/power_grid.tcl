@@ -92,7 +92,11 @@ pdngen
 
 # The bus drops from TopMetal1 to the stations in the rows at the band's
 # edges. The via stacks from Metal4 to TopMetal2 there would take its tracks,
-# so they stop at Metal4; the straps keep their other stacks.
+# so they stop at Metal4; the straps keep their other stacks. The window
+# reaches past the banks' edges, because a TopMetal2 strap that crosses the
+# gap between the band and a bank put a row of stacks across the corridor
+# there, and the bus then jogged over the bank around them.
+set stack_reach [expr {round(5.0 * $dbu)}]
 set cleared 0
 foreach {station where} $stations {
   set rows {}
@@ -103,6 +107,21 @@ foreach {station where} $stations {
   }
   set y0 [tcl::mathfunc::min {*}$rows]
   set y1 [tcl::mathfunc::max {*}$rows]
+  if {[dict get $where side] eq "north"} {
+    set y1 [expr {round($band_y1 * $dbu) + $stack_reach}]
+    foreach bank $banks {
+      if {[[$bank getBBox] yMin] > $y0} {
+        set y1 [expr {max($y1, [[$bank getBBox] yMin] + $stack_reach)}]
+      }
+    }
+  } else {
+    set y0 [expr {round($band_y0 * $dbu) - $stack_reach}]
+    foreach bank $banks {
+      if {[[$bank getBBox] yMax] < $y1} {
+        set y0 [expr {min($y0, [[$bank getBBox] yMax] - $stack_reach)}]
+      }
+    }
+  }
   foreach column {0 1} {
     lassign [bank_corridor [lindex $banks $column] TopMetal1] x0 x1
     set x0 [expr {round($x0 * $dbu)}]
@@ -110,10 +129,17 @@ foreach {station where} $stations {
     foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-          if {![$sbox isVia] || [$sbox xMax] < $x0 || [$sbox xMin] > $x1 || [$sbox yMax] < $y0 || [$sbox yMin] > $y1} {
+          if {[$sbox xMax] < $x0 || [$sbox xMin] > $x1 || [$sbox yMax] < $y0 || [$sbox yMin] > $y1} {
             continue
           }
-          set layers [lmap box [$sbox getViaBoxes] {[$box getTechLayer] getName}]
+          if {[$sbox isVia]} {
+            set layers [lmap box [$sbox getViaBoxes] {[$box getTechLayer] getName}]
+          } elseif {[$sbox yMin] >= $y0 && [$sbox yMax] <= $y1} {
+            # the landing pads of the stacks
+            set layers [list [[$sbox getTechLayer] getName]]
+          } else {
+            continue
+          }
           if {[lsearch -exact $layers Metal5] >= 0 || [lsearch -exact $layers TopMetal1] >= 0} {
             odb::dbSBox_destroy $sbox
             incr cleared
@@ -123,7 +149,7 @@ foreach {station where} $stations {
     }
   }
 }
-puts "supply vias above Metal4 taken out of the station rows: $cleared"
+puts "supply vias and pads above Metal4 taken out of the station rows: $cleared"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
