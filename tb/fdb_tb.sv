@@ -1146,11 +1146,16 @@ module fdb_tb;
   endtask
 
   // start of every run
+  // The design's assertions are held off until the internal reset has been
+  // asserted: registers start unknown, and the reset takes two clock edges to
+  // reach them.
   task automatic power_on();
+    $assertoff(0, dut);
     rst_n = 1'b0;
     reset_fall = 0;
     resets = 1;
     wait_cycles(6);
+    $asserton(0, dut);
     release_reset();
     check_start = reset_rise + 2;
     wait_cycles(3);
