@@ -193,14 +193,34 @@ BANK_CI_VIEWS_DIR := $(BUILD)/fdb_bank/views_ci
 $(eval $(call bank_views_rule,$(BANK_VIEWS_DIR),$(fdb_bank_FINAL)))
 $(eval $(call bank_views_rule,$(BANK_CI_VIEWS_DIR),$(BUILD)/fdb_bank/$(fdb_bank_CI_STAGE)))
 
-# hand-off: the bank's abstract, timing views and GDS, and each level's netlist, parasitics and constraints
+# abstract and timing views of the top, with the bank's views for its instances
+TOP_VIEWS_DIR := $(BUILD)/fdb_top/views
+TOP_VIEWS := $(addprefix $(TOP_VIEWS_DIR)/fdb_top,.lef _slow.lib _typ.lib _fast.lib)
+
+$(TOP_VIEWS_DIR)/fdb_top.lef: $(call hashes,$(fdb_top_FINAL).odb $(VIEW_DEPS) $(BANK_LEF))
+	@mkdir -p $(@D)
+	$(call view,$(fdb_top_FINAL).odb,VIEW_LEF=$@ VIEW_MACROS=1,$@.log)
+	test -s $@
+
+$(TOP_VIEWS_DIR)/fdb_top_%.lib: $(call hashes,$(fdb_top_FINAL).odb $(VIEW_DEPS) constraints/fdb_top.sdc $(BANK_LEF) $(BANK_VIEWS_DIR)/fdb_bank_%.lib)
+	@mkdir -p $(@D)
+	$(call view,$(fdb_top_FINAL).odb,VIEW_LIB=$@ VIEW_CORNER=$* VIEW_SDC=constraints/fdb_top.sdc SDC_TIMING_VIEW=1 VIEW_MACROS=1,$@.log)
+	test -s $@
+
+# pin order of each level
+$(BUILD)/%/pins.rst: $(call hashes,$(BUILD)/%/10_finish.def scripts/pin_order.py)
+	python3 scripts/pin_order.py $(BUILD)/$*/10_finish.def --level $* --out $@
+
+# hand-off: abstracts, timing views, GDS, netlists, parasitics, constraints, pin order and the stations
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(BANK_VIEWS) $(foreach level,$(LEVELS),$($(level)_FINAL).net.v $($(level)_FINAL).spef $($(level)_FINAL).gds)
+handoff: $(BANK_VIEWS) $(TOP_VIEWS) $(foreach level,$(LEVELS),$($(level)_FINAL).net.v $($(level)_FINAL).spef \
+    $($(level)_FINAL).gds $(BUILD)/$(level)/pins.rst) $(BUILD)/fdb_top/stations.rst
 	@mkdir -p $(HANDOFF)
-	cp $(BANK_VIEWS) $(HANDOFF)/
+	cp $(BANK_VIEWS) $(TOP_VIEWS) $(BUILD)/fdb_top/stations.rst $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $($(level)_FINAL).net.v $(HANDOFF)/$(level).v; cp $($(level)_FINAL).spef $(HANDOFF)/$(level).spef; \
-	  cp $($(level)_FINAL).gds $(HANDOFF)/$(level).gds; cp constraints/$(level).sdc constraints/$(level).shift.sdc $(HANDOFF)/;)
+	  cp $($(level)_FINAL).gds $(HANDOFF)/$(level).gds; cp $(BUILD)/$(level)/pins.rst $(HANDOFF)/$(level)_pins.rst; \
+	  cp constraints/$(level).sdc constraints/$(level).shift.sdc $(HANDOFF)/;)
 
 .PHONY: layout layout-fdb_bank layout-fdb_top views
 layout: layout-fdb_bank layout-fdb_top

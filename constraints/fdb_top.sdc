@@ -27,7 +27,10 @@ if {$sdc_mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the hand-off's timing views are written without the driver, which names the slow library
+if {![info exists ::env(SDC_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

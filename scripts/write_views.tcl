@@ -6,6 +6,14 @@ if {[info exists ::env(VIEW_LIB)]} {
   set suffix [dict get {slow SLOW typ TYPICAL fast FAST} $corner]
   read_liberty $::env(LIB_$suffix)
   read_liberty $::env(SRAM_LIB_$suffix)
+  if {[info exists ::env(VIEW_MACROS)] && $::env(VIEW_MACROS)} {
+    read_liberty $::env(BANK_LIB_$suffix)
+  }
+}
+if {[info exists ::env(VIEW_MACROS)] && $::env(VIEW_MACROS)} {
+  read_lef $::kit_tech_lef
+  read_lef $::kit_cell_lef
+  read_lef $::env(BANK_LEF)
 }
 read_db $::env(VIEW_INPUT)
 

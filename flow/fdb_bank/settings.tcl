@@ -79,9 +79,11 @@ set cap_margin 10
 set setup_margin 0.10
 # On the routed bank of commit 435b63e the flow's unscaled extraction read
 # +0.181 ns of setup and sign-off -0.132 ns: the repair on routed wires keeps
-# that difference and the margin above in hand. With this margin the flow
-# reached +0.432 ns and sign-off read +0.129 ns.
-set routed_setup_margin 0.40
+# that difference and the margin above in hand. With 0.40 ns the flow
+# reached +0.432 ns and sign-off read +0.129 ns, but the bank's slow timing
+# view, written from the flow's extraction scaled to the corner, asked a
+# minimum period of 8.048 ns, so the margin was raised again.
+set routed_setup_margin 0.60
 set place_seed [setting PLACE_SEED 1]
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

@@ -18,10 +18,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [band_extent] band_y0 band_y1
 
+# port buffers
+# Every port but the bus's gets a buffer; the bus nets are held, and the
+# stations' port buffers stand in the floorplan. Repair may not remove them.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -buffer_cell $port_buffer
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
 # electrical repair, the scan enable's tree among it, and setup on the
 # placed wires; the host ports' paths up the south channel missed by up to
 # 0.6 ns at global route behind the weak buffers of the electrical repair
-repair_design
+repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup
 
 # antenna protection

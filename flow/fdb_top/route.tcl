@@ -36,7 +36,7 @@ check_antennas -report_file $reports/antenna_route.rpt
 # The management unit's host paths spread over a millimetre of the band and
 # came out of routing with weak gates on long wires (0.18 ns of slack).
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [kit_extract_args]
+  -extract_args [kit_extract_args] -design_args [list -case_ports -cap_margin $cap_margin -slew_margin $slew_margin]
 extract_parasitics -for_timing {*}[kit_extract_args]
 report_scenes routed
 report_tns -digits 3

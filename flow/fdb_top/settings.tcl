@@ -69,8 +69,10 @@ set bus_gcell_fill_max 0.98
 # stations
 # The bits of a station share as many rows as keep neighbours in a row apart
 # by the widest scan flop. The second station of each direction drives its
-# leg to the pins with the stronger flop.
+# leg to the pins through a port buffer, since every output port needs one,
+# and its register is the stronger flop.
 set station_drive {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+set station_port_buffer sg13g2_buf_4
 set stations {
   u_station_south0 {bus fbs_in  column west side north}
   u_station_south1 {bus fbs_out column west side south}
@@ -126,6 +128,15 @@ set hold_margin 0.05
 # between the flow's extraction and sign-off's (flow/common/kit.tcl); the top
 # has had over 1 ns of routed setup slack, so it stays small.
 set routed_setup_margin 0.10
+
+# Sign-off reads the slow corner's wires with 1.12 times the capacitance, and
+# found one repair buffer at 309 fF against the limit of 300 fF; repairs keep
+# this share of each capacitance and slew limit in hand. Nets under the mode's
+# case analysis (the scan enable's tree) are repaired too, since sign-off
+# found nine scan enable pins at 3.2 ns of slew against 2.5 ns.
+set cap_margin 15
+set slew_margin 15
+set port_buffer sg13g2_buf_2
 
 # routing
 # Fill cells only: the kit's decap cells break Metal1 spacing.
