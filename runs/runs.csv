@@ -6,3 +6,7 @@ bank depth 3 whole sign-off,fdb_bank,3,signoff all checks,0.129,0.000,0.105,,0,4
 bank write age routed,fdb_bank,3,signoff slack electrical clocks,-0.170,-0.170,0.122,,0,,runs/fdb_bank_write_age.rst
 top placed on the current netlist,fdb_top,3,7_place,1.007,0.000,0.257,,,,runs/fdb_top_place.rst
 top routed on the current netlist,fdb_top,3,10_finish,1.155,0.000,0.039,,4561,,runs/fdb_top_route.rst
+bank per-SRAM address row routed,fdb_bank,3,signoff slack electrical,-0.132,,0.134,,0,,runs/fdb_bank_address_row.rst
+bank routed repair margin 0.40,fdb_bank,3,signoff all checks,0.129,0.000,0.128,,0,434939,runs/fdb_bank_address_row.rst
+top corridor stacks cleared,fdb_top,3,10_finish,1.084,0.000,0.052,0,0,,runs/fdb_top_route.rst
+top corridor stacks cleared sign-off timing,fdb_top,3,signoff slack electrical,0.862,0.000,0.084,,,,runs/fdb_top_route.rst
