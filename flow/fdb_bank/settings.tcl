@@ -74,8 +74,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60
 
 # repairs keep this share of each capacitance limit and this setup slack in
-# hand.
-set cap_margin 10
+# hand. Sign-off reads the slow corner's wires with 1.12 times the
+# capacitance and found a repair buffer at 303 fF against 300 fF with 10%.
+set cap_margin 15
 set setup_margin 0.10
 # On the routed bank of commit 435b63e the flow's unscaled extraction read
 # +0.181 ns of setup and sign-off -0.132 ns: the repair on routed wires keeps
