@@ -72,6 +72,46 @@ proc kit_extract_args {} {
   return [list -ext_model_file $::kit_platform/rcx_patterns.rules]
 }
 
+# A run-time copy of the extraction rules with the capacitance of every
+# coupling and fringe entry scaled to a corner, for a repair that must see
+# sign-off's slow wires; resistance tables stay as they are.
+proc kit_scaled_rules {corner path} {
+  set scale [dict get $::kit_capacitance_scale $corner]
+  set source [open $::kit_platform/rcx_patterns.rules]
+  set lines [split [read $source] "\n"]
+  close $source
+  set resistance 0
+  set inside 0
+  set scaled 0
+  set out {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "Metal"} {
+      set resistance [expr {[lsearch -exact $words RESOVER] >= 0}]
+    } elseif {[lindex $words 0] eq "DIST"} {
+      set inside 1
+    } elseif {[lindex $words 0] eq "END"} {
+      set inside 0
+    } elseif {$inside && !$resistance} {
+      if {[llength $words] != 4} {
+        error "unread line in the extraction rules: $line"
+      }
+      lassign $words distance coupling fringe ohms
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $ohms]
+      incr scaled
+    }
+    lappend out $line
+  }
+  if {$scaled == 0} {
+    error "no capacitance entry found in the extraction rules"
+  }
+  file mkdir [file dirname $path]
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  return $path
+}
+
 # extracts the routed wires and hands the timer one corner's parasitics,
 # scaled as sign-off scales them; the SPEF stays at spef
 proc kit_corner_parasitics {corner spef} {

@@ -70,12 +70,9 @@ report_clock_latency > $reports/clock_latency_tree.rpt
 report_scenes tree
 
 # repair in both modes
-# The input buses have no logic before the first station, so hold there at
-# the fast corner rests on the clock's skew alone; the bus stays held to
-# TopMetal1 over the banks, and a delay cell stands beside the station.
-with_bus_inputs_open {
-  repair_timing -setup -hold -hold_margin $hold_margin
-}
+# Hold at the first stations rests on the clock's skew alone; delay cells
+# go between the port buffer and the register, off the bus's leg.
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -19,33 +19,76 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [band_extent] band_y0 band_y1
 
 # port buffers
-# Every port but the bus's gets a buffer; the bus nets are held, and the
-# stations' port buffers stand in the floorplan. Repair may not remove them.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-buffer_ports -buffer_cell $port_buffer
-set port_buffers 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr port_buffers
+# Every port but the clock and the bus has one buffer between it and the
+# logic, held against repair together with the net between them: the
+# buffering of synthesis and of buffer_ports left ports that drove logic
+# again after repair. A buffer that already stands alone on its port is
+# kept; the stations' port buffers stand in the floorplan.
+set buffer_master [$db findMaster $port_buffer]
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set kept 0
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [regexp {^fb[sn]_} [$bterm getName]]} {
+    continue
   }
+  set iterms [$net getITerms]
+  set first [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+    $first setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr kept
+    continue
+  }
+  set inner [odb::dbNet_create $block "port_net_$added"]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $inner
+    $inst setDoNotTouch $held
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yCenter], round($band_y0 * $dbu)), round($band_y1 * $dbu) - $row_dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr added
 }
-puts "port buffers: $port_buffers"
+puts "port buffers: $kept kept from synthesis, $added added"
+
+# The stations' registers have no reset, so one tie cell held the reset pins
+# of all 272 that are held in place, at 5.6 ns of slew; each gets its own.
+repair_tie_fanout -dont_touch_loads
 
 # electrical repair, the scan enable's tree among it, and setup on the
 # placed wires; the host ports' paths up the south channel missed by up to
 # 0.6 ns at global route behind the weak buffers of the electrical repair
+# The scan enable is constant in both modes, so the timer gives its tree no
+# slew; sign-off still found nine of its pins at 2.69 ns against 2.51 ns.
+# Its case analysis is lifted for the electrical repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # antenna protection
 # The bank's abstract states no antenna areas, so the router cannot see what
 # its pins add. A diode stands beside every bank input, in the band's row at
-# the pin, and beside every gate that a bank output drives. The stations'
-# first registers get one too, behind a millimetre of bus from the pin.
+# the pin, and beside every gate that a bank output drives. The input legs
+# of the bus get theirs in the floorplan.
 set diode [$db findMaster $antenna_master]
 set diodes 0
 proc add_diode {net x y} {
@@ -57,7 +100,6 @@ proc add_diode {net x y} {
   incr diodes
 }
 
-set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach name $bank_instances {
   set bank [$block findInst $name]
   foreach iterm [$bank getITerms] {
@@ -81,26 +123,8 @@ foreach name $bank_instances {
   }
 }
 set bank_diodes $diodes
-with_touch_lifted {
-  foreach {station where} $stations {
-    set bus [dict get $where bus]
-    if {![string match *_in $bus]} {
-      continue
-    }
-    foreach bterm [$block getBTerms] {
-      if {[string match "$bus\\\[*" [$bterm getName]]} {
-        foreach load [[$bterm getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lassign [[$load getInst] getLocation] x y
-            add_diode [$bterm getNet] $x $y
-          }
-        }
-      }
-    }
-  }
-}
 global_connect
-puts "antenna diodes: $bank_diodes at the banks, [expr {$diodes - $bank_diodes}] at the stations"
+puts "antenna diodes: $bank_diodes at the banks"
 
 # legal places
 detailed_placement

@@ -187,21 +187,3 @@ proc keep_bus_on_layer {layer} {
   set_net_routing -layers $layer {*}$nets
   return [llength $nets]
 }
-
-# Runs the script with the input buses' nets open to repair, so that hold
-# repair may put a delay cell in front of the first station's D pin.
-proc with_bus_inputs_open {script} {
-  set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^fb[sn]_in\[} [$bterm getName]]} {
-      set net [$bterm getNet]
-      $net setDoNotTouch 0
-      lappend nets $net
-    }
-  }
-  set result [uplevel 1 $script]
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
-  return $result
-}

@@ -17,9 +17,7 @@ puts "bus nets held to $bus_layer: [keep_bus_on_layer $bus_layer]"
 global_route -congestion_report_file $reports/congestion_route.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
-with_bus_inputs_open {
-  repair_timing -setup -hold -hold_margin $hold_margin
-}
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -35,8 +33,13 @@ check_antennas -report_file $reports/antenna_route.rpt
 # repair on extracted wires
 # The management unit's host paths spread over a millimetre of the band and
 # came out of routing with weak gates on long wires (0.18 ns of slack).
+# The repair extracts with the slow corner's capacitance scale, which
+# sign-off applies, so that the limits of slew and capacitance see the same
+# wires; its own buffers had come out up to 307.6 fF against 300 fF.
+set slow_rules [kit_scaled_rules slow $top_build/rules/slow.rules]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [kit_extract_args] -design_args [list -case_ports -cap_margin $cap_margin -slew_margin $slew_margin]
+  -extract_args [list -ext_model_file $slow_rules] \
+  -design_args [list -case_ports -cap_margin $cap_margin -slew_margin $slew_margin]
 extract_parasitics -for_timing {*}[kit_extract_args]
 report_scenes routed
 report_tns -digits 3

@@ -70,7 +70,8 @@ set bus_gcell_fill_max 0.98
 # The bits of a station share as many rows as keep neighbours in a row apart
 # by the widest scan flop. The second station of each direction drives its
 # leg to the pins through a port buffer, since every output port needs one,
-# and its register is the stronger flop.
+# and the first station takes its leg through one too, so that hold repair
+# stays off the leg; the second station's register is the stronger flop.
 set station_drive {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set station_port_buffer sg13g2_buf_4
 set stations {
