@@ -10,3 +10,6 @@ bank per-SRAM address row routed,fdb_bank,3,signoff slack electrical,-0.132,,0.1
 bank routed repair margin 0.40,fdb_bank,3,signoff all checks,0.129,0.000,0.128,,0,434939,runs/fdb_bank_address_row.rst
 top corridor stacks cleared,fdb_top,3,10_finish,1.084,0.000,0.052,0,0,,runs/fdb_top_route.rst
 top corridor stacks cleared sign-off timing,fdb_top,3,signoff slack electrical,0.862,0.000,0.084,,,,runs/fdb_top_route.rst
+bank whole sign-off after cap margin 15,fdb_bank,3,signoff all checks,0.468,0.000,0.132,,0,433092,runs/signoff_bank.rst
+top routed clean,fdb_top,3,10_finish,1.217,0.000,0.052,,0,,runs/fdb_top_route.rst
+top sign-off slack electrical,fdb_top,3,signoff slack electrical,1.038,0.000,0.086,,0,,runs/fdb_top_route.rst

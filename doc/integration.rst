@@ -1,0 +1,168 @@
+Cressida-FDB integration
+========================
+
+Cressida-FDB is delivered as one hardened block, ``fdb_top``, that holds four
+copies of the hardened bank ``fdb_bank``. The SoC places ``fdb_top`` between
+the MAC array (west), the queue manager (east) and the host CPU port (south),
+and lets the frame-buffer bus between the MAC array and packet memory cross
+it from north to south. Its function and every port are specified in
+``doc/interface.rst``, and its floorplan and clocking in ``doc/plan.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``. The views of the top come from its last layout stage
+(``10_finish``), those of the bank from the bank's last stage.
+
+==========================  ================================================
+File                        Contents
+==========================  ================================================
+``fdb_top.gds``             the top with its four banks merged in
+``fdb_top.lef``             abstract of the top: outline, pins, obstructions
+``fdb_top_slow.lib``        timing model of the top at the slow corner
+``fdb_top_typ.lib``         likewise at the typical corner
+``fdb_top_fast.lib``        likewise at the fast corner
+``fdb_top.v``               netlist of the top, banks as instances
+``fdb_top.spef``            parasitics of the top's own nets, typical corner
+``fdb_top.sdc``             constraints in function mode
+``fdb_top.shift.sdc``       constraints in scan shift mode
+``fdb_top_pins.rst``        pin order of the top, by edge
+``fdb_bank.gds``            the bank
+``fdb_bank.lef``            abstract of the bank
+``fdb_bank_slow.lib``       timing model of the bank, one corner each
+``fdb_bank_typ.lib``
+``fdb_bank_fast.lib``
+``fdb_bank.v``              netlist of the bank
+``fdb_bank.spef``           parasitics of the bank, typical corner
+``fdb_bank.sdc``            the bank's own constraints and port budgets
+``fdb_bank.shift.sdc``
+``fdb_bank_pins.rst``       pin order of the bank
+``stations.rst``            locations of the frame-buffer stations
+==========================  ================================================
+
+Each timing model is written in a session of its own from its corner's
+Liberty, with parasitics extracted from the routed layout and scaled to the
+corner (capacitance 1.12 times at the slow corner and 0.88 times at the fast
+one). The constraints source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which turns each port
+budget into a delay against the mean clock arrival at the block's registers.
+An integration flow without that helper replaces it by the latency that the
+timing models report.
+
+Outline, pins and layers
+------------------------
+
+The top is a rectangle of 2,983.20 x 2,657.34 um with the banks at its
+corners and the band of ports, crossbar and management unit across its
+middle. Signal pins sit on the die's edge:
+
+=====================================  =====  ===========================
+Pins                                   Edge   Layer
+=====================================  =====  ===========================
+``rx_*``                               west   Metal3 and Metal5
+``tx_*``, ``egress_*``                 east   Metal3 and Metal5
+``fbs_in``, ``fbn_out``                north  TopMetal1, one track a bit
+``fbs_out``, ``fbn_in``                south  TopMetal1, one track a bit
+``host_*``, ``rst_n``, test and scan   south  Metal2 and Metal4
+``clk``                                south  TopMetal1
+=====================================  =====  ===========================
+
+The receive and transmit pins of port ``p`` are grouped at the same height,
+port 0 at the north. The frame-buffer pins lie over the TopMetal1 corridors
+of the bank columns, the southbound bus over the west column and the
+northbound bus over the east column, and each bit's north and south pins
+share one x position, so the SoC's bus passes straight through.
+``fdb_top_pins.rst`` lists every pin with its layer and position.
+
+The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power only.
+Its supply pins are TopMetal2 straps (``VDD`` and ``VSS``, 10 um wide at a
+pitch of 60 um) across the whole die, which the SoC's grid joins from above
+or at the block's edge.
+
+Clock and reset
+---------------
+
+There is one clock, ``clk``, at 125 MHz in function and 25 MHz in scan
+shift, entering on the south edge. The top's tree runs up the south channel
+to the band and feeds the four bank clock pins and the top's registers. The
+insertion delay from the pin to the registers is given by the timing models
+(see "Results").
+
+``rst_n`` is asynchronous at the pin and active low. It is synchronized
+inside the block, so it may be driven from any domain. While the block is in
+reset it accepts no transfer: ``host_in_ready`` is low and received bytes are
+dropped. The frame-buffer stations have no reset and pass the bus during
+reset too. After each reset the first packet on ``host_out`` is the reset
+notice.
+
+Port budgets
+------------
+
+Budgets are the share of the 8.0 ns cycle that the block leaves to the logic
+outside it, counted from the mean clock arrival at the block's registers.
+
+=================================================  ==========  ==========
+Ports                                              Input       Output
+=================================================  ==========  ==========
+``rx_*``                                           2.8 ns
+``tx_*``, ``egress_*``                                         3.2 ns
+``fbs_in``, ``fbn_in``, ``fbs_out``, ``fbn_out``   4.0 ns      4.0 ns
+``host_*``                                         3.6 ns      3.6 ns
+``test_mode``, ``scan_en``, ``scan_*_in``          25% of the period
+``scan_*_out``                                                 25% of the period
+=================================================  ==========  ==========
+
+Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
+load. The frame-buffer bus is exactly two cycles long in each direction: two
+registers a direction and no other logic.
+
+Scan
+----
+
+=========================  =====  ===========================================
+Chains                     Count  Pins
+=========================  =====  ===========================================
+top's own registers        8      ``scan_top_in[7:0]``, ``scan_top_out[7:0]``
+each bank                  4      ``scan_bank_in[3:0]``, shared by the four banks;
+                                  ``scan_bank0_out[3:0]`` to ``scan_bank3_out[3:0]``
+=========================  =====  ===========================================
+
+Shift with ``test_mode`` and ``scan_en`` high at 25 MHz. In ``test_mode`` the
+reset synchronizer and the banks' reset registers are bypassed, so
+``rst_n`` acts on every register straight from the pin and must be held
+high while the chains shift. Clock gates take ``scan_en`` as their test
+enable.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 2% inside each bank
+and 1% in the top's own grid, measured from the top's supply pins. The
+SoC's grid must keep its own drop to those pins out of that budget.
+
+Results
+-------
+
+Figures of the layouts of commit 81ba243, from the flow's reports and the
+sign-off command's timing (``runs/fdb_top_route.rst``,
+``runs/signoff_bank.rst``):
+
+==========================================  ==============================
+Figure                                      Value
+==========================================  ==============================
+clock arrival at the bank clock pins        0.74 ns after ``clk``
+clock arrival at the top's registers        1.60 to 2.45 ns, median 2.36 ns
+bank's own insertion, slow corner           1.40 ns
+setup slack, top, slow corner               +1.038 ns
+hold slack, top                             +0.086 ns
+setup slack, bank, slow corner              +0.468 ns
+hold slack, bank                            +0.132 ns
+scan chain length, top                      1,328 to 1,329 registers
+scan chain length, bank                     981 to 982 registers
+==========================================  ==============================
+
+At 25 MHz the longest chain shifts in 53.2 us. The top's registers are
+balanced against the banks' registers, which see the clock at 0.74 ns plus
+the bank's own insertion. The frame-buffer stations' locations are given in
+``stations.rst`` (a copy is kept in ``runs/fdb_top_stations.rst``).
