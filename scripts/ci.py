@@ -16,8 +16,9 @@ TOOLS = ['signoff', 'verilator', 'openroad', 'klayout']
 # commands from Debian's packages
 PACKAGES = {'make': 'make', 'md5sum': 'coreutils', 'cmp': 'diffutils', 'sed': 'sed', 'grep': 'grep'}
 
-# the function checks gain mutants once the bench passes on both levels
-FUNCTION_CHECKS = 'lock,design,bench'
+# the function checks with coverage; the bank's mutants run in a lane of their own, since they take
+# about 23 minutes
+FUNCTION_CHECKS = 'lock,design,bench,coverage'
 
 # each lane runs in order, the lanes side by side
 LANES = [
@@ -26,6 +27,8 @@ LANES = [
                         '--out', 'build/signoff_bank_ci'], 1500)],
     [('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
                        '--out', 'build/signoff_top_ci'], 1500)],
+    [('bank_mutants', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', 'mutants',
+                       '--out', 'build/signoff_bank_mutants_ci'], 2400)],
     [('synthesis', ['make', 'synth'], 600),
      ('bank_placed', ['make', 'placed-check'], 1200),
      ('bank_floorplan', ['make', 'floorplan-check'], 600),

@@ -69,7 +69,7 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (calls `make ci`) | the test command: sign-off's lock, design and bench checks on both levels, synthesis, the bank through placement with its placed and floorplan checks, equivalence, and the early sign-off of both levels |
+| `.ci/run` (calls `make ci`) | the test command: sign-off's lock, design, bench and coverage checks on both levels, the bank's mutants, synthesis, the bank through placement with its placed and floorplan checks, equivalence, and the early sign-off of both levels |
 | `make sim PLUSARGS=+test=workload` | one bench run in the simulator |
 | `make model` | the Murphi models and the arbiter's cycle model, outside CI |
 | `make layout` | both levels to GDS |
