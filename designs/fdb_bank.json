@@ -39,6 +39,7 @@
       "+test=workload",
       "+test=instep",
       "+test=ordering",
+      "+test=pairs",
       "+test=short",
       "+test=reset",
       "+test=host",

@@ -38,6 +38,7 @@
       "+test=workload",
       "+test=instep",
       "+test=ordering",
+      "+test=pairs",
       "+test=short",
       "+test=reset",
       "+test=host",

@@ -1790,6 +1790,9 @@ module fdb_tb;
       wait_ports_idle();
       model.set_word(u, port_word);
       check_custom(frames[0], 8, 1, write_mask, "port write during a host read");
+      if (op.reply.size() != 3 || op.reply[0] != status(HOST_IMAGE_READ, STATUS_OK, 16'(u)))
+        fail(1, $sformatf("host read during a port write at %0d: reply of %0d word(s) starting %08x", h, op.reply.size(),
+                          op.reply.size() > 0 ? op.reply[0] : 32'h0));
       got = {op.reply[2], op.reply[1]};
       if (!(is_any(got, {old_word, port_word})))
         fail(1, $sformatf("host read during a port write at %0d: read %016x, expected %016x or %016x whole", h, got, old_word, port_word));
@@ -1849,6 +1852,1030 @@ module fdb_tb;
       if (values[COUNT_LATE] != 0) fail(-1, $sformatf("LATE is %0d after the ordering cases", values[COUNT_LATE]));
       if (values[COUNT_MISSES] != 0) fail(-1, $sformatf("MISSES is %0d after the ordering cases", values[COUNT_MISSES]));
     end
+    ordering_entries();
+    host_against_ports();
+    clear_counters();
+    for (int bank = 0; bank < 2; bank++) host_behind_ports(bank);
+    check_counters();
+  endtask
+
+  // groups of two to five ports on the words of one bank: each port has a role in a template, and
+  // every bank runs a group through the same cases at once. Outcomes follow from the arrival order
+  // alone, and the eight port pipelines are alike, so groups whose ports rise (or fall) with the role
+  // must see the same outcome in every case; groups are compared with the first of their kind.
+  localparam int GROUP_ROLES = 5;
+  localparam int GROUP_STEPS = 2;
+  localparam int GROUP_TEMPLATES = 9;
+  localparam int GROUP_WORDS = 4;
+
+  class GroupStep;
+    int command;
+    int word;
+    int lane;
+    int length;
+    int entry_bank;
+  endclass
+
+  class GroupTemplate;
+    string name;
+    int roles;
+    int count [GROUP_ROLES];
+    GroupStep steps [GROUP_ROLES][GROUP_STEPS];
+  endclass
+
+  class GroupCase;
+    int template_index;
+    int offset [GROUP_ROLES];
+    int suffix [GROUP_ROLES];
+    Frame frames [BANKS][GROUP_ROLES];
+    logic [63:0] data [BANKS][GROUP_ROLES][GROUP_STEPS];
+  endclass
+
+  GroupTemplate group_templates [$];
+  logic [31:0] group_key [BANKS][GROUP_TEMPLATES][GROUP_ROLES][GROUP_STEPS];
+  logic [63:0] group_entry [BANKS][GROUP_TEMPLATES][GROUP_ROLES][GROUP_STEPS];
+  logic [31:0] group_suffix_key [BANKS][2];
+  logic [63:0] group_suffix_entry [BANKS][2];
+  int group_word [BANKS][GROUP_WORDS];
+  logic [63:0] group_values [BANKS][GROUP_WORDS][$];
+  string group_reference [string];
+  int group_trace = 0;
+
+  // bytes that a lane may hold before the next case: those of the last case that wrote it; one set
+  // for making write data as cases are queued, one for naming what reads show as cases are checked
+  byte unsigned group_recent [BANKS][GROUP_WORDS][8][$];
+  byte unsigned group_checked [BANKS][GROUP_WORDS][8][$];
+  string group_checked_label [BANKS][GROUP_WORDS][8][$];
+
+  // entry_bank places the step's entry that many banks further on, so that its lookup meets no other
+  function automatic GroupStep group_step(int command, int word, int lane, int length, int entry_bank = 0);
+    GroupStep step;
+    step = new();
+    step.command = command;
+    step.word = word;
+    step.lane = lane;
+    step.length = length;
+    step.entry_bank = entry_bank;
+    return step;
+  endfunction
+
+  function automatic int group_template(string name, GroupStep steps [$], int roles_of [$]);
+    GroupTemplate template;
+    template = new();
+    template.name = name;
+    template.roles = 0;
+    for (int r = 0; r < GROUP_ROLES; r++) template.count[r] = 0;
+    foreach (steps[i]) begin
+      template.steps[roles_of[i]][template.count[roles_of[i]]] = steps[i];
+      template.count[roles_of[i]]++;
+      if (roles_of[i] + 1 > template.roles) template.roles = roles_of[i] + 1;
+    end
+    group_templates.push_back(template);
+    return group_templates.size() - 1;
+  endfunction
+
+  // an EtherCAT key whose table index is given
+  function automatic logic [31:0] key_at(int index);
+    logic [31:0] key;
+    key = random32();
+    key[10:0] = 11'(index) ^ key[21:11] ^ {key[31:22], 1'b1};
+    if (key_hash(key, 1'b1) != 11'(index)) fail(-1, $sformatf("bench plan: key %08x does not hash to 0x%03x", key, index));
+    index_used[index] = 1'b1;
+    return key;
+  endfunction
+
+  function automatic int free_row(int bank);
+    int row;
+    do row = random_range(0, 511);
+    while (index_used[4 * row + bank]);
+    return row;
+  endfunction
+
+  function automatic logic [7:0] group_mask();
+    logic [7:0] mask;
+    do mask = 8'(random32());
+    while (mask == 0 || mask == 8'hFF || $countones(mask) == 7);
+    return mask;
+  endfunction
+
+  function automatic bit step_reads(GroupStep step);
+    return step.length > 0 && (step.command == CMD_LRD || step.command == CMD_LRW);
+  endfunction
+
+  function automatic bit step_writes(GroupStep step);
+    return step.length > 0 && (step.command == CMD_LWR || step.command == CMD_LRW);
+  endfunction
+
+  function automatic logic [7:0] step_lanes(GroupStep step);
+    return 8'(((1 << step.length) - 1) << step.lane);
+  endfunction
+
+  // requests that a role's frame sends to its bank, without the datagram that sets the queue slots
+  function automatic int group_requests(GroupTemplate template, int role);
+    int count;
+    count = 0;
+    for (int i = 0; i < template.count[role]; i++)
+      count += (template.steps[role][i].entry_bank == 0) + step_reads(template.steps[role][i]) + step_writes(template.steps[role][i]);
+    return count;
+  endfunction
+
+  task automatic plan_groups();
+    int row_x;
+    int row_w;
+    int sram_x;
+    // x and y share a row in the two image SRAMs, w is x's neighbour row in x's SRAM, and v is only
+    // read, by the datagram at the end of a frame that sets the queue slots of the next case
+    row_x = 9'h1FF;
+    row_w = row_x ^ (1 << random_range(0, 8));
+    sram_x = random_range(0, 1);
+    for (int b = 0; b < BANKS; b++) begin
+      group_word[b][0] = 8 * row_x + 4 * sram_x + b;
+      group_word[b][1] = 8 * row_x + 4 * (1 - sram_x) + b;
+      group_word[b][2] = 8 * row_w + 4 * sram_x + b;
+      group_word[b][3] = 8 * free_row(b) + 4 * random_range(0, 1) + b;
+      for (int w = 0; w < GROUP_WORDS; w++) begin
+        void'(image_post(group_word[b][w], random64()));
+        group_values[b][w].delete();
+        group_values[b][w].push_back(model.word(group_word[b][w]));
+      end
+      // the zero-length lookup that sets the queue slots reads the table row of x and y
+      group_suffix_key[b][0] = key_at(4 * row_x + b);
+      group_suffix_key[b][1] = key_at(4 * free_row(b) + b);
+      for (int k = 0; k < 2; k++) begin
+        group_suffix_entry[b][k] = make_entry(group_suffix_key[b][k], 1'b1, group_mask(), 8 * group_word[b][3] + k, 1, random_range(1, 3));
+        void'(entry_post(key_hash(group_suffix_key[b][k], 1'b1), group_suffix_entry[b][k]));
+      end
+      foreach (group_templates[t])
+        for (int role = 0; role < group_templates[t].roles; role++)
+          for (int i = 0; i < group_templates[t].count[role]; i++) begin
+            GroupStep step;
+            logic [31:0] key;
+            step = group_templates[t].steps[role][i];
+            key = key_at(4 * free_row((b + step.entry_bank) % 4) + (b + step.entry_bank) % 4);
+            group_key[b][t][role][i] = key;
+            group_entry[b][t][role][i] = make_entry(key, 1'b1, group_mask(), 8 * group_word[b][step.word] + step.lane,
+                                                    step.length, random_range(1, 3));
+            void'(entry_post(key_hash(key, 1'b1), group_entry[b][t][role][i]));
+          end
+      host_drain();
+    end
+  endtask
+
+  function automatic void group_recent_from_values();
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < GROUP_WORDS; w++)
+        for (int k = 0; k < 8; k++) begin
+          group_recent[b][w][k].delete();
+          group_checked[b][w][k].delete();
+          group_checked_label[b][w][k].delete();
+          for (int v = 0; v < group_values[b][w].size(); v++) begin
+            group_recent[b][w][k].push_back(group_values[b][w][v][8*k +: 8]);
+            group_checked[b][w][k].push_back(group_values[b][w][v][8*k +: 8]);
+            group_checked_label[b][w][k].push_back("o");
+          end
+        end
+  endfunction
+
+  // lanes written in a case hold one of its writes before the next case
+  function automatic void group_lanes_written(int bank, GroupCase group, bit checked);
+    GroupTemplate template;
+    bit cleared [GROUP_WORDS][8];
+    template = group_templates[group.template_index];
+    for (int w = 0; w < GROUP_WORDS; w++) for (int k = 0; k < 8; k++) cleared[w][k] = 1'b0;
+    for (int r = 0; r < template.roles; r++)
+      for (int i = 0; i < template.count[r]; i++) begin
+        GroupStep step;
+        step = template.steps[r][i];
+        if (!step_writes(step)) continue;
+        for (int k = step.lane; k < step.lane + step.length; k++) begin
+          if (!cleared[step.word][k]) begin
+            if (checked) begin
+              group_checked[bank][step.word][k].delete();
+              group_checked_label[bank][step.word][k].delete();
+            end else group_recent[bank][step.word][k].delete();
+          end
+          cleared[step.word][k] = 1'b1;
+          if (checked) begin
+            group_checked[bank][step.word][k].push_back(group.data[bank][r][i][8*k +: 8]);
+            group_checked_label[bank][step.word][k].push_back($sformatf("%c%0d", 8'h61 + r, i));
+          end else group_recent[bank][step.word][k].push_back(group.data[bank][r][i][8*k +: 8]);
+        end
+      end
+  endfunction
+
+  // write data that differ in every lane from what the word may hold and from the case's other writes
+  function automatic logic [63:0] group_data(int bank, GroupCase group, int role, int index);
+    GroupTemplate template;
+    GroupStep step;
+    logic [63:0] value;
+    template = group_templates[group.template_index];
+    step = template.steps[role][index];
+    for (int k = 0; k < 8; k++) begin
+      bit clash;
+      do begin
+        value[8*k +: 8] = 8'(random32());
+        clash = 1'b0;
+        for (int v = 0; v < group_recent[bank][step.word][k].size(); v++)
+          if (group_recent[bank][step.word][k][v] == value[8*k +: 8]) clash = 1'b1;
+        for (int r = 0; r <= role; r++)
+          for (int i = 0; i < template.count[r] && (r < role || i < index); i++)
+            if (template.steps[r][i].word == step.word && group.data[bank][r][i][8*k +: 8] == value[8*k +: 8]) clash = 1'b1;
+      end while (clash);
+    end
+    return value;
+  endfunction
+
+  function automatic Frame group_frame(int p, int bank, GroupCase group, int role);
+    GroupTemplate template;
+    Frame frame;
+    template = group_templates[group.template_index];
+    builder.start(p, ETHERTYPE_ETHERCAT);
+    builder.ethercat_header();
+    for (int i = 0; i < template.count[role]; i++) begin
+      GroupStep step;
+      byte unsigned data [$];
+      data.delete();
+      step = template.steps[role][i];
+      for (int k = step.lane; k < step.lane + step.length; k++) data.push_back(group.data[bank][role][i][8*k +: 8]);
+      builder.datagram(step.command, group_key[bank][group.template_index][role][i], step.length,
+                       i < template.count[role] - 1 || group.suffix[role] > 0, random32(), data);
+    end
+    // one request (a lookup) or two (a lookup and a read) move the queue slots of the next case
+    if (group.suffix[role] > 0)
+      builder.datagram(CMD_LRD, group_suffix_key[bank][group.suffix[role] - 1], group.suffix[role] - 1, 1'b0, random32());
+    builder.ethercat_length();
+    frame = builder.frame(p, $sformatf("%s, role %0d", template.name, role));
+    frame.custom = 1'b1;
+    frame.precomputed = 1'b1;
+    return frame;
+  endfunction
+
+  // checks one bank's frames of a case against the arrival-order reference; returns the outcome as
+  // the write that each byte read shows: this case's (a0 is role 0's first step), the last case's
+  // that wrote the lane (pa0), or the value at the start of the round (po)
+  function automatic string group_check(GroupCase group, int bank);
+    GroupTemplate template;
+    WordAccess accesses [$];
+    string outcome;
+    string name;
+    template = group_templates[group.template_index];
+    accesses.delete();
+    name = $sformatf("%s, ports", template.name);
+    for (int role = 0; role < template.roles; role++) name = {name, $sformatf(" %0d", group.frames[bank][role].port)};
+    name = {name, " at offsets"};
+    for (int role = 0; role < template.roles; role++) name = {name, $sformatf(" %0d", group.offset[role])};
+    outcome = "";
+    for (int role = 0; role < template.roles; role++) begin
+      Frame frame;
+      int p;
+      int position;
+      int count;
+      frame = group.frames[bank][role];
+      p = frame.port;
+      if (!frame.judged || frame.seen.size() != frame.rx.size()) begin
+        fail(p, $sformatf("%s: port %0d frame was not transmitted whole", name, p));
+        return "";
+      end
+      for (int i = 0; i < 16; i++)
+        if (frame.seen[i] != frame.rx[i]) fail(p, $sformatf("%s: port %0d byte %0d changed", name, p, i));
+      if (frame.seen_mask != group_entry[bank][group.template_index][role][0][40:33])
+        fail(p, $sformatf("%s: port %0d egress mask %02x, expected %02x", name, p, frame.seen_mask,
+                          group_entry[bank][group.template_index][role][0][40:33]));
+      position = 16;
+      count = template.count[role];
+      for (int i = 0; i < count + (group.suffix[role] > 0); i++) begin
+        logic [63:0] entry;
+        logic [15:0] expected_wkc;
+        logic [63:0] value;
+        GroupStep step;
+        if (i < count) begin
+          step = template.steps[role][i];
+          entry = group_entry[bank][group.template_index][role][i];
+        end else begin
+          step = group_step(CMD_LRD, 3, group.suffix[role] - 1, group.suffix[role] - 1);
+          entry = group_suffix_entry[bank][group.suffix[role] - 1];
+        end
+        for (int k = 0; k < 10; k++)
+          if (frame.seen[position + k] != frame.rx[position + k])
+            fail(p, $sformatf("%s: port %0d datagram %0d header byte %0d changed", name, p, i, k));
+        expected_wkc = received_wkc(frame, position + 10 + step.length) + 16'(entry[6:5]);
+        if (seen_wkc(frame, position + 10 + step.length) != expected_wkc)
+          fail(p, $sformatf("%s: port %0d datagram %0d working counter %04x, expected %04x", name, p, i,
+                            seen_wkc(frame, position + 10 + step.length), expected_wkc));
+        value = '0;
+        for (int k = 0; k < step.length; k++) value[8*(step.lane + k) +: 8] = frame.seen[position + 10 + k];
+        if (i == count || (step_reads(step) && step.word == 3)) begin
+          for (int k = 0; k < step.length; k++)
+            if (value[8*(step.lane + k) +: 8] != model.word(group_word[bank][3])[8*(step.lane + k) +: 8])
+              fail(p, $sformatf("%s: port %0d read %02x from word 0x%03x lane %0d, expected %02x", name, p,
+                                value[8*(step.lane + k) +: 8], group_word[bank][3], step.lane + k,
+                                model.word(group_word[bank][3])[8*(step.lane + k) +: 8]));
+        end else if (step_reads(step)) begin
+          WordAccess access;
+          access = new();
+          access.requester = role;
+          access.write = 1'b0;
+          access.lanes = step_lanes(step);
+          access.seen = value;
+          access.word = step.word;
+          accesses.push_back(access);
+        end else begin
+          for (int k = 0; k < step.length; k++)
+            if (frame.seen[position + 10 + k] != frame.rx[position + 10 + k])
+              fail(p, $sformatf("%s: port %0d datagram %0d data byte %0d changed", name, p, i, k));
+        end
+        if (i < count && step_writes(step)) begin
+          WordAccess access;
+          access = new();
+          access.requester = role;
+          access.write = 1'b1;
+          access.lanes = step_lanes(step);
+          access.data = group.data[bank][role][i];
+          access.word = step.word;
+          accesses.push_back(access);
+        end
+        position += 12 + step.length;
+      end
+    end
+
+    // each word: some order of the ports' accesses, each port's own kept, explains every read
+    for (int w = 0; w < GROUP_WORDS; w++) begin
+      WordAccess word_accesses [$];
+      logic [63:0] finals [$];
+      string text;
+      word_accesses.delete();
+      foreach (accesses[a]) if (accesses[a].word == w) word_accesses.push_back(accesses[a]);
+      if (word_accesses.size() == 0) continue;
+      if (word_orders(word_accesses, group_values[bank][w], finals) > 0) begin
+        group_values[bank][w] = finals;
+        continue;
+      end
+      text = "";
+      foreach (word_accesses[a])
+        text = {text, $sformatf(" P%0d %s %016x lanes %02x;", group.frames[bank][word_accesses[a].requester].port,
+                                word_accesses[a].write ? "wrote" : "read", word_accesses[a].write ?
+                                word_accesses[a].data : word_accesses[a].seen, word_accesses[a].lanes)};
+      fail(group.frames[bank][template.roles - 1].port,
+           $sformatf("%s: no order of the accesses to word 0x%03x explains the reads (%0d start value(s), first %016x):%s",
+                     name, group_word[bank][w], group_values[bank][w].size(), group_values[bank][w][0], text));
+    end
+
+    for (int role = 0; role < template.roles; role++) begin
+      int position;
+      position = 16;
+      for (int i = 0; i < template.count[role]; i++) begin
+        GroupStep step;
+        step = template.steps[role][i];
+        if (step_reads(step)) begin
+          outcome = {outcome, " "};
+          for (int k = step.lane; k < step.lane + step.length; k++) begin
+            byte unsigned seen;
+            string label;
+            seen = group.frames[bank][role].seen[position + 10 + k - step.lane];
+            label = "?";
+            for (int v = 0; v < group_checked[bank][step.word][k].size(); v++)
+              if (group_checked[bank][step.word][k][v] == seen) label = {"p", group_checked_label[bank][step.word][k][v]};
+            for (int r = 0; r < template.roles; r++)
+              for (int j = 0; j < template.count[r]; j++)
+                if (step_writes(template.steps[r][j]) && template.steps[r][j].word == step.word &&
+                    step_lanes(template.steps[r][j])[k] && group.data[bank][r][j][8*k +: 8] == seen)
+                  label = $sformatf("%c%0d", 8'h61 + r, j);
+            outcome = {outcome, label};
+          end
+        end
+        position += 12 + step.length;
+      end
+    end
+    group_lanes_written(bank, group, 1'b1);
+    return outcome;
+  endfunction
+
+  // runs the cases of a plan with one group of ports in each bank that has one (ports[b][0] >= 0);
+  // a plan entry is the template, then per role its offset in cycles and its queue slot relative to
+  // the round's start
+  task automatic group_round(string label, int round, int ports [BANKS][GROUP_ROLES], int plan [$][1 + 2 * GROUP_ROLES]);
+    int counts_before [COUNTERS];
+    int counts [COUNTERS];
+    int lookups;
+    int reads;
+    int frames;
+    int slots [GROUP_ROLES];
+    int ends [GROUP_ROLES];
+    int groups;
+    string kind;
+    GroupCase cases [$];
+
+    // groups are of one kind when their ports rise with the role, or all fall
+    cases.delete();
+    groups = 0;
+    kind = "";
+    for (int b = 0; b < BANKS; b++)
+      if (ports[b][0] >= 0) begin
+        groups++;
+        kind = {kind, ports[b][0] < ports[b][1] ? "r" : "f"};
+      end
+    read_counters(counts_before);
+    group_recent_from_values();
+    lookups = 0;
+    reads = 0;
+    frames = 0;
+    for (int r = 0; r < GROUP_ROLES; r++) slots[r] = 0;
+
+    // every case of the round is queued at once; gaps put the frames of a case at their offsets,
+    // after the longest frame of the case before
+    wait_ports_idle(4);
+    wait_sample();
+    for (int r = 0; r < GROUP_ROLES; r++) ends[r] = cycle;
+    foreach (plan[c]) begin
+      GroupTemplate template;
+      GroupCase group;
+      int start;
+      int first_offset;
+      template = group_templates[plan[c][0]];
+      group = new();
+      group.template_index = plan[c][0];
+      first_offset = 0;
+      for (int role = 0; role < template.roles; role++) begin
+        int next;
+        group.offset[role] = plan[c][1 + role];
+        if (group.offset[role] < first_offset) first_offset = group.offset[role];
+        next = c + 1 < plan.size() ? plan[c + 1][1 + GROUP_ROLES + role] : 0;
+        group.suffix[role] = (next - slots[role] - group_requests(template, role) + 30) % 3;
+        slots[role] = next;
+        lookups += groups * (template.count[role] + (group.suffix[role] > 0));
+        reads += groups * (group.suffix[role] == 2);
+        for (int i = 0; i < template.count[role]; i++) reads += groups * step_reads(template.steps[role][i]);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (ports[b][0] < 0) continue;
+        for (int role = 0; role < template.roles; role++)
+          for (int i = 0; i < template.count[role]; i++)
+            if (step_writes(template.steps[role][i])) group.data[b][role][i] = group_data(b, group, role, i);
+        group_lanes_written(b, group, 1'b0);
+      end
+      start = 0;
+      for (int role = 0; role < template.roles; role++) if (ends[role] + 1 > start) start = ends[role] + 1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (ports[b][0] < 0) continue;
+        for (int role = 0; role < template.roles; role++) begin
+          group.frames[b][role] = group_frame(ports[b][role], b, group, role);
+          group.frames[b][role].gap = start + group.offset[role] - first_offset - ends[role] - 1;
+          rx_queue[ports[b][role]].push_back(group.frames[b][role]);
+          frames++;
+        end
+      end
+      for (int b = 0; b < BANKS; b++)
+        if (ports[b][0] >= 0) begin
+          for (int role = 0; role < template.roles; role++)
+            ends[role] += group.frames[b][role].gap + group.frames[b][role].rx.size();
+          break;
+        end
+      cases.push_back(group);
+    end
+    wait_ports_idle();
+
+    // outcomes, compared with the same case of the first group of the same kind
+    foreach (cases[c])
+      for (int b = 0; b < BANKS; b++) begin
+        string outcome;
+        string key;
+        string ports_text;
+        string offsets_text;
+        if (ports[b][0] < 0) continue;
+        outcome = group_check(cases[c], b);
+        ports_text = "";
+        for (int role = 0; role < group_templates[cases[c].template_index].roles; role++)
+          ports_text = {ports_text, $sformatf(" %0d", ports[b][role])};
+        offsets_text = "";
+        for (int role = 0; role < group_templates[cases[c].template_index].roles; role++)
+          offsets_text = {offsets_text, $sformatf(" %0d", cases[c].offset[role])};
+        key = $sformatf("%s %s %0d", label, ports[b][0] < ports[b][1] ? "rising" : "falling", c);
+        if (group_trace > 0 && b == 0) $display("%s round %0d case %0d: %s, ports%s, offsets%s:%s", label, round, c,
+                                                group_templates[cases[c].template_index].name, ports_text, offsets_text, outcome);
+        if (!group_reference.exists(key)) group_reference[key] = outcome;
+        else if (group_reference[key] != outcome)
+          fail(ports[b][1], $sformatf("%s, ports%s, case %0d at offsets%s: reads show%s, the first group of this kind%s",
+                                      group_templates[cases[c].template_index].name, ports_text, c, offsets_text, outcome,
+                                      group_reference[key]));
+      end
+
+    // the words end as the outcomes allow
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < GROUP_WORDS; w++) begin
+        logic [63:0] value;
+        bit allowed;
+        if (ports[b][0] < 0) continue;
+        read_word_now(group_word[b][w], value);
+        allowed = 1'b0;
+        for (int v = 0; v < group_values[b][w].size(); v++) if (group_values[b][w][v] == value) allowed = 1'b1;
+        if (!allowed)
+          fail(-1, $sformatf("%s round %0d: word 0x%03x is %016x, not a result of the orders that the reads allow", label, round,
+                             group_word[b][w], value));
+        group_values[b][w].delete();
+        group_values[b][w].push_back(value);
+        model.set_word(group_word[b][w], value);
+      end
+
+    // counters; the latencies must match those of the first round of the same kinds
+    read_counters(counts);
+    for (int c = 0; c < COUNTERS; c++) counts[c] -= counts_before[c];
+    if (counts[COUNT_FRAMES] != frames || counts[COUNT_LOOKUPS] != lookups || counts[COUNT_HITS] != lookups ||
+        counts[COUNT_MISSES] != 0 || counts[COUNT_PARITY] != 0 || counts[COUNT_LENGTH] != 0 || counts[COUNT_LATE] != 0)
+      fail(-1, $sformatf("%s round %0d: FRAMES %0d LOOKUPS %0d HITS %0d MISSES %0d PARITY %0d LENGTH %0d LATE %0d; expected %0d %0d %0d 0 0 0 0",
+                         label, round, counts[COUNT_FRAMES], counts[COUNT_LOOKUPS], counts[COUNT_HITS], counts[COUNT_MISSES],
+                         counts[COUNT_PARITY], counts[COUNT_LENGTH], counts[COUNT_LATE], frames, lookups, lookups));
+    begin
+      string latency;
+      string key;
+      string text;
+      int total;
+      total = 0;
+      for (int c = COUNT_LAT_4; c <= COUNT_LAT_OVER; c++) total += counts[c];
+      if (total != lookups + reads)
+        fail(-1, $sformatf("%s round %0d: latency counters add up to %0d, expected %0d lookups and reads", label, round, total,
+                           lookups + reads));
+      latency = $sformatf("%0d %0d %0d %0d %0d", counts[COUNT_LAT_4], counts[COUNT_LAT_5], counts[COUNT_LAT_6], counts[COUNT_LAT_7],
+                          counts[COUNT_LAT_OVER]);
+      text = "";
+      for (int b = 0; b < BANKS; b++)
+        if (ports[b][0] >= 0) begin
+          text = {text, " "};
+          for (int role = 0; role < GROUP_ROLES && ports[b][role] >= 0; role++)
+            text = {text, $sformatf("%s%0d", role > 0 ? "-" : "", ports[b][role])};
+        end
+      $display("%s round %0d: ports%s, %0d cases, latency %s", label, round, text, cases.size(), latency);
+      key = $sformatf("%s latency %s", label, kind);
+      if (!group_reference.exists(key)) group_reference[key] = latency;
+      else if (group_reference[key] != latency)
+        fail(-1, $sformatf("%s round %0d: latencies of 4, 5, 6, 7 and more cycles %s, the first round of this kind %s",
+                           label, round, latency, group_reference[key]));
+    end
+  endtask
+
+  // ascending and descending triples in which no port is in both (found by a search): blocker,
+  // later reader, earlier writer; every pair of reader and writer below and above each other is here
+  localparam int TRIPLES [21][6] = '{
+    '{0, 1, 2, 7, 4, 3}, '{0, 1, 3, 7, 4, 2}, '{0, 1, 4, 7, 3, 2}, '{0, 1, 5, 7, 6, 2}, '{0, 1, 6, 7, 5, 2},
+    '{0, 1, 7, 6, 5, 3}, '{1, 2, 3, 7, 4, 0}, '{1, 2, 4, 7, 6, 0}, '{0, 2, 5, 7, 6, 1}, '{1, 2, 6, 7, 3, 0},
+    '{0, 2, 7, 6, 3, 1}, '{0, 3, 4, 7, 6, 5}, '{0, 3, 5, 7, 6, 4}, '{2, 3, 6, 7, 1, 0}, '{0, 3, 7, 6, 5, 4},
+    '{0, 4, 5, 7, 6, 3}, '{1, 4, 6, 7, 5, 0}, '{0, 4, 7, 6, 5, 1}, '{1, 5, 6, 7, 2, 0}, '{0, 5, 7, 6, 2, 1},
+    '{0, 6, 7, 5, 4, 1}};
+
+  // quads whose highest port is port 4, and the other four ports
+  localparam int QUADS [4][8] = '{'{0, 1, 2, 4, 3, 5, 6, 7}, '{0, 1, 3, 4, 2, 5, 6, 7}, '{0, 2, 3, 4, 1, 5, 6, 7},
+                                  '{1, 2, 3, 4, 0, 5, 6, 7}};
+
+  task automatic run_pairs();
+    int rounds;
+    int triples;
+    int pair_plan [$][1 + 2 * GROUP_ROLES];
+    int triple_plan [$][1 + 2 * GROUP_ROLES];
+    int quad_plan [$][1 + 2 * GROUP_ROLES];
+    int held_plan [$][1 + 2 * GROUP_ROLES];
+    int t;
+    watchdog_cycles = 200000;
+    if (!$value$plusargs("pair_rounds=%d", rounds)) rounds = 14;
+    if (!$value$plusargs("triple_rounds=%d", triples)) triples = 21;
+    void'($value$plusargs("group_trace=%d", group_trace));
+
+    // pairs on x: each port reads and writes, one writes and the other reads, or the other reads y
+    t = group_template("LRW against LRW", '{group_step(CMD_LRW, 0, 3, 1), group_step(CMD_LRW, 0, 3, 1)}, '{0, 1});
+    for (int offset = -5; offset <= 5; offset++)
+      if (offset != -2 && offset != 2)
+        for (int slot = 0; slot < 9; slot++) pair_plan.push_back('{t, 0, offset, 0, 0, 0, slot / 3, slot % 3, 0, 0, 0});
+    t = group_template("LRW against LRW of the other SRAM", '{group_step(CMD_LRW, 0, 3, 1), group_step(CMD_LRW, 1, 3, 1)}, '{0, 1});
+    for (int offset = -5; offset <= 5; offset++)
+      if (offset != -2 && offset != 2)
+        for (int slot = 0; slot < 3; slot++) pair_plan.push_back('{t, 0, offset, 0, 0, 0, slot, slot, 0, 0, 0});
+    t = group_template("LWR against LRD", '{group_step(CMD_LWR, 0, 3, 1), group_step(CMD_LRD, 0, 3, 1)}, '{0, 1});
+    for (int offset = 3; offset <= 5; offset++)
+      for (int slot = 0; slot < 9; slot++) pair_plan.push_back('{t, 0, offset, 0, 0, 0, slot / 3, slot % 3, 0, 0, 0});
+
+    // triples on y: the blocker's read takes the edge at which the writer's write could go, so the
+    // write still waits when the reader's read of the same word (or of x, in the same row) arrives
+    t = group_template("read behind a write held by a read",
+                       '{group_step(CMD_LRD, 3, 2, 1), group_step(CMD_LRD, 1, 3, 1), group_step(CMD_LWR, 1, 3, 1)}, '{0, 1, 2});
+    for (int offset = 5; offset <= 6; offset++)
+      for (int slot = 0; slot < 9; slot++) triple_plan.push_back('{t, 4, offset, 0, 0, 0, 0, slot / 3, slot % 3, 0, 0});
+    t = group_template("read of the same row behind a write held by a read",
+                       '{group_step(CMD_LRD, 3, 2, 1), group_step(CMD_LRD, 0, 3, 1), group_step(CMD_LWR, 1, 3, 1)}, '{0, 1, 2});
+    for (int slot = 0; slot < 3; slot++) triple_plan.push_back('{t, 4, 5, 0, 0, 0, 0, slot, slot, 0, 0});
+    // a read of x waits for the write-back of the writer's write while a lookup of the same age from
+    // a higher port goes, so the table is addressed beside a head that is ahead but held
+    t = group_template("lookup beside a read held by a write-back",
+                       '{group_step(CMD_LRD, 0, 3, 1), group_step(CMD_LRD, 3, 0, 0), group_step(CMD_LWR, 0, 3, 1)}, '{0, 1, 2});
+    for (int offset = 5; offset <= 7; offset++)
+      for (int lookup = 10; lookup <= 12; lookup++) triple_plan.push_back('{t, offset, lookup, 0, 0, 0, 0, 0, 0, 0, 0});
+
+    // quads: as in the triples, a read waits for a write held by a blocker, and the highest port's
+    // read of the other image SRAM arrives with it (its entry in another bank, so that both lookups
+    // go unhindered) and is granted while the held read, older by port number, waits
+    for (int word = 0; word < 2; word++) begin
+      t = group_template(word == 0 ? "read of y beside a read of x held by a write" : "read of x beside a read of y held by a write",
+                         '{group_step(CMD_LRD, 3, 2, 1), group_step(CMD_LRD, word, 3, 1), group_step(CMD_LWR, word, 3, 1),
+                           group_step(CMD_LRD, 1 - word, 5, 1, 2)}, '{0, 1, 2, 3});
+      for (int offset = 4; offset <= 6; offset++)
+        for (int slot = 0; slot < 3; slot++) quad_plan.push_back('{t, 4, 5, 0, offset, 0, 0, slot, slot, 0, 0});
+    end
+
+    // four lookups of higher ports, arriving an edge ahead of port 0's write of an LRW, hold the write
+    // until the edge at which the lookup of port 0's next datagram arrives
+    t = group_template("LRW whose write is held by four lookups, then a lookup",
+                       '{group_step(CMD_LRW, 0, 3, 1), group_step(CMD_LRD, 3, 0, 0), group_step(CMD_LRD, 3, 0, 0),
+                         group_step(CMD_LRD, 3, 0, 0), group_step(CMD_LRD, 3, 0, 0), group_step(CMD_LRD, 3, 0, 0)},
+                       '{0, 0, 1, 2, 3, 4});
+    for (int offset = 7; offset <= 9; offset++)
+      for (int slot = 0; slot < 3; slot++)
+        held_plan.push_back('{t, 0, offset, offset, offset, offset, slot, 0, 0, 0, 0});
+    plan_groups();
+    set_enable(1'b1);
+
+    // the pair rounds go through a one-factorization of the eight ports, each matching both ways round
+    for (int round = 0; round < rounds; round++) begin
+      int ports [BANKS][GROUP_ROLES];
+      int matching;
+      matching = round / 2;
+      for (int b = 0; b < BANKS; b++) begin
+        int x;
+        int y;
+        x = b == 0 ? 7 : (matching + b) % 7;
+        y = b == 0 ? matching : (matching - b + 7) % 7;
+        ports[b][0] = (round % 2 == 0) == (x < y) ? x : y;
+        ports[b][1] = ports[b][0] == x ? y : x;
+        ports[b][2] = -1;
+        ports[b][3] = -1;
+        ports[b][4] = -1;
+      end
+      group_round("pairs", round, ports, pair_plan);
+    end
+
+    for (int round = 0; round < triples; round++) begin
+      int ports [BANKS][GROUP_ROLES];
+      for (int r = 0; r < GROUP_ROLES; r++) begin
+        ports[0][r] = r < 3 ? TRIPLES[round][r] : -1;
+        ports[1][r] = r < 3 ? TRIPLES[round][3 + r] : -1;
+        ports[2][r] = -1;
+        ports[3][r] = -1;
+      end
+      group_round("triples", round, ports, triple_plan);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      int ports [BANKS][GROUP_ROLES];
+      for (int r = 0; r < GROUP_ROLES; r++) begin
+        ports[0][r] = r < 4 ? QUADS[round][r] : -1;
+        ports[1][r] = r < 4 ? QUADS[round][4 + r] : -1;
+        ports[2][r] = -1;
+        ports[3][r] = -1;
+      end
+      group_round("quads", round, ports, quad_plan);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      int ports [BANKS][GROUP_ROLES];
+      for (int r = 0; r < GROUP_ROLES; r++) begin
+        ports[0][r] = r == 0 ? 0 : round == 0 ? r : 3 + r;
+        ports[1][r] = -1;
+        ports[2][r] = -1;
+        ports[3][r] = -1;
+      end
+      group_round("port 0 held", round, ports, held_plan);
+    end
+  endtask
+
+  // host writes and reads in one bank while every port keeps a head in that bank's queues; the host
+  // is granted only when no port head can be, so its requests can wait in its queue
+  task automatic host_behind_ports(int bank);
+    logic [31:0] read_key [PORTS][2];
+    logic [31:0] lookup_key [PORTS];
+    int read_word [PORTS][2];
+    int host_word [8];
+    int host_index [8];
+    HostOp ops [$];
+    ops.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_key[p] = new_address(bank);
+      void'(install(lookup_key[p], 1'b1, random_mask(p), 8 * (12'h340 + 4 * p + bank), 8, random_range(1, 3)));
+      for (int k = 0; k < 2; k++) begin
+        read_word[p][k] = 12'h380 + 32 * k + 4 * p + bank;
+        void'(image_post(read_word[p][k], random64()));
+        read_key[p][k] = new_address(bank);
+        void'(install(read_key[p][k], 1'b1, random_mask(p), 8 * read_word[p][k] + k, 1 + 6 * k, random_range(1, 3)));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      host_word[k] = 12'h3C0 + 4 * k + bank;
+      void'(image_post(host_word[k], random64()));
+      do host_index[k] = 4 * random_range(0, 511) + bank;
+      while (index_used[host_index[k]]);
+      index_used[host_index[k]] = 1'b1;
+      void'(entry_post(host_index[k], with_parity(random64())));
+    end
+    host_drain();
+
+    // zero-length lookups and short reads from every port, back to back
+    wait_sample();
+    for (int p = 0; p < PORTS; p++) begin
+      int total;
+      total = 0;
+      while (total < 400) begin
+        Frame frame;
+        builder.start(p, ETHERTYPE_ETHERCAT);
+        builder.ethercat_header();
+        builder.datagram(CMD_LRD, lookup_key[p], 0, 1'b1, random32());
+        builder.datagram(CMD_LRD, read_key[p][0], 1, 1'b1, random32());
+        builder.datagram(CMD_LRD, lookup_key[p], 0, 1'b1, random32());
+        builder.datagram(CMD_LRD, read_key[p][1], 7, 1'b0, random32());
+        builder.ethercat_length();
+        frame = builder.frame(p, "lookups and reads in the host's bank");
+        frame.gap = total == 0 ? p : 0;
+        total += frame.rx.size() + frame.gap;
+        rx_queue[p].push_back(frame);
+      end
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 12; k++) begin
+      int w;
+      logic [63:0] entry;
+      w = k % 8;
+      case (k % 3)
+        0: ops.push_back(image_post(host_word[w], random64(), 8'(random32())));
+        1: begin
+          entry = random64();
+          if (k % 2) entry = with_parity(entry);
+          ops.push_back(entry_post(host_index[w], entry));
+        end
+        default: ops.push_back(host_post({header(HOST_IMAGE_READ, 16'(host_word[w]))}, "image read behind port traffic",
+                                         {status(HOST_IMAGE_READ, STATUS_OK, 16'(host_word[w])), model.word(host_word[w])[31:0],
+                                          model.word(host_word[w])[63:32]}));
+      endcase
+      if (k % 4 == 3)
+        ops.push_back(host_post({header(HOST_ENTRY_READ, 16'(host_index[w]))}, "entry read behind port traffic",
+                                {status(HOST_ENTRY_READ, ^model.table_entry[host_index[w]] ? STATUS_PARITY : STATUS_OK, 16'(host_index[w])),
+                                 model.table_entry[host_index[w]][31:0], model.table_entry[host_index[w]][63:32]}));
+    end
+    while (!ports_idle()) @(negedge clk);
+    begin
+      int answered;
+      answered = 0;
+      foreach (ops[i]) answered += ops[i].done;
+      if (answered < 4) fail(-1, $sformatf("bench schedule: only %0d host requests were answered during the port traffic", answered));
+    end
+    host_drain();
+    wait_ports_idle();
+    check_image({host_word[0], host_word[1], host_word[2], host_word[3], host_word[4], host_word[5], host_word[6], host_word[7]});
+    for (int k = 0; k < 8; k++)
+      ops.push_back(host_post({header(HOST_ENTRY_READ, 16'(host_index[k]))}, "entry read after port traffic",
+                              {status(HOST_ENTRY_READ, ^model.table_entry[host_index[k]] ? STATUS_PARITY : STATUS_OK, 16'(host_index[k])),
+                               model.table_entry[host_index[k]][31:0], model.table_entry[host_index[k]][63:32]}));
+    host_drain();
+  endtask
+
+  // outcome of a frame judged against two outcomes: 0 or 1, or -1 for neither
+  function automatic int outcome_seen(Frame frame);
+    foreach (frame.outcomes[k]) begin
+      Outcome outcome;
+      bit same;
+      outcome = frame.outcomes[k];
+      same = frame.seen.size() == outcome.tx.size() &&
+             frame.seen_mask == (outcome.first_hit ? outcome.first_mask : model.default_mask[frame.port]);
+      for (int i = 0; i < frame.seen.size() && same; i++) if (frame.seen[i] != outcome.tx[i]) same = 1'b0;
+      if (same) return k;
+    end
+    return -1;
+  endfunction
+
+  // an entry for the key with its fields drawn at random, its data in the words given
+  function automatic logic [63:0] random_entry(logic [31:0] key, int word, int length);
+    return make_entry(key, 1'b1, group_mask(), 8 * word + random_range(0, 7), random_range(length, length + 40), random_range(1, 3));
+  endfunction
+
+  // the ways an entry written over a valid one can read: valid, odd parity, not valid, other type
+  function automatic logic [63:0] entry_variant(logic [63:0] entry, int variant);
+    case (variant)
+      1: entry[random_range(1, 63)] ^= 1'b1;
+      2: begin
+        entry[63] = 1'b0;
+        entry = with_parity(entry);
+      end
+      3: begin
+        entry[62] = ~entry[62];
+        entry = with_parity(entry);
+      end
+      default: ;
+    endcase
+    return entry;
+  endfunction
+
+  int forward_host_delay = 20;
+  bit trace_forwarding = 1'b0;
+
+  // the host against every port on one image word: eight ports, two cycles apart, read the word
+  // while the host writes it, or write one lane each while the host reads it; the host's access
+  // takes one place in the arrival order, so the readers see the write from one port on, and the
+  // host's read shows the lanes of a first run of the writers
+  task automatic host_against_ports();
+    logic [31:0] read_key [PORTS];
+    logic [31:0] write_key [PORTS];
+    int word;
+    int straddled;
+    word = 12'h3E0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_key[p] = new_address((p + 1) % 4);
+      void'(install(read_key[p], 1'b1, random_mask(p), 8 * word, 8, random_range(1, 3)));
+      write_key[p] = new_address((p + 2) % 4);
+      void'(install(write_key[p], 1'b1, random_mask(p), 8 * word + p, 1, random_range(1, 3)));
+    end
+    straddled = 0;
+    for (int point = 0; point < 16; point++) begin
+      Frame frames [PORTS];
+      HostOp op;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [7:0] lanes;
+      string seen_text;
+      old_word = random64();
+      new_word = distinct_word(old_word);
+      void'(image_post(word, old_word));
+      host_drain();
+      wait_sample();
+      if (point % 2 == 0) begin
+        // port reads during a host image write
+        lanes = 8'(random32()) | 8'h01;
+        for (int p = 0; p < PORTS; p++) begin
+          Model old_image;
+          Model new_image;
+          frames[p] = datagram_frame(p, CMD_LRD, read_key[p], 8, no_bytes, random32());
+          old_image = model.copy();
+          new_image = model.copy();
+          new_image.set_word(word, new_word, lanes);
+          frames[p].outcomes.push_back(old_image.process(frames[p]));
+          frames[p].outcomes.push_back(new_image.process(frames[p]));
+          frames[p].precomputed = 1'b1;
+          frames[p].gap = 2 * p;
+          rx_queue[p].push_back(frames[p]);
+        end
+        wait_cycles(forward_host_delay + 4 + point / 2);
+        op = image_post(word, new_word, lanes);
+        host_wait(op);
+        wait_ports_idle();
+        seen_text = "";
+        for (int p = 0; p < PORTS; p++) begin
+          seen_text = {seen_text, outcome_seen(frames[p]) == 1 ? "n" : outcome_seen(frames[p]) == 0 ? "o" : "?"};
+          if (p > 0 && outcome_seen(frames[p]) == 0 && outcome_seen(frames[p - 1]) == 1)
+            fail(p, $sformatf("host image write %0d: port %0d read the old word after port %0d read the new one", point, p, p - 1));
+        end
+      end else begin
+        // port writes of one lane each during a host image read
+        logic [63:0] got;
+        int first_old;
+        for (int p = 0; p < PORTS; p++) begin
+          frames[p] = datagram_frame(p, CMD_LWR, write_key[p], 1, {new_word[8*p +: 8]}, random32());
+          frames[p].gap = 2 * p;
+          rx_queue[p].push_back(frames[p]);
+        end
+        wait_cycles(forward_host_delay + 10 + point / 2);
+        op = image_check_post(word);
+        host_wait(op);
+        wait_ports_idle();
+        got = 'x;
+        if (op.reply.size() != 3 || op.reply[0] != status(HOST_IMAGE_READ, STATUS_OK, 16'(word)))
+          fail(-1, $sformatf("host image read %0d during port writes: reply of %0d word(s) starting %08x", point, op.reply.size(),
+                             op.reply.size() > 0 ? op.reply[0] : 32'h0));
+        else got = {op.reply[2], op.reply[1]};
+        first_old = PORTS;
+        seen_text = "";
+        for (int p = PORTS - 1; p >= 0; p--) if (got[8*p +: 8] == old_word[8*p +: 8]) first_old = p;
+        for (int p = 0; p < PORTS; p++) begin
+          seen_text = {seen_text, got[8*p +: 8] == new_word[8*p +: 8] ? "n" : got[8*p +: 8] == old_word[8*p +: 8] ? "o" : "?"};
+          if (got[8*p +: 8] != (p < first_old ? new_word[8*p +: 8] : old_word[8*p +: 8]))
+            fail(-1, $sformatf("host image read %0d during port writes: lane %0d is %02x; the read shows %016x, not the lanes of the first writers over %016x",
+                               point, p, got[8*p +: 8], got, old_word));
+        end
+        model.set_word(word, new_word);
+      end
+      if (seen_text[0] != seen_text[PORTS - 1]) straddled++;
+      if (trace_forwarding) $display("host %s %0d: ports 0 to 7 show %s", point % 2 ? "read" : "write", point, seen_text);
+    end
+    $display("host against every port: %0d of 16 host accesses fell between the first and the last port access", straddled);
+  endtask
+
+
+  task automatic ordering_entries();
+    logic [31:0] key;
+    logic [31:0] hit_key [PORTS];
+    int base;
+    int index;
+    int lookups;
+    int values [COUNTERS];
+    int words [$];
+    int straddled;
+    string seen_text;
+    void'($value$plusargs("forward_delay=%d", forward_host_delay));
+    trace_forwarding = $test$plusargs("trace_forwarding");
+    base = 12'h300;
+    for (int w = base; w < base + 32; w++) begin
+      void'(image_post(w, random64()));
+      words.push_back(w);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      hit_key[p] = new_address();
+      void'(install(hit_key[p], 1'b1, random_mask(p), 8 * (base + 4 * p) + p, 12, random_range(1, 3)));
+    end
+    host_drain();
+    clear_counters();
+
+    // entries whose tag matches the key but that must miss: not valid, the other type, odd parity
+    for (int variant = 1; variant < 4; variant++)
+      for (int k = 0; k < 8; k++) begin
+        logic [63:0] entry;
+        Frame frame;
+        key = new_address(k % 4);
+        index = key_hash(key, 1'b1);
+        index_used[index] = 1'b1;
+        entry = entry_variant(random_entry(key, base + random_range(0, 30), 8), variant);
+        void'(entry_post(index, entry));
+        host_drain();
+        builder.start(k, ETHERTYPE_ETHERCAT);
+        builder.ethercat_header();
+        builder.datagram(CMD_LRW, key, 8, 1'b1, random32());
+        builder.datagram(CMD_LRD, hit_key[k], 12, 1'b0, random32());
+        builder.ethercat_length();
+        frame = builder.frame(k, $sformatf("entry that must miss (%s) ahead of a hit", variant == 1 ? "odd parity" :
+                                           variant == 2 ? "not valid" : "other type"));
+        rx_queue[k].push_back(frame);
+      end
+    wait_ports_idle();
+    check_counters();
+    clear_counters();
+
+    // a host entry write met by lookups of all eight ports, two cycles apart, so that one lookup is
+    // granted at the edge after the write whatever the host's timing; the entry that replaces a
+    // valid one is valid, has odd parity, is not valid or is of the other type
+    lookups = 0;
+    straddled = 0;
+    for (int point = 0; point < 32; point++) begin
+      logic [63:0] entry_old;
+      logic [63:0] entry_new;
+      Model old_table;
+      Model new_table;
+      Frame frames [PORTS];
+      HostOp op;
+      int bank;
+      bank = point % 4;
+      key = new_address(bank);
+      index = key_hash(key, 1'b1);
+      index_used[index] = 1'b1;
+      entry_old = random_entry(key, base + random_range(0, 30), 8);
+      // bit 23, bit 5 of the image offset, alternates
+      do entry_new = random_entry(key, base + random_range(0, 30), 8);
+      while (entry_new[23] != point[2] || entry_new[40:33] == entry_old[40:33]);
+      entry_new = entry_variant(entry_new, point / 8);
+      void'(entry_post(index, entry_old));
+      host_drain();
+      old_table = model.copy();
+      new_table = model.copy();
+      new_table.set_entry(index, entry_new);
+      wait_sample();
+      for (int p = 0; p < PORTS; p++) begin
+        builder.start(p, ETHERTYPE_ETHERCAT);
+        builder.ethercat_header();
+        builder.datagram(CMD_LRD, key, 8, 1'b0, random32());
+        builder.ethercat_length();
+        frames[p] = builder.frame(p, $sformatf("lookup %0d cycles after port 0's, during an entry write", 2 * p));
+        frames[p].outcomes.push_back(old_table.process(frames[p]));
+        frames[p].outcomes.push_back(new_table.process(frames[p]));
+        frames[p].precomputed = 1'b1;
+        frames[p].gap = 2 * p;
+        rx_queue[p].push_back(frames[p]);
+        lookups++;
+      end
+      wait_cycles(forward_host_delay + point % 8);
+      op = entry_post(index, entry_new);
+      host_wait(op);
+      wait_ports_idle();
+
+      // lookups of one entry are applied in arrival order, so the write is seen from one port on
+      seen_text = "";
+      for (int p = 0; p < PORTS; p++) begin
+        int seen;
+        seen = outcome_seen(frames[p]);
+        seen_text = {seen_text, seen == 0 ? "o" : seen == 1 ? "n" : "?"};
+        if (p > 0 && seen == 0 && outcome_seen(frames[p - 1]) == 1)
+          fail(p, $sformatf("entry write %0d: port %0d's lookup saw the old entry after port %0d's saw the new one", point, p, p - 1));
+      end
+      if (seen_text[0] == "o" && seen_text[PORTS - 1] == "n") straddled++;
+      if (trace_forwarding) $display("entry write %0d, variant %0d, bit 23 %0d: lookups of ports 0 to 7 saw %s", point, point / 8,
+                                     entry_new[23], seen_text);
+    end
+    $display("entry writes met by lookups: %0d of 32 fell between the first and the last lookup", straddled);
+    read_counters(values);
+    if (values[COUNT_LOOKUPS] != lookups || values[COUNT_HITS] + values[COUNT_MISSES] != lookups || values[COUNT_LATE] != 0)
+      fail(-1, $sformatf("entry writes met by lookups: LOOKUPS %0d HITS %0d MISSES %0d LATE %0d, expected %0d lookups and none late",
+                         values[COUNT_LOOKUPS], values[COUNT_HITS], values[COUNT_MISSES], values[COUNT_LATE], lookups));
+    clear_counters();
+    check_entries();
+    check_image(words);
   endtask
 
   task automatic wait_host_out_valid();
@@ -2677,6 +3704,7 @@ module fdb_tb;
       "workload": run_workload();
       "instep": run_instep();
       "ordering": run_ordering();
+      "pairs": run_pairs();
       "short": run_short();
       "reset": run_reset();
       "host": run_host();

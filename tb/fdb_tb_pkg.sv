@@ -379,6 +379,85 @@ package fdb_tb_pkg;
     endfunction
   endclass
 
+  // one access of a requester to an image word, for the arrival-order reference
+  class WordAccess;
+    int requester;
+    int word;
+    bit write;
+    logic [7:0] lanes;
+    logic [63:0] data;
+    logic [63:0] seen;
+  endclass
+
+  function automatic logic [63:0] lane_bits(logic [7:0] lanes);
+    logic [63:0] bits;
+    for (int k = 0; k < 8; k++) bits[8*k +: 8] = {8{lanes[k]}};
+    return bits;
+  endfunction
+
+  function automatic logic [63:0] merge_lanes(logic [63:0] old_value, logic [63:0] data, logic [7:0] lanes);
+    return (old_value & ~lane_bits(lanes)) | (data & lane_bits(lanes));
+  endfunction
+
+  // every interleaving of up to five requesters' accesses to one word (listed in each requester's
+  // own order), from every possible starting value; returns how many of them give each read the
+  // value it saw, and the word values that those leave
+  function automatic int word_orders(WordAccess accesses [$], logic [63:0] starts [$], ref logic [63:0] finals [$]);
+    int n;
+    int requesters;
+    int codes;
+    int orders;
+    int own [5][8];
+    int count [5];
+    n = accesses.size();
+    requesters = 0;
+    for (int r = 0; r < 5; r++) count[r] = 0;
+    foreach (accesses[i]) begin
+      own[accesses[i].requester][count[accesses[i].requester]] = i;
+      count[accesses[i].requester]++;
+      if (accesses[i].requester + 1 > requesters) requesters = accesses[i].requester + 1;
+    end
+    codes = 1;
+    for (int k = 0; k < n; k++) codes *= requesters;
+    finals.delete();
+    orders = 0;
+    foreach (starts[s]) begin
+      for (int code = 0; code < codes; code++) begin
+        int order [16];
+        int taken [5];
+        int rest;
+        bit consistent;
+        bit known;
+        logic [63:0] value;
+        rest = code;
+        for (int r = 0; r < 5; r++) taken[r] = 0;
+        for (int k = 0; k < n; k++) begin
+          order[k] = rest % requesters;
+          taken[rest % requesters]++;
+          rest /= requesters;
+        end
+        consistent = 1'b1;
+        for (int r = 0; r < 5; r++) if (taken[r] != count[r]) consistent = 1'b0;
+        if (!consistent) continue;
+        for (int r = 0; r < 5; r++) taken[r] = 0;
+        value = starts[s];
+        for (int k = 0; k < n && consistent; k++) begin
+          WordAccess access;
+          access = accesses[own[order[k]][taken[order[k]]]];
+          taken[order[k]]++;
+          if (access.write) value = merge_lanes(value, access.data, access.lanes);
+          else if (((access.seen ^ value) & lane_bits(access.lanes)) != 0) consistent = 1'b0;
+        end
+        if (!consistent) continue;
+        orders++;
+        known = 1'b0;
+        foreach (finals[f]) if (finals[f] == value) known = 1'b1;
+        if (!known) finals.push_back(value);
+      end
+    end
+    return orders;
+  endfunction
+
   // frame building
   class Builder;
     byte unsigned bytes[$];
