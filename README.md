@@ -30,7 +30,7 @@ west and east bank columns.
 | Bank static IR drop | 2% of the 3% budget | 0.056% | same | 81ba243 |
 | Bank DRC, LVS, antennas | clean | clean | same | 81ba243 |
 | Bank coverage | 90% of lines and branches | 96.3% of lines, 94.3% of branches | same | 81ba243 |
-| Bank mutants | 26 of 30, 14 of 20 control | 17 of 30, 7 of 20 | same | 81ba243 |
+| Bank mutants | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 (17 and 7 before the pairs run) | mutant check on the bench of d372dba | d372dba |
 | Bank utilization at the floorplan | 52% | 52.1% (core 1,462.08 x 1,013.04 um) | bank 2_floorplan | 81ba243 |
 | Top cells | at most 48,000 | 44,286 synthesized | top synthesis | 81ba243 |
 | Top setup and hold, routed | slack >= 0 | +1.038 ns setup, +0.086 ns hold | top sign-off slack check, `runs/fdb_top_route.rst` | 81ba243 |
@@ -49,11 +49,13 @@ of commit b735be0, whose flow and RTL are those of 81ba243.
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
-the RTL of every unit at full size, the testbench with seven runs, the bank's
-layout with every sign-off check passed but the mutants, and the top routed
-with no violation and its timing and electrical checks passed.
+the RTL of every unit at full size, the testbench with eight runs, the bank's
+layout with every sign-off check passed but the mutants on the earlier
+bench (the mutant check alone passed on the current bench; the bank's whole
+run with it was started at the end of the session), and the top routed with
+no violation and its timing and electrical checks passed.
 
-Open, each in `signoff/pending` with its figure: the bank's mutants, the
+Open, each in `signoff/pending` with its figure: the
 top's remaining sign-off items (`runs/signoff_top.rst`), the record of a
 passing run at each level, and RTL freeze. The top's outline is 1.12:1
 against the requirement's 1.25:1, because the band had to grow to 601 um for
