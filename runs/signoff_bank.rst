@@ -73,3 +73,52 @@ utilization after placement     59.6%
 lines, branches covered         96.3%, 94.3%
 DRC and router violations       0
 ==============================  ==============
+
+Run with the sharper bench
+--------------------------
+
+At commit 3c3dee2 (the bench's pairs run added, RTL and layout unchanged)
+the whole sign-off was run again with ``--record``:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  placement    3 of 3 items passed, 13 s
+  PASS  structure    6 of 6 items passed, 16 s
+  PASS  grid         7 of 7 items passed, 24 s
+  PASS  antenna      1 of 1 items passed, 36 s
+  PASS  design       14 of 14 items passed, 52 s
+  PASS  crossings    2 of 2 items passed, 55 s
+  PASS  macros       7 of 7 items passed, 58 s
+  PASS  parasitics   3 of 3 items passed, 58 s
+  PASS  electrical   19 of 19 items passed, 62 s
+  PASS  corners      12 of 12 items passed, 62 s
+  PASS  slack        42 of 42 items passed, 63 s
+  PASS  equiv        6 of 6 items passed, 67 s
+  PASS  exceptions   3 of 3 items passed, 186 s
+  PASS  clocks       10 of 10 items passed, 187 s
+  PASS  constrained  19 of 19 items passed, 187 s
+  PASS  sdc          22 of 22 items passed, 201 s
+  PASS  rtl          6 of 6 items passed, 1292 s
+  PASS  routing      6 of 6 items passed, 1381 s
+  PASS  bench        11 of 11 items passed, 1383 s
+  PASS  coverage     3 of 3 items passed, 1391 s
+  PASS  lvs          10 of 10 items passed, 1417 s
+  PASS  drc          3 of 3 items passed, 1743 s
+  PASS  mutants      2 of 2 items passed, 1771 s
+  PASS  power        3 of 3 items passed, 2355 s
+  PASS  ir           2 of 2 items passed, 2384 s
+  PASS  gatesim      16 of 16 items passed, 2391 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       0 of 1 items passed, 0 s
+
+Every check passed; the mutant check caught 26 of 30 and 15 of 20 control
+mutants. The record check failed only because ``signoff/pending`` still held
+the row for the record, which this run wrote to ``runs/signoff.csv`` (written
+by the sign-off command, not by hand). The row was then removed. A further
+whole run without that row, which would give the verdict, has not been made.

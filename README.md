@@ -9,6 +9,8 @@ process image sit in four identical bank partitions (`fdb_bank`, three
 512x64 SRAMs each) around a crossbar top (`fdb_top`).
 
 The design is **not signed off**: no level has given SIGNOFF PASS yet. The
+bank passed every check of its whole sign-off at commit 3c3dee2 but the
+record, which that run wrote (`runs/signoff_bank.rst`). The
 open items stand in `signoff/pending` and in the table below.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
@@ -30,7 +32,7 @@ west and east bank columns.
 | Bank static IR drop | 2% of the 3% budget | 0.056% | same | 81ba243 |
 | Bank DRC, LVS, antennas | clean | clean | same | 81ba243 |
 | Bank coverage | 90% of lines and branches | 96.3% of lines, 94.3% of branches | same | 81ba243 |
-| Bank mutants | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 (17 and 7 before the pairs run) | mutant check on the bench of d372dba | d372dba |
+| Bank mutants | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 (17 and 7 before the pairs run) | bank whole sign-off | 3c3dee2 |
 | Bank utilization at the floorplan | 52% | 52.1% (core 1,462.08 x 1,013.04 um) | bank 2_floorplan | 81ba243 |
 | Top cells | at most 48,000 | 44,286 synthesized | top synthesis | 81ba243 |
 | Top setup and hold, routed | slack >= 0 | +1.038 ns setup, +0.086 ns hold | top sign-off slack check, `runs/fdb_top_route.rst` | 81ba243 |
