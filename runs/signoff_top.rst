@@ -3,9 +3,9 @@ Whole sign-off of the top
 
 The sign-off command was started in full on the top of commit 81ba243
 (``signoff run signoff/fdb_top.toml``), after the bank's whole run. After
-about an hour it had reported these checks; routing, DRC, LVS, IR drop,
-power, gate-level runs, coverage and mutants had not finished when this
-record was written, and their results are not known.
+two and a half hours it had reported these checks; routing, DRC, LVS, IR
+drop and mutants had not finished when this record was written, and their
+results are not known.
 
 ::
 
@@ -26,6 +26,14 @@ record was written, and their results are not known.
   PASS  electrical   19 of 19 items passed, 1839 s
   PASS  corners      12 of 12 items passed, 1841 s
   PASS  slack        48 of 48 items passed, 1843 s
+  PASS  exceptions   3 of 3 items passed, 3741 s
+  PASS  rtl          6 of 6 items passed, 3743 s
+  PASS  clocks       10 of 10 items passed, 3743 s
+  PASS  constrained  19 of 19 items passed, 3744 s
+  PASS  sdc          22 of 22 items passed, 3745 s
+  PASS  coverage     3 of 3 items passed, 3746 s
+  PASS  gatesim      14 of 14 items passed, 3752 s
+  PASS  power        3 of 3 items passed, 7385 s
 
 The antenna check names three nets at bank inputs:
 
