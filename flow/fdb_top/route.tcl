@@ -26,6 +26,21 @@ report_scenes "global route"
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 0
+
+# Antennas on the detailed routes: the repair adds bridges or diodes where a
+# routed piece still breaks the rule, and the router then routes the change.
+set antenna_round 0
+while {[set antenna_nets [check_antennas -report_file $reports/antenna_route_$antenna_round.rpt]] > 0} {
+  puts "antenna round $antenna_round: $antenna_nets violations"
+  if {$antenna_round >= $antenna_routed_rounds} {
+    puts "antenna violations remain after $antenna_round rounds"
+    break
+  }
+  repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 0
+  incr antenna_round
+}
 filler_placement $filler_cells
 global_connect
 check_antennas -report_file $reports/antenna_route.rpt

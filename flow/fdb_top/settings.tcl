@@ -8,7 +8,7 @@ set stage_output [setting STAGE_OUTPUT ""]
 set reports [setting REPORTS $top_build/reports]
 set top_netlist [setting NETLIST $top_build/1_synth.v]
 set top_sdc [setting SDC constraints/fdb_top.sdc]
-set bank_lef [setting BANK_LEF build/fdb_bank/views/fdb_bank.lef]
+set bank_view_lef [setting BANK_LEF build/fdb_bank/views/fdb_bank.lef]
 set bank_lib_slow [setting BANK_LIB_SLOW build/fdb_bank/views/fdb_bank_slow.lib]
 set bank_lib_fast [setting BANK_LIB_FAST build/fdb_bank/views/fdb_bank_fast.lib]
 set bank_master fdb_bank
@@ -113,6 +113,30 @@ set scan_strip_height 30.0
 # antenna protection
 set antenna_master sg13g2_antennanp
 
+# The bank's abstract gives each input's gate area on the layer where its
+# wire inside the bank first reaches a gate (mostly Metal4). The router's
+# check then counts no gate below that layer, but sign-off's antenna check
+# counts it on every layer, and found three bank inputs whose Metal2 piece
+# reached its diode only through Metal4 (ratios 203 to 269 against 200).
+# The top reads a copy of the abstract in which each gate area holds on
+# every layer, so that its repair sees the nets as sign-off does.
+proc antenna_abstract {source target} {
+  set in [open $source]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;} $text {\1 ;} text]
+  if {$count == 0} {
+    error "the abstract $source gives no gate area on a layer"
+  }
+  file mkdir [file dirname $target]
+  set out [open $target.tmp w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $target.tmp $target
+  return $target
+}
+set bank_lef [antenna_abstract $bank_view_lef $top_build/rules/fdb_bank_antenna.lef]
+
 # corners
 # Setup is repaired at the slow corner and hold at the slow and fast ones.
 set corners {slow fast}
@@ -142,6 +166,7 @@ set port_buffer sg13g2_buf_2
 # routing
 # Fill cells only: the kit's decap cells break Metal1 spacing.
 set antenna_ratio_margin 30
+set antenna_routed_rounds 3
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # supply drop estimate
