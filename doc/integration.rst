@@ -53,7 +53,7 @@ timing models report.
 Outline, pins and layers
 ------------------------
 
-The top is a rectangle of 2,983.20 x 2,657.34 um with the banks at its
+The top is a rectangle of 3,170.40 x 2,540.16 um with the banks at its
 corners and the band of ports, crossbar and management unit across its
 middle. Signal pins sit on the die's edge:
 

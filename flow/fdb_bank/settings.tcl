@@ -18,10 +18,10 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 # QUEUE_DEPTH 3 has 319,942 um2 of cells, and with the three SRAMs (450,307
 # um2) that asks for a core of 1,481,249 um2. Its shape makes the top 1.25:1
 # wide, since the top is two banks and a 40 um channel wide and two banks and
-# the 340 um band high: 268 rows (1,013.04 um) by 3,046 sites (1,462.08 um)
-# give 1,481,145 um2, 52.0%, and a top of 2,983.36 x 2,392.96 um (1.247:1).
-set die_area {0 0 1471.68 1026.48}
-set core_area {4.80 7.56 1466.88 1020.60}
+# the band high, and the band needs 590 um for the crossbar's wires: 252 rows
+# (952.56 um) by 3,241 sites (1,555.68 um) give 1,481,879 um2, 52.0%.
+set die_area {0 0 1565.28 966.00}
+set core_area {4.80 7.56 1560.48 960.12}
 set target_utilization 52
 
 # macros
@@ -50,7 +50,7 @@ set corridor {157.04 637.04}
 set pin_order {requester0 requester1 requester2 requester3 requester4 requester5 requester6 requester7 requester8 response}
 set pin_edge bottom
 set pin_layers {Metal2 Metal4}
-set pin_corner_x 1461.60
+set pin_corner_x 1555.20
 set pin_pitch 0.48
 set pin_group_gap 2.88
 set control_pitch 2.88

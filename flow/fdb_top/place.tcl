@@ -23,10 +23,23 @@ lassign [band_extent] band_y0 band_y1
 # logic, held against repair together with the net between them: the
 # buffering of synthesis and of buffer_ports left ports that drove logic
 # again after repair. A buffer that already stands alone on its port is
-# kept; the stations' port buffers stand in the floorplan.
+# kept, and moved beside the port like a new one: a kept buffer_1 left in the
+# band's center drove 1.6 mm of wire to its pin at 384 fF. The stations' port
+# buffers stand in the floorplan.
 set buffer_master [$db findMaster $port_buffer]
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
+proc hold_beside_port {buffer bterm} {
+  global core band_y0 band_y1 dbu row_dbu
+  set box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yCenter], round($band_y0 * $dbu)), round($band_y1 * $dbu) - $row_dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+}
 set kept 0
 set added 0
 foreach bterm [$block getBTerms] {
@@ -37,8 +50,7 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   set first [[lindex $iterms 0] getInst]
   if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
-    $first setDoNotTouch 1
-    $net setDoNotTouch 1
+    hold_beside_port $first $bterm
     incr kept
     continue
   }
@@ -58,13 +70,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
   }
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([$box yCenter], round($band_y0 * $dbu)), round($band_y1 * $dbu) - $row_dbu)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
+  hold_beside_port $buffer $bterm
   incr added
 }
 puts "port buffers: $kept kept from synthesis, $added added"

@@ -73,9 +73,19 @@ foreach column {0 1} {
   puts [format "Metal4 straps under the corridor from x %.2f to %.2f, %d pairs" $x0 $x1 $pairs]
 }
 
+# TopMetal2 straps start a quarter pitch up and end a margin short of the
+# die's top edge. A strap that ended at the edge put the TopMetal1 enclosure
+# of its vias over a bank's supply pin 0.22 um outside the die. Straps moved
+# off this phase by 4.9 um took the bus over the south-east bank off its
+# tracks (1,303 shorts on TopMetal1), since the router keeps TopMetal1 in
+# step with the straps.
 set width [dict get $die_strap width]
 set pitch [dict get $die_strap pitch]
-add_pdn_stripe -grid band -layer TopMetal2 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+set die_height [microns [[$block getDieArea] dy]]
+set offset [expr {$pitch / 4}]
+set die_pairs [expr {int(($die_height - [dict get $die_strap edge] - $width / 2 - $offset - $pitch / 2) / $pitch) + 1}]
+add_pdn_stripe -grid band -layer TopMetal2 -width $width -pitch $pitch -offset $offset -number_of_straps $die_pairs
+puts [format "TopMetal2 straps from y %.2f, %d pairs" $offset $die_pairs]
 
 add_pdn_connect -grid band -layers {Metal1 TopMetal1}
 add_pdn_connect -grid band -layers {Metal1 Metal4}

@@ -20,9 +20,11 @@ set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 # global route counts 2,555 to 2,581 wires across the band's center line on
 # Metal3 and Metal5 (0.42 um tracks), more than twice the 1,170 of the
 # crossbar's own buses, since the mesh of ports, management unit and repair
-# buffers crosses there too; they routed clean at up to 92% of the tracks.
-# The cells, with their scan flops, fill at most 55% of the band at the
-# floorplan.
+# buffers crosses there too. A band of 601 um routed clean, where these
+# wires take 90% of the tracks. At 92% (590 um) the router left shorts in the
+# band's center and moved wires over the north-east bank onto the bus's
+# TopMetal1 tracks. The cells, with their scan flops, fill at most 55% of the
+# band at the floorplan.
 set channel_width_max 40.0
 set bank_clearance 1.0
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -30,7 +32,7 @@ set bank_pin_margin 2.0
 set crossbar_wires 2580
 set crossbar_layers 2
 set crossbar_track_pitch 0.42
-set crossbar_fill 0.92
+set crossbar_fill 0.90
 set band_utilization 0.55
 
 # The south channel's wires turn into the band at its mouth, where the first
@@ -89,7 +91,7 @@ set rail_width 0.44
 set band_strap {width 4.0 pitch 75.6}
 set corridor_strap {width 2.0 pitch 40.0}
 set channel_strap {width 4.0 margin 2.0}
-set die_strap {width 10.0 pitch 60.0}
+set die_strap {width 10.0 pitch 60.0 edge 5.0}
 
 # placement and routing
 set place_density 0.62
