@@ -13,3 +13,8 @@ top corridor stacks cleared sign-off timing,fdb_top,3,signoff slack electrical,0
 bank whole sign-off after cap margin 15,fdb_bank,3,signoff all checks,0.468,0.000,0.132,,0,433092,runs/signoff_bank.rst
 top routed clean,fdb_top,3,10_finish,1.217,0.000,0.052,,0,,runs/fdb_top_route.rst
 top sign-off slack electrical,fdb_top,3,signoff slack electrical,1.038,0.000,0.086,,0,,runs/fdb_top_route.rst
+top antenna repair on detailed routes,fdb_top,3,signoff slack electrical antenna,1.038,0.000,0.086,,0,,runs/fdb_top_outline.rst
+bank outline 1565.28 x 966.00,fdb_bank,3,signoff slack electrical antenna,0.493,0.000,0.124,,0,,runs/fdb_top_outline.rst
+top 1.25:1 band 589.68 um,fdb_top,3,9_route,,,,,15,,runs/fdb_top_outline.rst
+top 1.25:1 routed,fdb_top,3,10_finish,1.020,0.000,0.051,0,0,,runs/fdb_top_outline.rst
+top 1.25:1 sign-off timing,fdb_top,3,signoff slack electrical antenna grid,0.784,0.000,0.092,,0,,runs/fdb_top_outline.rst
