@@ -102,19 +102,28 @@ Port budgets
 Budgets are the share of the 8.0 ns cycle that the block leaves to the logic
 outside it, counted from the mean clock arrival at the block's registers.
 
-=================================================  ==========  ==========
-Ports                                              Input       Output
-=================================================  ==========  ==========
+=================================================  =================  =================
+Ports                                              Input              Output
+=================================================  =================  =================
 ``rx_*``                                           2.8 ns
-``tx_*``, ``egress_*``                                         3.2 ns
-``fbs_in``, ``fbn_in``, ``fbs_out``, ``fbn_out``   4.0 ns      4.0 ns
-``host_*``                                         3.6 ns      3.6 ns
+``tx_*``, ``egress_*``                                                3.2 ns
+``fbs_in``, ``fbn_in``, ``fbs_out``, ``fbn_out``   4.0 ns             4.0 ns
+``host_*``                                         3.6 ns             3.6 ns
 ``test_mode``, ``scan_en``, ``scan_*_in``          25% of the period
-``scan_*_out``                                                 25% of the period
-=================================================  ==========  ==========
+``scan_*_out``                                                        25% of the period
+=================================================  =================  =================
 
 Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
-load. The frame-buffer bus is exactly two cycles long in each direction: two
+load.
+
+The bank was signed off against budgets of its own: 3.2 ns for the request
+inputs, 4.0 ns for the response outputs, 5.0 ns for ``req_credit`` and a
+quarter of the period for ``rst_n`` and ``scan_en``. The top's wires do not
+keep to them for every bit. Request data from the farthest port reaches a
+bank up to 4.85 ns after the bank's mean clock arrival, and meets its queue
+register with 1.48 ns to spare. The banks must therefore be timed by their
+Liberty views, as the top's sign-off and the flat timing across both levels
+do, and not by these budgets. The frame-buffer bus is exactly two cycles long in each direction: two
 registers a direction and no other logic.
 
 Scan

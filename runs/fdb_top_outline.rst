@@ -42,8 +42,8 @@ Route                                  Result                                   
 band of 589.68 um (92% of its tracks)  15 violations, 9 shorts on TopMetal1 over   band too low: the router pushed wires over
                                        u_bank1; antenna rounds grew them to 74     the bank onto the bus's tracks; the band is
                                                                                    now sized at 90% of its tracks (604.80 um)
-band of 604.80 um                      13 ``Outside Die`` on TopMetal1 (VSS)       a TopMetal2 strap ended at the die's top
-                                                                                   edge, and its vias' TopMetal1 enclosure
+band of 604.80 um                      13 markers of VSS on TopMetal1 outside the  a TopMetal2 strap ended at the die's top
+                                       die                                         edge, and its vias' TopMetal1 enclosure
                                                                                    over the banks' pins stood 0.22 um out
 die straps spread evenly over the die  1,303 shorts on TopMetal1, all between      the straps moved 4.9 um off their phase,
                                        ``fbn_in`` bits over u_bank3                and the bus legs left their tracks; the

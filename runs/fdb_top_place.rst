@@ -70,9 +70,9 @@ that stood in the stations' rows (they now stop at Metal4 there).
 
 With the bank's 505 um corridor the bus still fills 99% of the corridor's
 gcells. The global route ended with 18 overflowing gcell edges over the
-banks, and the detailed route with 9 violations::
-
-  Violations left: 6 Short on TopMetal1, 3 Notch Corner on Metal2.
+banks, and the detailed route with 9 violations: 6 shorts on TopMetal1 and 3
+notch corners on Metal2 (the router's summary is in
+``tools/router_excerpts.rst``).
 
 With the corridor widened to 580 um the bus fills 86% (west) and 87% (east)
 of the gcells, the global route has no overflow and the detailed route ends

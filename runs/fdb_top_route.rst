@@ -14,13 +14,10 @@ Supply stacks across the corridors
 ----------------------------------
 
 On the rebuilt bank the first detailed route again left 3,175 violations on
-TopMetal1, all between bus nets. The router's summary named the cause:
-
-::
-
-  Violations left: 2645 Short on TopMetal1, 507 Metal Spacing on TopMetal1, ...
-    12 at ( 2437.86 2169.74 ) - ( 2455.90 2187.76 ): an obstruction takes the tracks
-  Why: ... Cure: fewer wires over blocks (most over u_bank0) ...
+TopMetal1, all between bus nets: 2,645 shorts and 507 spacing violations.
+The router's summary put 12 of them at (2,437.86, 2,169.74) um, where an
+obstruction took the tracks, and named the wires over u_bank0 as the cause
+(``tools/router_excerpts.rst``).
 
 The global route had 30 crowded gcell edges, all in the row from y 1,627.2 to
 1,634.4 um, where the north banks' lower edge lies. A TopMetal2 strap crosses

@@ -8,61 +8,67 @@ every frame on after a fixed delay of 15 cycles. The table and the 32 KB
 process image sit in four identical bank partitions (`fdb_bank`, three
 512x64 SRAMs each) around a crossbar top (`fdb_top`).
 
-The design is **not signed off**: no level has given SIGNOFF PASS yet. The
-bank passed every check of its whole sign-off at commit 3c3dee2 but the
-record, which that run wrote (`runs/signoff_bank.rst`). The
+The design is **not signed off**. The bank gave every check of its whole
+sign-off on the layout of commit deed094 but the record of its figures,
+which moved with the new outline (`runs/signoff_bank.rst`). The whole
+sign-off of the top on that layout was running when this was written. The
 open items stand in `signoff/pending` and in the table below.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
 
-The picture is the routed top of commit 81ba243 (`runs/fdb_top_route.rst`),
-with the band's placement density; the bus runs in the corridors over the
-west and east bank columns.
+The picture is the routed top of commit deed094 (`runs/fdb_top_outline.rst`),
+3,170.40 x 2,540.16 um, with the band's placement density; the bus runs in
+the corridors over the west and east bank columns.
 
 ## Targets and results
 
+The RTL is frozen at commit bf0504f (`doc/plan.rst`, "RTL freeze"). The
+layouts of both levels come from commit deed094; later commits change
+documents, sign-off records and `signoff/pending` only.
+
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookup and image read latency, sustained workload | at most 7 cycles | 6 cycles | bank whole sign-off, bench (Verilator) | 81ba243 |
-| Ports at line rate, sustained workload | 8 | 8 | same | 81ba243 |
-| Bench runs (7) on RTL | all pass | all pass in Verilator and in the simulator | same | 81ba243 |
-| Bank gate-level runs | all pass | 14 of 14 (synthesized and final netlists) | same | 81ba243 |
-| Bank setup, slow corner, 8.0 ns, 5% OCV, 240 ps | slack >= 0 | +0.468 ns | same, `runs/signoff_bank.rst` | 81ba243 |
-| Bank hold, slow and fast | slack >= 0 | +0.132 ns | same | 81ba243 |
-| Bank static IR drop | 2% of the 3% budget | 0.056% | same | 81ba243 |
-| Bank DRC, LVS, antennas | clean | clean | same | 81ba243 |
-| Bank coverage | 90% of lines and branches | 96.3% of lines, 94.3% of branches | same | 81ba243 |
-| Bank mutants | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 (17 and 7 before the pairs run) | bank whole sign-off | 3c3dee2 |
-| Bank utilization at the floorplan | 52% | 52.1% (core 1,462.08 x 1,013.04 um) | bank 2_floorplan | 81ba243 |
-| Top cells | at most 48,000 | 44,286 synthesized | top synthesis | 81ba243 |
-| Top setup and hold, routed | slack >= 0 | +1.038 ns setup, +0.086 ns hold | top sign-off slack check, `runs/fdb_top_route.rst` | 81ba243 |
-| Top router violations | 0 | 0 | top 10_finish | 81ba243 |
-| Top whole sign-off | SIGNOFF PASS | see `runs/signoff_top.rst` | top whole sign-off | 81ba243 |
-| Top outline | about 1.25:1 | 2,983.20 x 2,657.34 um, 1.12:1 | top 2_floorplan | 81ba243 |
-| Channels between bank columns | at most 40 um | 39.84 um | top 2_floorplan | 81ba243 |
-| Frame-buffer bus | exactly 2 cycles each way | two station registers a direction; the bench checks the delay | bench | 81ba243 |
-| Flat timing across both levels | met | see `runs/flat_timing.rst` | `make checks` | 81ba243 |
-
-Figures marked with the bank's whole sign-off come from the run on the bank
-of commit b735be0, whose flow and RTL are those of 81ba243.
+| Lookup and image read latency, sustained workload | at most 7 cycles | 6 cycles | bank whole sign-off, bench (Verilator) | deed094 |
+| Ports at line rate, sustained workload | 8 | 8 | same | deed094 |
+| Bench runs (8) on RTL | all pass | all pass | same | deed094 |
+| Bank gate-level runs | all pass | 16 of 16 (synthesized and final netlists) | same | deed094 |
+| Bank setup, slow corner, 8.0 ns, 5% OCV, 240 ps | slack >= 0 | +0.493 ns | same, `runs/signoff_bank.rst` | deed094 |
+| Bank hold, slow and fast | slack >= 0 | +0.124 ns | same | deed094 |
+| Bank static IR drop | at most 2% | 0.067% | same | deed094 |
+| Bank DRC, LVS, antennas, routing | clean | clean | same | deed094 |
+| Bank coverage | 90% of lines and branches | 96.3% of lines, 94.3% of branches | same | deed094 |
+| Bank mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 15 of 20 (75%) | same | deed094 |
+| Bank utilization at the floorplan | 52% | 52.1% (core 1,555.68 x 952.56 um) | bank 2_floorplan, `make targets-check` | deed094 |
+| Cells, buffers and ties aside (sign-off's size check) | 42,000 bank, 48,000 top (1.5 times the locked 28,000 and 32,000) | 14,950 bank, 43,383 top | bank whole sign-off; top sign-off size check | deed094 |
+| Top setup and hold, routed, sign-off | slack >= 0 | +0.784 ns setup, +0.092 ns hold | top sign-off slack check, `runs/fdb_top_outline.rst` | deed094 |
+| Top electrical, antennas, grid | clean | clean | same | deed094 |
+| Top router violations | 0 | 0 | top 10_finish | deed094 |
+| Top whole sign-off | SIGNOFF PASS | running, see `runs/signoff_top.rst` | top whole sign-off | deed094 |
+| Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | deed094 |
+| Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | deed094 |
+| Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | deed094 |
+| Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.240 ns slow, 0.094 ns fast (across levels) | `make targets-check` | deed094 |
+| Port budgets per bank | the top within the bank's budgets | missed: req_* setup by up to 2.08 ns, rsp_* by up to 1.23 ns, rst_n in shift by 2.32 ns | `make targets-check`, `runs/checks.rst` | deed094 |
+| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.317 ns, hold +0.064 ns | `make flat-timing`, `runs/checks.rst` | deed094 |
+| Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | deed094 |
+| No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | deed094 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
-the RTL of every unit at full size, the testbench with eight runs, the bank's
-layout with every sign-off check passed but the mutants on the earlier
-bench (the mutant check alone passed on the current bench; the bank's whole
-run with it was started at the end of the session), and the top routed with
-no violation and its timing and electrical checks passed.
+the RTL of every unit at full size (frozen), the testbench with eight runs,
+the bank's layout with every sign-off check passed, the top routed with no
+violation at 1.25:1 with its timing, electrical, antenna and grid checks
+passed, flat timing across both levels, the scan shift through all 24
+chains and the reset check. CI (`.ci/run`) passed with an empty HOME at
+commit 019c92f in 1,521 s.
 
-Open, each in `signoff/pending` with its figure: the
-top's remaining sign-off items (`runs/signoff_top.rst`), the record of a
-passing run at each level, and RTL freeze. The top's outline is 1.12:1
-against the requirement's 1.25:1, because the band had to grow to 601 um for
-the crossbar's wires; a wider, lower bank outline would restore it and has
-not been tried.
+Open, each in `signoff/pending` with its figure: the top's whole sign-off
+(`runs/signoff_top.rst`), the bank's port budgets, which the top's wires do
+not keep to for every bit although flat timing meets every path
+(`runs/checks.rst`), and the record of a passing run at each level.
 
 ## Building
 
