@@ -49,8 +49,48 @@ and the wire length (2.117e6 um against 2.209e6) and the workload's power
   FAIL  record       17 of 19 items passed, 0 s
   SIGNOFF FAIL fdb_bank (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
 
-A whole run with ``--record`` on the same layout renews the figures; its
-result is in the section below.
+The whole run was then repeated with ``--record`` at commit b5b6504 (same
+layout, documents and ``signoff/pending`` changed only). It wrote the
+figures to ``runs/signoff.csv`` (written by the sign-off command, not by
+hand) and gave the verdict:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  placement    3 of 3 items passed, 14 s
+  PASS  structure    6 of 6 items passed, 14 s
+  PASS  grid         7 of 7 items passed, 20 s
+  PASS  antenna      1 of 1 items passed, 32 s
+  PASS  crossings    2 of 2 items passed, 39 s
+  PASS  macros       7 of 7 items passed, 44 s
+  PASS  parasitics   3 of 3 items passed, 45 s
+  PASS  corners      12 of 12 items passed, 46 s
+  PASS  electrical   19 of 19 items passed, 47 s
+  PASS  slack        42 of 42 items passed, 48 s
+  PASS  equiv        6 of 6 items passed, 51 s
+  PASS  exceptions   3 of 3 items passed, 145 s
+  PASS  clocks       10 of 10 items passed, 146 s
+  PASS  constrained  19 of 19 items passed, 146 s
+  PASS  sdc          22 of 22 items passed, 154 s
+  PASS  rtl          6 of 6 items passed, 1297 s
+  PASS  bench        11 of 11 items passed, 1386 s
+  PASS  lvs          10 of 10 items passed, 1430 s
+  PASS  routing      6 of 6 items passed, 1430 s
+  PASS  coverage     3 of 3 items passed, 1439 s
+  PASS  mutants      2 of 2 items passed, 1803 s
+  PASS  drc          3 of 3 items passed, 1814 s
+  PASS  gatesim      16 of 16 items passed, 2374 s
+  PASS  power        3 of 3 items passed, 2480 s
+  PASS  ir           2 of 2 items passed, 2506 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fdb_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 =================================  ===========================  ===========================
 Figure                             1.12:1 outline (32e0c29)     1.25:1 outline (deed094)

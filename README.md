@@ -8,10 +8,11 @@ every frame on after a fixed delay of 15 cycles. The table and the 32 KB
 process image sit in four identical bank partitions (`fdb_bank`, three
 512x64 SRAMs each) around a crossbar top (`fdb_top`).
 
-The design is **not signed off**. The bank gave every check of its whole
-sign-off on the layout of commit deed094 but the record of its figures,
-which moved with the new outline (`runs/signoff_bank.rst`). The whole
-sign-off of the top on that layout was running when this was written. The
+The bank is signed off: its whole sign-off on the layout of commit deed094
+gave **SIGNOFF PASS** (run at commit b5b6504 with `--record`, which wrote
+its figures to `runs/signoff.csv`; `runs/signoff_bank.rst`). The top is
+**not signed off yet**: its whole sign-off on the same layout was running
+when this was written. The
 open items stand in `signoff/pending` and in the table below.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
@@ -59,7 +60,7 @@ Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
 the RTL of every unit at full size (frozen), the testbench with eight runs,
-the bank's layout with every sign-off check passed, the top routed with no
+the bank's layout with SIGNOFF PASS, the top routed with no
 violation at 1.25:1 with its timing, electrical, antenna and grid checks
 passed, flat timing across both levels, the scan shift through all 24
 chains and the reset check. CI (`.ci/run`) passed with an empty HOME at
@@ -68,7 +69,7 @@ commit 019c92f in 1,521 s.
 Open, each in `signoff/pending` with its figure: the top's whole sign-off
 (`runs/signoff_top.rst`), the bank's port budgets, which the top's wires do
 not keep to for every bit although flat timing meets every path
-(`runs/checks.rst`), and the record of a passing run at each level.
+(`runs/checks.rst`), and the top's record, which its whole run writes.
 
 ## Building
 
