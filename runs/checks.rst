@@ -2,7 +2,7 @@ Project checks beside sign-off
 ==============================
 
 Run with ``make checks`` (scan shift, unknowns after reset, flat timing,
-targets) on the layouts of commit deed094: the final netlists and extracted
+targets; flat timing again with the levels' sign-off reports) on the layouts of commit deed094: the final netlists and extracted
 parasitics of both levels (10_finish) for the scan shift, flat timing and
 targets, and the RTL and synthesized netlists for the unknowns after reset.
 Each check was also run on its bad input with ``make check-cases``, and each
@@ -63,20 +63,26 @@ Flat timing across both levels
 
 Four sessions, one a mode and corner, read the top's final netlist and each
 bank instance's netlist with its parasitics, scaled to the corner as sign-off
-scales them. The columns for each level's own sign-off were empty when this
-ran; the levels' own figures are in ``runs/signoff_bank.rst`` and
-``runs/signoff_top.rst``.
+scales them. The columns for each level give that level's own sign-off
+slack on the same layouts: the bank's whole run with ``--record`` and the
+top's slack check (``--only``, own folder), both on commit deed094.
 
 ::
 
   mode   corner  check      flat   fdb_bank   fdb_top  worst endpoint
-  func   slow    setup    +0.317          -         -  u_bank1/u_pipe.lane_source_q[3]$_DFF_PN0_/D
-  func   slow    hold     +0.065          -         -  u_station_south0.data_out[55]$_DFF_P_/D
-  shift  slow    setup   +22.327          -         -  u_bank2/u_pipe.capture_q[1]$_DFF_PN0_/RESET_B
-  shift  slow    hold     +0.065          -         -  u_station_south0.data_out[55]$_DFF_P_/D
-  func   fast    hold     +0.064          -         -  u_station_north0.data_out[112]$_DFF_P_/D
-  shift  fast    hold     +0.064          -         -  u_station_north0.data_out[112]$_DFF_P_/D
+  func   slow    setup    +0.317     +0.493    +0.784  u_bank1/u_pipe.lane_source_q[3]$_DFF_PN0_/D
+  func   slow    hold     +0.065     +0.277    +0.309  u_station_south0.data_out[55]$_DFF_P_/D
+  shift  slow    setup   +22.327     +8.683   +22.164  u_bank2/u_pipe.capture_q[1]$_DFF_PN0_/RESET_B
+  shift  slow    hold     +0.065     +0.277    +0.309  u_station_south0.data_out[55]$_DFF_P_/D
+  func   fast    hold     +0.064     +0.124    +0.092  u_station_north0.data_out[112]$_DFF_P_/D
+  shift  fast    hold     +0.064     +0.124    +0.092  u_station_north0.data_out[112]$_DFF_P_/D
   FLAT TIMING PASS: no negative slack across both levels
+
+Flat setup at the slow corner is 0.176 ns below the bank's own figure and
+0.467 ns below the top's, on a path inside ``u_bank1`` whose clock comes
+through the top's tree. Flat hold is 0.028 ns below the top's at the fast
+corner, and 0.244 ns below it at the slow corner, on the frame-buffer
+stations' legs; every path still meets.
 
 Targets
 -------
