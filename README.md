@@ -50,7 +50,7 @@ documents, sign-off records and `signoff/pending` only.
 | Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | deed094 |
 | Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.240 ns slow, 0.094 ns fast (across levels) | `make targets-check` | deed094 |
 | Port budgets per bank | the top within the bank's budgets | missed: req_* setup by up to 2.08 ns, rsp_* by up to 1.23 ns, rst_n in shift by 2.32 ns | `make targets-check`, `runs/checks.rst` | deed094 |
-| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.317 ns, hold +0.064 ns | `make flat-timing`, `runs/checks.rst` | deed094 |
+| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.317 ns (bank's own +0.493, top's +0.784), hold +0.064 ns (top's own +0.092) | `make flat-timing`, `runs/checks.rst` | deed094 |
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | deed094 |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | deed094 |
 
