@@ -18,3 +18,6 @@ bank outline 1565.28 x 966.00,fdb_bank,3,signoff slack electrical antenna,0.493,
 top 1.25:1 band 589.68 um,fdb_top,3,9_route,,,,,15,,runs/fdb_top_outline.rst
 top 1.25:1 routed,fdb_top,3,10_finish,1.020,0.000,0.051,0,0,,runs/fdb_top_outline.rst
 top 1.25:1 sign-off timing,fdb_top,3,signoff slack electrical antenna grid,0.784,0.000,0.092,,0,,runs/fdb_top_outline.rst
+bank 1.25:1 whole sign-off,fdb_bank,3,signoff all checks,0.493,0.000,0.124,,0,433818,runs/signoff_bank.rst
+top 1.25:1 whole sign-off (killed at 49 GB after 23 checks),fdb_top,3,signoff all checks,,,,,,,runs/signoff_top.rst
+top 1.25:1 routing check,fdb_top,3,signoff routing,,,,,0,,runs/signoff_top.rst

@@ -11,8 +11,12 @@ process image sit in four identical bank partitions (`fdb_bank`, three
 The bank is signed off: its whole sign-off on the layout of commit deed094
 gave **SIGNOFF PASS** (run at commit b5b6504 with `--record`, which wrote
 its figures to `runs/signoff.csv`; `runs/signoff_bank.rst`). The top is
-**not signed off yet**: its whole sign-off on the same layout was running
-when this was written. The
+**not signed off**. Its whole sign-off on the same layout passed 23 checks
+and was then killed by the kernel for want of memory (49 GB held by the
+command's own process on a 47 GB machine); run apart, routing passed, and
+DRC, IR drop, mutants and LVS have no result yet (`runs/signoff_top.rst`).
+As a stand-in for DRC, the kit's deck found no marker in the 32 of its
+tables that finished on the top's GDS; that is no DRC result. The
 open items stand in `signoff/pending` and in the table below.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
@@ -44,7 +48,7 @@ documents, sign-off records and `signoff/pending` only.
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.784 ns setup, +0.092 ns hold | top sign-off slack check, `runs/fdb_top_outline.rst` | deed094 |
 | Top electrical, antennas, grid | clean | clean | same | deed094 |
 | Top router violations | 0 | 0 | top 10_finish | deed094 |
-| Top whole sign-off | SIGNOFF PASS | running, see `runs/signoff_top.rst` | top whole sign-off | deed094 |
+| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed before the run was killed at 49 GB; routing passed apart; DRC, LVS, IR, mutants without result | top whole sign-off and `--only` runs, `runs/signoff_top.rst` | deed094 |
 | Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | deed094 |
 | Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | deed094 |
 | Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | deed094 |
@@ -66,8 +70,9 @@ passed, flat timing across both levels, the scan shift through all 24
 chains and the reset check. CI (`.ci/run`) passed with an empty HOME at
 commit 019c92f in 1,521 s.
 
-Open, each in `signoff/pending` with its figure: the top's whole sign-off
-(`runs/signoff_top.rst`), the bank's port budgets, which the top's wires do
+Open, each in `signoff/pending` with its figure: the top's DRC, LVS, IR
+drop and mutants, which the sign-off command has not finished on this
+machine (a `tool:` row, `runs/signoff_top.rst`), the bank's port budgets, which the top's wires do
 not keep to for every bit although flat timing meets every path
 (`runs/checks.rst`), and the top's record, which its whole run writes.
 
@@ -87,6 +92,11 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make signoff` | every level rebuilt to GDS and the sign-off command run on each |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets |
+
+The top's whole sign-off held 49 GB in the sign-off command's own process
+and was killed on a machine of 47 GB; until it is run on a larger machine,
+its checks are run apart with `signoff run signoff/fdb_top.toml --only CHECKS
+--out FOLDER`, one layout-decks check at a time.
 
 `build/` may be a link to a folder outside the checkout. Every stage reruns
 when the content of its inputs changes.
