@@ -56,7 +56,8 @@ routing            PASS, 6 of 6 items, 236 s: no marker of the router's
                    checker, no open, no short, nothing outside the die;
                    6.68e6 um of signal wire
 drc, ir, mutants   started together at 03:22 in one run; still running, with
-                   no result, when this record was written at 04:25
+                   no result, when this record was written at 04:40; its own process
+                   had been busy on one core for 76 minutes
 lvs                started alone, and stopped after 5 minutes so that it
                    would not starve the run above of memory; not run
 =================  ==========================================================
