@@ -35,28 +35,43 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# crossbar budgets, out of the top's 8.0 ns cycles
-# req_*: the top's request register (0.5 ns clock to output) drives them through the crossbar's bank
-# decode and up to 1.4 mm of buffered wire, 3.2 ns at the slow corner, leaving 4.6 ns for the queue capture
-# rsp_*: combinational from the capture register; the top needs 4.0 ns for the wire to the farthest port,
-# the requester decode and the response register's load enable, which leaves 3.8 ns for the tag compare and parity
+# crossbar budgets, out of the top's 8.0 ns cycles, one for each group of pins that the top's paths split;
+# the arrivals are the worst of the four banks in flat timing of both routed levels (make targets-check)
+# req_valid, req_op, req_index: the top's request register (0.5 ns clock to output), the crossbar's bank
+# decode and buffered wire reach the bank within 2.8 ns at the slow corner; 3.2 ns leaves 4.6 ns here
+# req_mask, req_data, req_id: the payload is multiplexed from the eight ports after the bank decode and
+# arrives within 5.2 ns; 5.4 ns leaves 2.6 ns to the queue's capture registers
+# rsp_data, rsp_hit, rsp_error: combinational from the capture register; the top needs 3.6 ns for the
+# wire and its parity and response registers; 4.0 ns leaves 3.8 ns for the tag compare and parity
+# rsp_valid, rsp_requester, rsp_id: the top decodes the requester and enables the response register of
+# the port, 5.4 ns with the wire; 5.6 ns leaves 2.2 ns, in which these leave the capture register
+# the response's hold: the top's response registers are clocked up to 0.15 ns after the bank's mean
+# arrival, so the bank holds its outputs that much longer
 # req_credit: registered here; the top's credit counters take 5.0 ns with the wire
-set requests [get_ports {req_valid req_op req_index req_mask req_data req_id}]
-set_input_delay {*}$outside -max 3.2 $requests
-set_input_delay {*}$outside -min 0.0 $requests
+set control [get_ports {req_valid req_op req_index}]
+set_input_delay {*}$outside -max 3.2 $control
+set_input_delay {*}$outside -min 0.0 $control
+set payload [get_ports {req_mask req_data req_id}]
+set_input_delay {*}$outside -max 5.4 $payload
+set_input_delay {*}$outside -min 0.0 $payload
 
-set responses [get_ports {rsp_valid rsp_requester rsp_id rsp_data rsp_hit rsp_error}]
-set_output_delay {*}$outside -max 4.0 $responses
-set_output_delay {*}$outside -min 0.0 $responses
+set response [get_ports {rsp_data rsp_hit rsp_error}]
+set_output_delay {*}$outside -max 4.0 $response
+set_output_delay {*}$outside -min -0.15 $response
+set routing [get_ports {rsp_valid rsp_requester rsp_id}]
+set_output_delay {*}$outside -max 5.6 $routing
+set_output_delay {*}$outside -min -0.15 $routing
 
 set_output_delay {*}$outside -max 5.0 [get_ports req_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports req_credit]
 
 # reset and scan
-# rst_n comes from the top's bank reset register in function and from the pin in test mode, and
-# scan_en from the pin: a quarter of the period; the chains pass the top's pins (a quarter each)
-# and the wire across the band, so scan_in and scan_out leave the bank a quarter of the period
-set test_budget [expr {0.25 * $period}]
+# rst_n comes from the top's bank reset register in function, a quarter of the period; in test mode
+# it comes from the pin, as does scan_en, and the top's own pin budget (a quarter) and the wire across
+# the band take up to 31% of the shift period, so those two get 35% in shift
+# the chains pass the top's pins (a quarter each) and the wire across the band, so scan_in and
+# scan_out leave the bank a quarter of the period
+set test_budget [expr {[dict get {func 0.25 shift 0.35} $sdc_mode] * $period}]
 set chain_budget [expr {0.75 * $period}]
 set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en}]

@@ -22,26 +22,33 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
-# port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc)
-# req_*: the top's request register (0.5 ns clock to output), the crossbar's bank decode and up to
-# 1.4 mm of buffered wire take 3.2 ns, which leaves 4.6 ns for the queue capture
-# rsp_*: combinational from the capture register; the top takes 4.0 ns for the wire to the farthest
-# port, the requester decode and the response register's load enable, which leaves 3.8 ns here
+# port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc gives the reasons)
+# req_valid, req_op, req_index: 3.2 ns; req_mask, req_data, req_id: 5.4 ns
+# rsp_data, rsp_hit, rsp_error: 4.0 ns; rsp_valid, rsp_requester, rsp_id: 5.6 ns; both held 0.15 ns
 # req_credit: registered here; the top's credit counters take 5.0 ns with the wire
-# rst_n and scan_en: a quarter of the period; scan_in and scan_out: the chains pass the top's pins
-# (a quarter each) and the wire across the band, which leaves the bank a quarter of the period
+# rst_n: a quarter of the period in function; rst_n and scan_en in shift: 35%, the top's pin budget and the band
+# scan_in and scan_out: the chains pass the top's pins (a quarter each) and the wire across the band,
+# which leaves the bank a quarter of the period
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["req_valid", "req_op", "req_index", "req_mask", "req_data", "req_id"]
+name = ["req_valid", "req_op", "req_index"]
 input_ns = [0.0, 3.2]
 
 [[timing.port]]
-name = ["rsp_*"]
-output_ns = [0.0, 4.0]
+name = ["req_mask", "req_data", "req_id"]
+input_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["rsp_data", "rsp_hit", "rsp_error"]
+output_ns = [-0.15, 4.0]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_requester", "rsp_id"]
+output_ns = [-0.15, 5.6]
 
 [[timing.port]]
 name = ["req_credit"]
@@ -49,7 +56,13 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
+modes = ["func"]
 input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 35.0]
 
 [[timing.port]]
 name = ["scan_in"]
