@@ -38,18 +38,20 @@ set outside [at_mean_arrival clk]
 # crossbar budgets, out of the top's 8.0 ns cycles, one for each group of pins that the top's paths split;
 # the arrivals are the worst of the four banks in flat timing of both routed levels (make targets-check)
 # req_valid, req_op, req_index: the top's request register (0.5 ns clock to output), the crossbar's bank
-# decode and buffered wire reach the bank within 2.8 ns at the slow corner; 3.2 ns leaves 4.6 ns here
+# decode and buffered wire reached the bank within 2.8 to 3.4 ns at the slow corner as the layouts changed;
+# 3.6 ns leaves 4.4 ns here
 # req_mask, req_data, req_id: the payload is multiplexed from the eight ports after the bank decode and
 # arrives within 5.2 ns; 5.4 ns leaves 2.6 ns to the queue's capture registers
 # rsp_data, rsp_hit, rsp_error: combinational from the capture register; the top needs 3.6 ns for the
 # wire and its parity and response registers; 4.0 ns leaves 3.8 ns for the tag compare and parity
 # rsp_valid, rsp_requester, rsp_id: the top decodes the requester and enables the response register of
-# the port, 5.4 ns with the wire; 5.6 ns leaves 2.2 ns, in which these leave the capture register
+# the port, 5.4 to 5.7 ns with the wire as the layouts changed; 6.0 ns leaves 2.0 ns, in which these
+# leave the capture register
 # the response's hold: the top's response registers are clocked up to 0.15 ns after the bank's mean
 # arrival, so the bank holds its outputs that much longer
 # req_credit: registered here; the top's credit counters take 5.0 ns with the wire
 set control [get_ports {req_valid req_op req_index}]
-set_input_delay {*}$outside -max 3.2 $control
+set_input_delay {*}$outside -max 3.6 $control
 set_input_delay {*}$outside -min 0.0 $control
 set payload [get_ports {req_mask req_data req_id}]
 set_input_delay {*}$outside -max 5.4 $payload
@@ -59,7 +61,7 @@ set response [get_ports {rsp_data rsp_hit rsp_error}]
 set_output_delay {*}$outside -max 4.0 $response
 set_output_delay {*}$outside -min -0.15 $response
 set routing [get_ports {rsp_valid rsp_requester rsp_id}]
-set_output_delay {*}$outside -max 5.6 $routing
+set_output_delay {*}$outside -max 6.0 $routing
 set_output_delay {*}$outside -min -0.15 $routing
 
 set_output_delay {*}$outside -max 5.0 [get_ports req_credit]

@@ -343,8 +343,10 @@ def clocks(table, sessions, state):
             table.fail(f'{corner}: across levels', 'no crossbar registers found')
 
 
-PIN_GROUPS = (('req_*', r'req_(valid|op|index|mask|data|id)\['), ('rst_n, scan_en', r'(rst_n|scan_en)$'),
-              ('scan_in', r'scan_in\['), ('rsp_*', r'rsp_'), ('req_credit', r'req_credit\['), ('scan_out', r'scan_out\['))
+PIN_GROUPS = (('req control', r'req_(valid|op|index)\['), ('req payload', r'req_(mask|data|id)\['),
+              ('rst_n, scan_en', r'(rst_n|scan_en)$'), ('scan_in', r'scan_in\['),
+              ('rsp data', r'rsp_(data|hit|error)(\[|$)'), ('rsp routing', r'rsp_(valid|requester|id)(\[|$)'),
+              ('req_credit', r'req_credit\['), ('scan_out', r'scan_out\['))
 
 
 def group_of(pin):

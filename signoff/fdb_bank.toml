@@ -23,8 +23,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 # port budgets of the partition, out of the top's 8.0 ns cycle (constraints/fdb_bank.sdc gives the reasons)
-# req_valid, req_op, req_index: 3.2 ns; req_mask, req_data, req_id: 5.4 ns
-# rsp_data, rsp_hit, rsp_error: 4.0 ns; rsp_valid, rsp_requester, rsp_id: 5.6 ns; both held 0.15 ns
+# req_valid, req_op, req_index: 3.6 ns; req_mask, req_data, req_id: 5.4 ns
+# rsp_data, rsp_hit, rsp_error: 4.0 ns; rsp_valid, rsp_requester, rsp_id: 6.0 ns; both held 0.15 ns
 # req_credit: registered here; the top's credit counters take 5.0 ns with the wire
 # rst_n: a quarter of the period in function; rst_n and scan_en in shift: 35%, the top's pin budget and the band
 # scan_in and scan_out: the chains pass the top's pins (a quarter each) and the wire across the band,
@@ -36,7 +36,7 @@ load_ff = 20
 
 [[timing.port]]
 name = ["req_valid", "req_op", "req_index"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["req_mask", "req_data", "req_id"]
@@ -48,7 +48,7 @@ output_ns = [-0.15, 4.0]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_requester", "rsp_id"]
-output_ns = [-0.15, 5.6]
+output_ns = [-0.15, 6.0]
 
 [[timing.port]]
 name = ["req_credit"]
