@@ -13,10 +13,30 @@ kit_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "bus nets held to $bus_layer: [keep_bus_on_layer $bus_layer]"
 
+# Port nets are held against timing repair (place.tcl), and the antenna
+# repair leaves held nets alone: five ports on the south edge, whose wires
+# climb to TopMetal1 on their way up the south channel to the buffer at the
+# band's edge, kept ratios up to 9,232 against 200 on a buf_1's gate. The
+# hold is lifted for each antenna repair, which adds diodes and bridges only.
+proc repair_antennas_on_ports {master margin} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  repair_antennas $master -ratio_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # global route, antennas on the top's own nets, and repair on its wires
 global_route -congestion_report_file $reports/congestion_route.rpt -allow_congestion
 estimate_parasitics -global_routing
-repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
+repair_antennas_on_ports $antenna_master $antenna_ratio_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -36,7 +56,7 @@ while {[set antenna_nets [check_antennas -report_file $reports/antenna_route_$an
     puts "antenna violations remain after $antenna_round rounds"
     break
   }
-  repair_antennas $antenna_master -ratio_margin $antenna_ratio_margin
+  repair_antennas_on_ports $antenna_master $antenna_ratio_margin
   check_placement
   detailed_route -output_drc $reports/route_drc.rpt -verbose 0
   incr antenna_round
