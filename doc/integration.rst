@@ -116,14 +116,31 @@ Ports                                              Input              Output
 Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
 load.
 
-The bank was signed off against budgets of its own: 3.2 ns for the request
-inputs, 4.0 ns for the response outputs, 5.0 ns for ``req_credit`` and a
-quarter of the period for ``rst_n`` and ``scan_en``. The top's wires do not
-keep to them for every bit. Request data from the farthest port reaches a
-bank up to 4.85 ns after the bank's mean clock arrival, and meets its queue
-register with 1.48 ns to spare. The banks must therefore be timed by their
-Liberty views, as the top's sign-off and the flat timing across both levels
-do, and not by these budgets. The frame-buffer bus is exactly two cycles long in each direction: two
+The bank is signed off against budgets of its own, one for each group of
+pins that the top's paths treat alike (``fdb_bank.sdc`` gives the reasons):
+
+=============================================  ==================  ========================
+Bank pins                                      Input               Output
+=============================================  ==================  ========================
+``req_valid``, ``req_op``, ``req_index``       3.6 ns
+``req_mask``, ``req_data``, ``req_id``         5.4 ns
+``rsp_data``, ``rsp_hit``, ``rsp_error``                           4.0 ns, held 0.15 ns
+``rsp_valid``, ``rsp_requester``, ``rsp_id``                       6.0 ns, held 0.15 ns
+``req_credit``                                                     5.0 ns
+``rst_n``                                      25% in function,
+                                               35% in shift
+``scan_en``                                    35% in shift
+``scan_in``, ``scan_out``                      75% of the period   75% of the period
+=============================================  ==================  ========================
+
+"Held 0.15 ns" is an output delay of -0.15 ns for hold: the top's response
+registers may see the clock up to 0.15 ns after the bank's mean arrival.
+``make targets-check`` times the top's paths to and from each bank instance
+in flat timing of both routed levels and compares them with these budgets.
+An integration that rebuilds the top against the banks' Liberty views must
+keep to them as well; the views alone do not enforce them.
+
+The frame-buffer bus is exactly two cycles long in each direction: two
 registers a direction and no other logic.
 
 Scan
