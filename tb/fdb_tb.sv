@@ -3692,6 +3692,7 @@ module fdb_tb;
     for (int h = 0; h < ENTRIES; h++) index_used[h] = 1'b0;
   endtask
 
+  `include "fdb_tb_port_cases.svh"
   initial begin
     initialize_bench();
     void'($value$plusargs("test=%s", test_name));
@@ -3709,6 +3710,7 @@ module fdb_tb;
       "reset": run_reset();
       "host": run_host();
       "errors": run_errors();
+      "stagger": run_stagger();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
