@@ -43,7 +43,9 @@
       "+test=short",
       "+test=reset",
       "+test=host",
-      "+test=errors"
+      "+test=errors",
+      "+test=conflict",
+      "+test=stagger"
     ]
   },
   "spec": "doc/interface.rst",

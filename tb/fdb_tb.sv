@@ -3693,6 +3693,7 @@ module fdb_tb;
   endtask
 
   `include "fdb_tb_bank_cases.svh"
+  `include "fdb_tb_port_cases.svh"
   initial begin
     initialize_bench();
     void'($value$plusargs("test=%s", test_name));
@@ -3711,6 +3712,7 @@ module fdb_tb;
       "host": run_host();
       "errors": run_errors();
       "conflict": run_conflict();
+      "stagger": run_stagger();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
