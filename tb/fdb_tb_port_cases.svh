@@ -229,11 +229,22 @@
   endtask
 
   // datagrams cut by the end of their frame, on every port and in both datagram contexts, each
-  // followed by a frame whose reads need the contexts and read slots back
+  // followed by a frame whose reads need the contexts and read slots back. +cut_ports sets how many
+  // ports run at once. With more than two, the writes of up to eight ports meet in one image SRAM
+  // behind the reads and can answer after their deadline, so those frames are judged as
+  // possibly late.
   logic [31:0] cut_address [PORTS][4];
 
   task automatic stagger_cuts();
     int words [$];
+    int together;
+    bit contended;
+    if (!$value$plusargs("cut_ports=%d", together)) together = 2;
+    if (together < 1 || together > PORTS) begin
+      fail(-1, $sformatf("cut_ports is %0d, outside 1 to %0d", together, PORTS));
+      together = 2;
+    end
+    contended = together > 2;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < 4; s++) begin
         cut_address[p][s] = new_address();
@@ -266,6 +277,8 @@
         repeat (24 - cut_at + 2) void'(builder.bytes.pop_back());
         frame = builder.frame(p, $sformatf("%02x/24 cut after %0d data bytes behind %0d datagram(s)", command, cut_at, leading));
         frame.gap = random_range(0, 3);
+        frame.tolerant = contended;
+        frame.uncertain_writes = contended;
         rx_queue[p].push_back(frame);
         builder.start(p, ETHERTYPE_ETHERCAT);
         builder.ethercat_header();
@@ -275,12 +288,15 @@
         builder.pad();
         frame = builder.frame(p, "reads after a cut datagram");
         frame.gap = random_range(0, 3);
+        frame.tolerant = contended;
+        frame.uncertain_writes = contended;
         rx_queue[p].push_back(frame);
       end
-      if (p % 2 == 1) wait_ports_idle();
+      if (p % together == together - 1 || p == PORTS - 1) wait_ports_idle();
     end
     check_image(words);
-    check_counters(1'b0, 1'b0);
+    check_counters(contended, 1'b0);
+    if (contended) $display("cut datagrams on %0d ports at once: LATE %0d, the frames show %0d to %0d", together, late_seen, late_low, late_high);
     clear_counters();
   endtask
 
