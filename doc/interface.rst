@@ -491,8 +491,10 @@ Bank ordering
 - A queue head is not granted at the edge at which its SRAM writes back a
   merged word.
 - Among the heads that can be granted, lookups and reads (LOOKUP,
-  IMAGE_READ, ENTRY_READ) go before writes. Within each class the oldest
-  goes first, ties by requester number.
+  IMAGE_READ, ENTRY_READ) go before writes. A port's write that has waited
+  two cycles at the head of its queue joins the class of lookups and reads,
+  so that a stream of reads cannot hold it past its deadline. Within each
+  class the oldest goes first, ties by requester number.
 - The host (requester 8) is granted only when no port head can be granted,
   or when its head has waited 64 cycles, in which case it goes first.
 - An access granted one edge after a write to the same word returns, or
