@@ -155,8 +155,16 @@
   endtask
 
   // chains of lookups in one bank: two ports arrive together, then one port per edge, so that the
-  // older of two waiting heads is always the next port of the chain; every ordered pair of ports
-  // is placed next to each other in each bank
+  // older of two waiting heads is always the next port of the chain. The nine chains place every
+  // ordered pair of ports next to each other. They are fixed, since random chains left a pair out
+  // in one simulator and not in another: several processes draw from one generator at the same
+  // edge, in an order that the simulator chooses.
+  localparam int AGE_CHAINS = 9;
+  localparam int age_chain [AGE_CHAINS][PORTS] = '{
+    '{1, 6, 2, 0, 3, 5, 7, 4}, '{5, 6, 3, 1, 4, 0, 2, 7}, '{1, 7, 3, 0, 5, 4, 2, 6},
+    '{0, 6, 1, 3, 4, 5, 2, 7}, '{4, 6, 5, 1, 0, 7, 2, 3}, '{4, 7, 5, 0, 1, 2, 3, 6},
+    '{2, 5, 3, 7, 6, 4, 1, 0}, '{6, 7, 0, 4, 3, 2, 1, 5}, '{2, 4, 7, 1, 6, 0, 5, 3}};
+
   task automatic conflict_age();
     logic [31:0] key [BANKS][PORTS];
     int rounds;
@@ -170,44 +178,21 @@
     for (int b = 0; b < BANKS; b++) begin
       bit covered [PORTS][PORTS];
       int missing;
-      int bank_rounds;
       for (int a = 0; a < PORTS; a++) for (int c = 0; c < PORTS; c++) covered[a][c] = a == c;
       missing = PORTS * (PORTS - 1);
-      bank_rounds = 0;
-      while (missing > 0 && bank_rounds < 24) begin
+      for (int n = 0; n < AGE_CHAINS; n++) begin
         int chain [$];
-        bit used [PORTS];
         Frame frames [$];
-        for (int p = 0; p < PORTS; p++) used[p] = 1'b0;
-        // the two that arrive together: the higher of them is the first older head
-        begin
-          int first;
-          int second;
-          first = random_range(0, PORTS - 1);
-          do second = random_range(0, PORTS - 1);
-          while (second == first);
-          chain.push_back(first < second ? first : second);
-          chain.push_back(first < second ? second : first);
-          used[first] = 1'b1;
-          used[second] = 1'b1;
-        end
-        while (chain.size() < PORTS) begin
-          int previous;
-          int choices [$];
-          int next;
-          previous = chain[chain.size() - 1];
-          for (int p = 0; p < PORTS; p++) if (!used[p] && !covered[previous][p]) choices.push_back(p);
-          if (choices.size() == 0) for (int p = 0; p < PORTS; p++) if (!used[p]) choices.push_back(p);
-          next = choices[random_range(0, choices.size() - 1)];
-          if (!covered[previous][next]) missing--;
-          covered[previous][next] = 1'b1;
-          used[next] = 1'b1;
-          chain.push_back(next);
-        end
+        for (int i = 0; i < PORTS; i++) chain.push_back(age_chain[n][i]);
+        if (chain[0] > chain[1]) fail(-1, $sformatf("bench plan: chain %0d starts with the higher port", n));
+        for (int i = 0; i + 1 < PORTS; i++)
+          if (!covered[chain[i]][chain[i + 1]]) begin
+            covered[chain[i]][chain[i + 1]] = 1'b1;
+            missing--;
+          end
         foreach (chain[i]) frames.push_back(lookup_frame(chain[i], key[b][chain[i]], i < 2 ? 0 : i - 1));
         send_together(frames);
         check_latency($sformatf("age chain in bank %0d, ports %p", b, chain), 0, '{1, 7, 0, 0, 0});
-        bank_rounds++;
         rounds++;
       end
       if (missing > 0) fail(-1, $sformatf("bench plan: %0d ordered pairs of ports were not chained in bank %0d", missing, b));
