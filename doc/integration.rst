@@ -170,25 +170,28 @@ SoC's grid must keep its own drop to those pins out of that budget.
 Results
 -------
 
-Figures of the layouts of commit 81ba243, from the flow's reports and the
-sign-off command's timing (``runs/fdb_top_route.rst``,
-``runs/signoff_bank.rst``):
+Figures of the layouts of commit 1d54444, from the sign-off command's slack
+checks and the project's checks (``runs/checks.rst``):
 
 ==========================================  ==============================
 Figure                                      Value
 ==========================================  ==============================
-clock arrival at the bank clock pins        0.74 ns after ``clk``
-clock arrival at the top's registers        1.60 to 2.45 ns, median 2.36 ns
-bank's own insertion, slow corner           1.40 ns
-setup slack, top, slow corner               +1.038 ns
-hold slack, top                             +0.086 ns
-setup slack, bank, slow corner              +0.468 ns
-hold slack, bank                            +0.132 ns
+clock insertion at the top's port           2.14 to 2.34 ns, slow corner
+registers
+clock insertion at the banks' port          1.94 to 2.19 ns, slow corner
+registers
+crossbar registers of both levels           within 0.21 ns of their mean
+setup slack, top, slow corner               +0.806 ns
+hold slack, top                             +0.098 ns
+setup slack, bank, slow corner              +0.237 ns
+hold slack, bank                            +0.126 ns
+setup slack, flat across both levels        +0.060 ns
+hold slack, flat across both levels         +0.058 ns
 scan chain length, top                      1,328 to 1,329 registers
 scan chain length, bank                     981 to 982 registers
 ==========================================  ==============================
 
-At 25 MHz the longest chain shifts in 53.2 us. The top's registers are
-balanced against the banks' registers, which see the clock at 0.74 ns plus
-the bank's own insertion. The frame-buffer stations' locations are given in
+At 25 MHz the longest chain shifts in 53.2 us. The top's tree is balanced
+against the banks' registers, with the banks' insertion taken from their
+timing views. The frame-buffer stations' locations are given in
 ``stations.rst`` (a copy is kept in ``runs/fdb_top_stations.rst``).

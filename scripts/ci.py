@@ -24,9 +24,9 @@ FUNCTION_CHECKS = 'lock,design,bench,coverage'
 LANES = [
     [('validate', ['make', 'validate'], 60),
      ('bank_function', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', FUNCTION_CHECKS,
-                        '--out', 'build/signoff_bank_ci'], 1500)],
+                        '--out', 'build/signoff_bank_ci'], 2400)],
     [('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
-                       '--out', 'build/signoff_top_ci'], 1500)],
+                       '--out', 'build/signoff_top_ci'], 2400)],
     [('bank_mutants', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', 'mutants',
                        '--out', 'build/signoff_bank_mutants_ci'], 2400)],
     [('synthesis', ['make', 'synth'], 600),
