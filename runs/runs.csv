@@ -21,3 +21,5 @@ top 1.25:1 sign-off timing,fdb_top,3,signoff slack electrical antenna grid,0.784
 bank 1.25:1 whole sign-off,fdb_bank,3,signoff all checks,0.493,0.000,0.124,,0,433818,runs/signoff_bank.rst
 top 1.25:1 whole sign-off (killed at 49 GB after 23 checks),fdb_top,3,signoff all checks,,,,,,,runs/signoff_top.rst
 top 1.25:1 routing check,fdb_top,3,signoff routing,,,,,0,,runs/signoff_top.rst
+bank grouped budgets whole sign-off,fdb_bank,3,signoff all checks,0.237,0.000,0.126,,0,432421,runs/signoff_bank.rst
+top grouped budgets whole sign-off (power ir drc lvs levels errors),fdb_top,3,signoff all checks,0.806,0.000,0.098,,,1118760,runs/signoff_top.rst

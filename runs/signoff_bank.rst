@@ -1,6 +1,58 @@
 Whole sign-off of the bank
 ==========================
 
+Bench of ten runs, layouts of commit 1d54444
+--------------------------------------------
+
+The bank rebuilt on its grouped port budgets (``runs/fdb_bank_budgets.rst``)
+was signed off in full at commit 4166cd8, with the bench's ten runs
+(``signoff run signoff/fdb_bank.toml -j 8 --record``, 103 minutes beside the
+top's run). Every check passed, and the record renewed the bank's figures in
+``runs/signoff.csv``: setup +0.237 ns, hold +0.126 ns, IR drop 0.061%,
+coverage 96.3% of lines and 94.3% of branches, mutants 26 of 30 and 15 of 20,
+workload power 11.71 mW.
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  placement    3 of 3 items passed, 9 s
+  PASS  structure    6 of 6 items passed, 13 s
+  PASS  grid         7 of 7 items passed, 21 s
+  PASS  antenna      1 of 1 items passed, 24 s
+  PASS  crossings    2 of 2 items passed, 34 s
+  PASS  parasitics   3 of 3 items passed, 42 s
+  PASS  corners      12 of 12 items passed, 43 s
+  PASS  electrical   19 of 19 items passed, 44 s
+  PASS  slack        42 of 42 items passed, 44 s
+  PASS  macros       7 of 7 items passed, 1879 s
+  PASS  equiv        6 of 6 items passed, 1902 s
+  PASS  rtl          6 of 6 items passed, 1922 s
+  PASS  lvs          10 of 10 items passed, 1988 s
+  PASS  routing      6 of 6 items passed, 3854 s
+  PASS  exceptions   3 of 3 items passed, 4040 s
+  PASS  clocks       10 of 10 items passed, 4040 s
+  PASS  constrained  19 of 19 items passed, 4040 s
+  PASS  bench        13 of 13 items passed, 4042 s
+  PASS  sdc          22 of 22 items passed, 4042 s
+  PASS  drc          3 of 3 items passed, 4200 s
+  PASS  power        3 of 3 items passed, 5844 s
+  PASS  coverage     3 of 3 items passed, 5860 s
+  PASS  ir           2 of 2 items passed, 5871 s
+  PASS  gatesim      20 of 20 items passed, 6075 s
+  PASS  mutants      2 of 2 items passed, 6158 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fdb_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+A whole run at commit f5434d6 was stopped before its end, since the conflict
+run of that commit failed its own plan check under sign-off's simulator.
+
 Outline of 1.25:1 (commit deed094)
 ----------------------------------
 

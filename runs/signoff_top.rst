@@ -1,78 +1,112 @@
 Whole sign-off of the top
 =========================
 
-Whole run
----------
+Layouts of commit 1d54444
+-------------------------
 
-The sign-off command was started in full on the top of the 1.25:1 outline
-(layout of commit deed094, started at commit b5b6504 with ``--record``,
-``signoff run signoff/fdb_top.toml --record``). After 2 hours 20 minutes the
-kernel stopped it for want of memory: its own process held 49 GB of the
-machine's 47 GB, one core busy, in the layout decks' step that follows the
-power check. It had reported these checks, all passed:
+The whole run at commit 4166cd8 (``signoff run signoff/fdb_top.toml -j 8
+--record``, started at 09:04, 25 minutes after the bank's whole run) passed
+25 checks. Power, IR drop, DRC, LVS and levels read the bank's report, and
+the top reached them before the bank's run had written it, so each was an
+error (``macro.report: there is no file build/signoff_bank/report.json``).
+The record wrote the top's figures to ``runs/signoff.csv``.
 
 ::
 
-  PASS  lock         2 of 2 items passed, 0 s
-  N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
-  PASS  design       14 of 14 items passed, 3 s
-  PASS  size         2 of 2 items passed, 9 s
-  PASS  placement    3 of 3 items passed, 24 s
-  PASS  structure    6 of 6 items passed, 37 s
-  PASS  antenna      1 of 1 items passed, 571 s
-  PASS  grid         7 of 7 items passed, 1022 s
-  PASS  bench        11 of 11 items passed, 1696 s
-  PASS  crossings    4 of 4 items passed, 1704 s
-  PASS  macros       7 of 7 items passed, 1704 s
-  PASS  equiv        6 of 6 items passed, 1726 s
-  PASS  parasitics   3 of 3 items passed, 1748 s
-  PASS  electrical   19 of 19 items passed, 1749 s
-  PASS  corners      12 of 12 items passed, 1750 s
-  PASS  slack        48 of 48 items passed, 1755 s
-  PASS  exceptions   3 of 3 items passed, 3502 s
-  PASS  constrained  19 of 19 items passed, 3502 s
-  PASS  clocks       10 of 10 items passed, 3503 s
-  PASS  sdc          22 of 22 items passed, 3505 s
-  PASS  coverage     3 of 3 items passed, 3508 s
-  PASS  rtl          6 of 6 items passed, 3524 s
-  PASS  gatesim      16 of 16 items passed, 3998 s
-  PASS  power        3 of 3 items passed, 6679 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 7 s
+  PASS  placement    3 of 3 items passed, 15 s
+  PASS  structure    6 of 6 items passed, 25 s
+  PASS  antenna      1 of 1 items passed, 460 s
+  PASS  grid         7 of 7 items passed, 521 s
+  PASS  equiv        6 of 6 items passed, 3329 s
+  PASS  parasitics   3 of 3 items passed, 3337 s
+  PASS  electrical   19 of 19 items passed, 3338 s
+  PASS  corners      12 of 12 items passed, 3340 s
+  PASS  slack        48 of 48 items passed, 3342 s
+  PASS  crossings    4 of 4 items passed, 3349 s
+  ERROR lvs          2 of 3 items passed, 3366 s
+  ERROR drc          2 of 3 items passed, 3366 s
+  PASS  rtl          6 of 6 items passed, 3422 s
+  PASS  routing      6 of 6 items passed, 3482 s
+  PASS  macros       7 of 7 items passed, 4961 s
+  PASS  bench        13 of 13 items passed, 5389 s
+  PASS  coverage     3 of 3 items passed, 5401 s
+  PASS  exceptions   3 of 3 items passed, 5588 s
+  PASS  clocks       10 of 10 items passed, 5589 s
+  PASS  constrained  19 of 19 items passed, 5589 s
+  PASS  sdc          22 of 22 items passed, 5590 s
+  ERROR power        0 of 1 items passed, 7097 s
+  ERROR ir           0 of 1 items passed, 7097 s
+  PASS  gatesim      20 of 20 items passed, 7108 s
+  PASS  mutants      2 of 2 items passed, 7589 s
+  ERROR levels       0 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL fdb_top (not signed off): 25 passed; failed: power, ir, drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
 
-Routing, DRC, LVS, IR drop and mutants had not reported, and the run wrote
-no report and no record.
+Coverage was 97.5% of lines and 95.2% of branches; the mutants check caught
+27 of 30 (90%) and 17 of 20 of the control draw (85%). The survivors of the
+first draw are 13, 20 and 23 below. The five checks that errored were started
+again on their own (``--only power,ir,drc,lvs,levels``) once the bank's
+report existed, at 11:30; they had no result when this record was written.
 
-Checks run apart
-----------------
+Earlier attempts on the same layouts
+------------------------------------
 
-The remaining checks were then run on the same layout, each with ``--only``
-and a folder of its own, one at a time where they share the layout decks'
-step:
+The mutants check alone, at commit ec1ab6f with the bench's eight runs of
+that time, caught 19 of 30 mutants (63.3%, at least 85% needed); the control
+draw passed. The eleven survivors and the new runs written for them:
 
-=================  ==========================================================
-Check              Result
-=================  ==========================================================
-routing            PASS, 6 of 6 items, 236 s: no marker of the router's
-                   checker, no open, no short, nothing outside the die;
-                   6.68e6 um of signal wire
-drc, ir, mutants   started together at 03:22 in one run; still running, with
-                   no result, when this record was written at 04:40; its own process
-                   had been busy on one core for 76 minutes
-lvs                started alone, and stopped after 5 minutes so that it
-                   would not starve the run above of memory; not run
-=================  ==========================================================
+=====  ==========================================================  ================
+Draw   Survivor                                                    Caught by
+=====  ==========================================================  ================
+0      write ring position 14 of port 3 never stored               stagger
+7      one bit of port 7's latency counter logic stuck at 0        stagger
+13     port 6's read buffer never sees a frame's last byte         not caught
+19     port 2's frame end with its context flag inverted           stagger
+20     bit 11 of port 3's pending tag stuck at 0                   not caught
+21     port 4's frame end without its context flag                 stagger
+22     bank 0's age matrix, one bit stuck at 1                     conflict
+23     bank 1's queue 7 head target never reset                    not caught
+26     bank 3's queue arrival compare, bit 2 stuck at 0            conflict
+27     bank 2's lookup hit flag stuck at 1                         conflict
+30     bank 1's queue dependency compare, bit 0 stuck at 1         conflict
+=====  ==========================================================  ================
 
-Stand-in for DRC
-----------------
+The table's right column comes from the same mutated netlist under
+sign-off's simulator, run by hand with the bench of commit 4166cd8; 27 of 30
+would then be caught. Mutant 13 changes an output only if the byte after a
+frame's last data byte carried the data tag, which never happens; 23 is
+reloaded before it is read; 20 needs a lookup that
+waits in its port for a credit, which no run makes (``tb/README.rst``).
 
-The kit's KLayout deck was run directly on the top's GDS
-(``run_drc.py --path=10_finish.gds --topcell=fdb_top --mp=8 --no_density``,
-density left out as sign-off leaves it out). It was stopped after 40 minutes,
-when one of its parts held 31 GB and the machine's memory ran short for the
-sign-off run beside it. The 32 tables that had finished report no marker:
-activ, angle, cont, contbar, copperpillar, forbidden, gatpoly, latchup, lbe,
-metal1, metaln, metalslits, mim, npnsubstratetie, offgrid, pad, passiv, pin,
-psd, pwellblock, schottkydiode, sealring, solderbump, thickgateox,
-topmetal1, topmetal1filler, topmetal2, topmetal2filler, topvia1, topvia2,
-via1 and vian. The remaining tables and the extra rules did not finish, so
-this is no DRC result for the top.
+The whole run at commit f5434d6 (started 06:57 with ``--record``, a second
+whole run of the bank beside it) reported drc and lvs as errors after
+62 minutes, since the bank's report, which they need for its GDS, did not
+exist yet:
+
+::
+
+  ERROR drc          2 of 3 items passed, 3704 s
+          error run: macro.report: there is no file build/signoff_bank/report.json
+
+Its bench check also failed: the conflict run stopped on its own plan check
+under sign-off's simulator (``bench plan: 1 ordered pairs of ports were not
+chained in bank 2``), though it passed under the project's. Both runs were
+stopped and the conflict run's chains were fixed (commit 4166cd8).
+
+Layouts of commit deed094
+-------------------------
+
+The whole run at commit b5b6504 was killed by the kernel after 2 hours 20
+minutes, when the command's own process held 49 GB of the machine's 47 GB
+in the layout decks' step. Its 23 checks that had reported all passed. Run
+apart, routing passed; DRC, LVS, IR drop and mutants gave no result on that
+layout. The kit's DRC deck run directly found no marker in the 32 of its
+tables that finished, which is no DRC result. The machine now has 48 GB of
+swap beside its memory.
