@@ -78,6 +78,11 @@ fdb_top_LIBS := $(LIB_SLOW) $(BUILD)/fdb_top/fdb_bank_budget.lib
 $(BUILD)/fdb_top/fdb_bank_budget.lib: $(call hashes,$(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml signoff/fdb_bank.limits.toml scripts/bank_budget_lib.py)
 	python3 scripts/bank_budget_lib.py $(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml $@
 
+# the bank's input budgets, to which the top's route stage holds its wires
+$(BUILD)/fdb_top/bank_budgets.tcl: $(call hashes,$(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml signoff/fdb_bank.limits.toml scripts/bank_budget_lib.py scripts/bank_budgets_tcl.py)
+	python3 scripts/bank_budgets_tcl.py $(BUILD)/fdb_bank/1_synth.v signoff/fdb_bank.toml $@
+$(BUILD)/fdb_top/9_route.odb: $(call hashes,$(BUILD)/fdb_top/bank_budgets.tcl)
+
 define synth_rule
 synth-$(1): $(BUILD)/$(1)/1_synth$(SYNTH_TAG).v
 

@@ -33,9 +33,103 @@ proc repair_antennas_on_ports {master margin} {
   }
 }
 
+# Bank input budgets. A bank's timing view checks each input pin against the
+# bank's own capture registers, where the payload pins have about 0.9 ns to
+# spare, so the repair had left sg13g2_buf_1 cells driving 0.2 pF wires to
+# them, and u_bank0's req_data[471] arrived 0.063 ns after its 5.4 ns budget.
+# For the repair only, each request pin's check is tightened here by a
+# maximum delay in function mode to what its budget leaves; sign-off's
+# constraints carry none. The budget counts from the bank's mean clock
+# arrival: the pin's clock arrival plus the view's insertion delay, the mean
+# of its shortest and longest clock tree paths at the pin's slew. A maximum
+# delay to a pin with a setup check moves the check's required time by the
+# delay less the period, so each pin gets the period less the amount by
+# which its budget is the earlier of the two. In flat timing the mean
+# arrival inside the bank lay 0.19 ns later than the view's mean, which is
+# left as margin. Reset and scan inputs keep 0.6 ns or more of their budgets
+# in flat timing and are left to their own checks.
+proc liberty_clock_tree_delay {file pin slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$file has no pin $pin"
+  }
+  set delays {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "$file has no ${kind}_clock_tree_path table for pin $pin"
+    }
+    set table [string first "lu_table_template($template)" $text]
+    if {$table < 0 || ![regexp -start $table {index_1\("([^"]*)"\)} $text -> index]} {
+      error "$file has no index for template $template"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    set delay [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      if {$slew <= $x1} {
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set delay [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc hold_bank_inputs_to_budgets {budget_file ports} {
+  source $budget_file
+  set_mode func
+  set period [get_property [get_clocks clk] period]
+  set count 0
+  set untimed 0
+  foreach bank $::bank_instances {
+    set clock_pin [get_pins $bank/clk]
+    set insertion [liberty_clock_tree_delay $::bank_lib_slow clk [get_property $clock_pin slew_max]]
+    set reference [expr {[get_property $clock_pin arrival_max_rise] + $insertion}]
+    set tightest 0.0
+    foreach {port budget} $bank_input_budgets {
+      if {$port ni $ports} {
+        continue
+      }
+      foreach pin [get_pins -quiet $bank/$port*] {
+        if {![regexp "^$bank/$port\\\[\\d+\\\]\$|^$bank/$port\$" [get_full_name $pin]]} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {abs($slack) > 1e6 || abs($arrival) > 1e6} {
+          # tied pins
+          incr untimed
+          continue
+        }
+        set earlier [expr {($slack + $arrival) - ($reference + $budget)}]
+        if {$earlier > 0} {
+          set_max_delay [expr {$period - $earlier}] -to $pin
+          set tightest [expr {max($tightest, $earlier)}]
+          incr count
+        }
+      }
+    }
+    puts [format "%s: clock arrival %.3f ns and insertion %.3f ns at the slow corner; checks tightened by up to %.3f ns" \
+      $bank [get_property $clock_pin arrival_max_rise] $insertion $tightest]
+  }
+  puts "bank inputs held to their budgets: $count pins tightened, $untimed untimed"
+  set_mode func
+}
+
 # global route, antennas on the top's own nets, and repair on its wires
 global_route -congestion_report_file $reports/congestion_route.rpt -allow_congestion
 estimate_parasitics -global_routing
+hold_bank_inputs_to_budgets [setting BANK_BUDGETS $top_build/bank_budgets.tcl] \
+  {req_valid req_op req_index req_mask req_data req_id}
 repair_antennas_on_ports $antenna_master $antenna_ratio_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
