@@ -62,5 +62,43 @@ The one miss left is ``u_bank0``'s request payload, which arrives up to
 0.063 ns after its 5.4 ns budget (worst bit ``req_data[471]``, slow corner).
 The worst margins of the other groups are in ``runs/checks.rst``. Flat setup
 fell by 0.257 ns, since the bank now leaves more of the cycle to the top; it
-still meets. Closing the last budget needs a wider payload budget or a faster
-wire at the top, and both levels built and signed off again.
+still meets. The last miss was closed at the top alone (below).
+
+The last payload miss
+---------------------
+
+Cause: the path to ``u_bank0``'s ``req_data[471]`` ran from the port's issue
+register through four ``sg13g2_buf_1`` cells, each driving 0.11 to 0.24 pF of
+wire with slews up to 1.5 ns at the slow corner (flat timing session, func
+slow). The bank's timing view checks that pin against the bank's own capture
+register, where it had 0.97 ns to spare, so the top's timing repair had no
+reason to make the wire faster; the budget is the tighter limit, and the
+layout tool did not see it.
+
+Fix (commit c9d831b): the top's route stage tightens the check of each bank
+request pin (``req_valid``, ``req_op``, ``req_index``, ``req_mask``,
+``req_data``, ``req_id``) in function mode, for the repair only, to what the
+pin's budget leaves. The budget counts from the bank's mean clock arrival,
+taken as the pin's clock arrival plus the view's insertion delay (the mean
+of its shortest and longest clock tree paths at the pin's slew); the view's
+insertion is 0.19 ns below the mean arrival inside the bank that flat
+timing sees, which stays as margin. The budgets are written from
+``signoff/fdb_bank.toml`` by ``scripts/bank_budgets_tcl.py``. Sign-off's
+constraints are unchanged. Only the top's 9_route and 10_finish stages were
+run again; the bank and its sign-off are untouched.
+
+=======================================  ====================  ====================
+Figure                                   1d54444               c9d831b
+=======================================  ====================  ====================
+top setup, sign-off slack check          +0.806 ns             +0.781 ns
+top hold, sign-off slack check           +0.098 ns             +0.099 ns
+top router violations                    0                     0
+flat setup, slow corner                  +0.060 ns             +0.060 ns
+flat hold, fast corner                   +0.058 ns             +0.056 ns
+request payload, worst budget margin     -0.063 ns (u_bank0)   +0.537 ns (u_bank0)
+request control, worst budget margin     +0.217 ns (u_bank0)   +0.614 ns (u_bank1)
+budget rows missed (targets check)       1 of 87               0 of 87
+=======================================  ====================  ====================
+
+The c9d831b figures are from sign-off's slack check (``--only slack``, in a
+folder of its own) and ``make flat-timing targets-check`` on that layout.
