@@ -138,7 +138,11 @@ registers may see the clock up to 0.15 ns after the bank's mean arrival.
 ``make targets-check`` times the top's paths to and from each bank instance
 in flat timing of both routed levels and compares them with these budgets.
 An integration that rebuilds the top against the banks' Liberty views must
-keep to them as well; the views alone do not enforce them.
+keep to them as well; the views alone do not enforce them. The views check
+each request pin against the bank's own capture registers, which leaves the
+top more time than the budget gives, so the top's route stage tightens
+those checks to the budgets for its timing repair
+(``flow/fdb_top/route.tcl``).
 
 The frame-buffer bus is exactly two cycles long in each direction: two
 registers a direction and no other logic.
@@ -170,8 +174,9 @@ SoC's grid must keep its own drop to those pins out of that budget.
 Results
 -------
 
-Figures of the layouts of commit 1d54444, from the sign-off command's slack
-checks and the project's checks (``runs/checks.rst``):
+Figures of the bank's layout of commit 1d54444 and the top's of commit
+c9d831b, from the sign-off command's slack checks and the project's checks
+(``runs/checks.rst``):
 
 ==========================================  ==============================
 Figure                                      Value
@@ -181,12 +186,14 @@ registers
 clock insertion at the banks' port          1.94 to 2.19 ns, slow corner
 registers
 crossbar registers of both levels           within 0.21 ns of their mean
-setup slack, top, slow corner               +0.806 ns
-hold slack, top                             +0.098 ns
+setup slack, top, slow corner               +0.781 ns
+hold slack, top                             +0.099 ns
 setup slack, bank, slow corner              +0.237 ns
 hold slack, bank                            +0.126 ns
 setup slack, flat across both levels        +0.060 ns
-hold slack, flat across both levels         +0.058 ns
+hold slack, flat across both levels         +0.056 ns
+bank request pins, worst budget margin      +0.537 ns (payload), +0.614 ns
+                                            (control), slow corner
 scan chain length, top                      1,328 to 1,329 registers
 scan chain length, bank                     981 to 982 registers
 ==========================================  ==============================
