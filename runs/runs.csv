@@ -23,3 +23,5 @@ top 1.25:1 whole sign-off (killed at 49 GB after 23 checks),fdb_top,3,signoff al
 top 1.25:1 routing check,fdb_top,3,signoff routing,,,,,0,,runs/signoff_top.rst
 bank grouped budgets whole sign-off,fdb_bank,3,signoff all checks,0.237,0.000,0.126,,0,432421,runs/signoff_bank.rst
 top grouped budgets whole sign-off (power ir drc lvs levels errors),fdb_top,3,signoff all checks,0.806,0.000,0.098,,,1118760,runs/signoff_top.rst
+top request pins held to bank budgets routed,fdb_top,3,10_finish,0.781,0.000,0.099,,0,,runs/fdb_bank_budgets.rst
+top whole sign-off (killed for memory after 18 checks),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst

@@ -1,6 +1,56 @@
 Whole sign-off of the top
 =========================
 
+Top layout of commit c9d831b
+----------------------------
+
+The whole run at commit c9d831b (``signoff run signoff/fdb_top.toml -j 8
+--record``, started at 16:04 with the bank's report of its PASS in place)
+was killed by the kernel's out-of-memory killer 2 hours 46 minutes in. The
+sign-off command's own process then held 44.4 GB resident, 123.5 GB of
+virtual memory, with the machine's 47 GB of swap full; its resident size had
+been 32 GB 20 minutes earlier. DRC and LVS were running inside it; they had
+started at 16:33 and 17:57 and written nothing. No report was written and
+nothing was recorded to ``runs/signoff.csv``. The 18 checks that had
+reported all passed:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 8 s
+  PASS  placement    3 of 3 items passed, 17 s
+  PASS  structure    6 of 6 items passed, 32 s
+  PASS  antenna      1 of 1 items passed, 669 s
+  PASS  grid         7 of 7 items passed, 2213 s
+  PASS  equiv        6 of 6 items passed, 3363 s
+  PASS  parasitics   3 of 3 items passed, 3367 s
+  PASS  electrical   19 of 19 items passed, 3370 s
+  PASS  corners      12 of 12 items passed, 3371 s
+  PASS  slack        48 of 48 items passed, 3374 s
+  PASS  crossings    4 of 4 items passed, 3380 s
+  PASS  bench        13 of 13 items passed, 6778 s
+  PASS  macros       7 of 7 items passed, 6782 s
+  PASS  exceptions   3 of 3 items passed, 6785 s
+  PASS  clocks       10 of 10 items passed, 6788 s
+  PASS  constrained  19 of 19 items passed, 6788 s
+
+Not reached: coverage, mutants, gatesim, rtl, routing, sdc, power, ir, drc,
+lvs, levels, goals, faults and record. Sign-off's slack check on the same
+layout, run apart before (``--only slack,electrical,antenna,grid``), gave
++0.781 ns setup and +0.099 ns hold.
+
+The checks not reached were then started in two runs of their own:
+``--only drc -j 1`` and ``--only gatesim,coverage,mutants -j 4``
+(both at 18:55); neither had reported when this record was written.
+
+The kit's own DRC deck (its ``run_drc.py`` in four parts, 15 threads each)
+was tried beside them as a stand-in for sign-off's DRC; within 16 minutes it
+held about 40 GB between its parts, and it was stopped before it could push
+the sign-off runs out of memory. It gave no result.
+
 Layouts of commit 1d54444
 -------------------------
 

@@ -11,18 +11,19 @@ process image sit in four identical bank partitions (`fdb_bank`, three
 The bank is signed off: its whole sign-off at commit 4166cd8, on the
 layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 `--record`, which wrote its figures to `runs/signoff.csv`;
-`runs/signoff_bank.rst`). The top is **not signed off**. Its whole run at
-the same commit passed 25 checks, bench, gate-level runs, coverage, mutants
-and slack among them, and reported power, IR drop, DRC, LVS and levels as
-errors: each needs the bank's report, which the bank's run, started 25
-minutes earlier beside it, had not yet written when the top reached them
-(`runs/signoff_top.rst`). Those five checks were started again on their
-own once the report existed; they had no result when this was written. The
-open items stand in `signoff/pending` and in the table below.
+`runs/signoff_bank.rst`). The top is **not signed off**. Its whole run on
+the layout of commit c9d831b passed all 18 checks that reported, bench,
+equivalence, slack, electrical, antennas, grid and crossings among them, and
+was then killed by the kernel for memory: the sign-off command's own
+process held 44.4 GB with the machine's 48 GB of swap full, while its DRC
+and LVS ran (`runs/signoff_top.rst`). That stands in `signoff/pending` as a
+`tool:` row. The checks it did not reach are run apart with `--only`
+(results below). The one port budget left open before is met since commit
+c9d831b.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
 
-The picture is the routed top of commit 1d54444 (made by `make
+The picture is the routed top of commit c9d831b (made by `make
 build/fdb_top/10_finish.png`), 3,170.40 x 2,540.16 um, with the band's
 placement density; the bus runs in the corridors over the west and east bank
 columns.
@@ -30,8 +31,10 @@ columns.
 ## Targets and results
 
 The RTL is frozen at commit bf0504f (`doc/plan.rst`, "RTL freeze"). The
-layouts of both levels come from commit 1d54444 (`runs/fdb_bank_budgets.rst`);
-later commits change the testbench, documents and records only.
+bank's layout comes from commit 1d54444 (`runs/fdb_bank_budgets.rst`), the
+top's from commit c9d831b, which reran only its route and finish stages to
+hold the bank request pins to their budgets; later commits change the
+testbench, documents and records only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -47,21 +50,23 @@ later commits change the testbench, documents and records only.
 | Bank setup, slow corner, 8.0 ns, 5% OCV, 240 ps | slack >= 0 | +0.237 ns | bank sign-off slack check | 1d54444 |
 | Bank hold, slow and fast | slack >= 0 | +0.126 ns | same | 1d54444 |
 | Bank utilization at the floorplan | 52% | 52.0% (core 1,555.68 x 952.56 um) | `make targets-check` | 1d54444 |
-| Top setup and hold, routed, sign-off | slack >= 0 | +0.806 ns setup, +0.098 ns hold | top sign-off slack check | 1d54444 |
-| Top electrical, antennas, grid | clean | clean | top sign-off checks | 1d54444 |
-| Top router violations | 0 | 0 | top 10_finish | 1d54444 |
-| Top whole sign-off | SIGNOFF PASS | not reached: 25 checks passed; power, IR, DRC, LVS and levels errors, the bank's report not yet written | top whole sign-off, `runs/signoff_top.rst` | 4166cd8 |
-| Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | same | 4166cd8 |
-| Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | same | 4166cd8 |
-| Top gate-level runs | all pass | 20 of 20 | same | 4166cd8 |
-| Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | 1d54444 |
-| Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | 1d54444 |
-| Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | 1d54444 |
-| Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.209 ns slow, 0.067 ns fast (across levels) | `make targets-check` | 1d54444 |
-| Port budgets per bank | the top within the bank's budgets | 86 of 87 rows; u_bank0's request payload misses by 0.063 ns | `make targets-check`, `runs/checks.rst` | 1d54444 |
-| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.806), hold +0.058 ns (top's own +0.098) | `make flat-timing`, `runs/checks.rst` | 1d54444 |
-| Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | 1d54444 |
-| No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | 1d54444 |
+| Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
+| Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
+| Top router violations | 0 | 0 | top 10_finish | c9d831b |
+| Top whole sign-off | SIGNOFF PASS | not reached: 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS | top whole sign-off, `runs/signoff_top.rst` | c9d831b |
+| Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` started apart at 18:55 had no result when this was written | `runs/signoff_top.rst` | c9d831b |
+| Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
+| Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
+| Top gate-level runs | all pass | 20 of 20 on the netlists of 1d54444; on c9d831b's, started apart at 18:55, no result when this was written | top whole sign-off of 4166cd8; `--only` run | 4166cd8 |
+| Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | c9d831b |
+| Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | c9d831b |
+| Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | c9d831b |
+| Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.210 ns slow, 0.068 ns fast (across levels) | `make targets-check` | c9d831b |
+| Port budgets per bank | the top within the bank's budgets | 87 of 87 rows; worst margins +0.537 ns (request payload), +0.064 ns (req_credit hold) | `make targets-check`, `runs/checks.rst` | c9d831b |
+| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.781), hold +0.056 ns (top's own +0.099) | `make flat-timing`, `runs/checks.rst` | c9d831b |
+| Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
+| No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
+| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 2,053 s | fresh clone | c9d831b |
 
 ## What is closed and what is open
 
@@ -70,17 +75,16 @@ the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
 the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
-1.25:1, every check of the top's whole run but the five that need the
-bank's report, flat timing across both levels, the scan shift through all 24
-chains and the reset check.
+1.25:1 with every bank port budget met, every check of the top's whole run
+that reported, flat timing across both levels, the scan shift through all
+24 chains, the reset check, and CI.
 
-Open, each in `signoff/pending` with its figure: the top's power, IR drop,
-DRC, LVS and levels checks, and so its SIGNOFF PASS; one port budget
-(`u_bank0`'s request payload, 0.063 ns over); and CI, which failed at commit
-3eb5738 (its function lanes timed out at 25 minutes while two whole
-sign-offs ran beside it, and the conflict run's first chains failed under
-sign-off's simulator); both causes are mended since, and CI has not been run
-again.
+Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. The
+sign-off command's own process needs more than this machine's 47 GB of
+memory and 48 GB of swap for the top's whole run (a `tool:` row), so the
+checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
+sdc, power, IR drop, DRC, LVS, levels) have no result on the layout of
+c9d831b unless the table above gives one from a run of its own.
 
 ## Building
 
@@ -100,10 +104,10 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets |
 
 Run the bank's whole sign-off to its end before the top's: the top's power,
-IR, DRC, LVS and levels checks read the bank's report. An earlier top run
-held 49 GB in the sign-off command's own process in the layout decks and was
-killed on a machine of 47 GB; this machine has 48 GB of swap beside its
-memory for that step.
+IR, DRC, LVS and levels checks read the bank's report. The top's whole run
+needs a machine with more than 95 GB of memory and swap together: on this
+one (47 GB and 48 GB of swap) the sign-off command's own process was killed
+in its DRC and LVS with both full (`runs/signoff_top.rst`).
 
 `build/` may be a link to a folder outside the checkout. Every stage reruns
 when the content of its inputs changes.
