@@ -18,7 +18,9 @@ was then killed by the kernel for memory: the sign-off command's own
 process held 44.4 GB with the machine's 48 GB of swap full, while its DRC
 and LVS ran (`runs/signoff_top.rst`). That stands in `signoff/pending` as a
 `tool:` row. The checks it did not reach are run apart with `--only`
-(results below). The one port budget left open before is met since commit
+(results below). Nothing of the project's own stands in for DRC and LVS
+yet: the kit's DRC deck, tried as the stand-in, needed about 40 GB within
+16 minutes and was stopped without a result. The one port budget left open before is met since commit
 c9d831b.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
