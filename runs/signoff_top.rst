@@ -44,7 +44,9 @@ layout, run apart before (``--only slack,electrical,antenna,grid``), gave
 
 The checks not reached were then started in two runs of their own:
 ``--only drc -j 1`` and ``--only gatesim,coverage,mutants -j 4``
-(both at 18:55); neither had reported when this record was written.
+(both at 18:55). Neither had reported when both were stopped at 20:50 to
+land this record; the DRC run's process then held 4.8 GB and was growing,
+and the mutants check had reached its mutated netlist.
 
 The kit's own DRC deck (its ``run_drc.py`` in four parts, 15 threads each)
 was tried beside them as a stand-in for sign-off's DRC; within 16 minutes it

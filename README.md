@@ -56,10 +56,10 @@ testbench, documents and records only.
 | Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
 | Top router violations | 0 | 0 | top 10_finish | c9d831b |
 | Top whole sign-off | SIGNOFF PASS | not reached: 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS | top whole sign-off, `runs/signoff_top.rst` | c9d831b |
-| Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` started apart at 18:55 had no result when this was written | `runs/signoff_top.rst` | c9d831b |
+| Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` run apart from 18:55 had no result when stopped at 20:50 | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
-| Top gate-level runs | all pass | 20 of 20 on the netlists of 1d54444; on c9d831b's, started apart at 18:55, no result when this was written | top whole sign-off of 4166cd8; `--only` run | 4166cd8 |
+| Top gate-level runs | all pass | 20 of 20 on the netlists of 1d54444; on c9d831b's, run apart from 18:55, no result when stopped at 20:50 | top whole sign-off of 4166cd8; `--only` run | 4166cd8 |
 | Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | c9d831b |
 | Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | c9d831b |
 | Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | c9d831b |
