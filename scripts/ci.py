@@ -16,19 +16,20 @@ TOOLS = ['signoff', 'verilator', 'openroad', 'klayout']
 # commands from Debian's packages
 PACKAGES = {'make': 'make', 'md5sum': 'coreutils', 'cmp': 'diffutils', 'sed': 'sed', 'grep': 'grep'}
 
-# the function checks with coverage; the bank's mutants run in a lane of their own, since they take
-# about 23 minutes
+# the function checks with coverage; the bank's mutants run in a lane of their own. The three sign-off
+# lanes run side by side and each took 38 to 40 minutes in CI at commit 71e7f35, where the mutants lane
+# reached its earlier limit of 40 minutes; each now has an hour
 FUNCTION_CHECKS = 'lock,design,bench,coverage'
 
 # each lane runs in order, the lanes side by side
 LANES = [
     [('validate', ['make', 'validate'], 60),
      ('bank_function', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', FUNCTION_CHECKS,
-                        '--out', 'build/signoff_bank_ci'], 2400)],
+                        '--out', 'build/signoff_bank_ci'], 3600)],
     [('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
-                       '--out', 'build/signoff_top_ci'], 2400)],
+                       '--out', 'build/signoff_top_ci'], 3600)],
     [('bank_mutants', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', 'mutants',
-                       '--out', 'build/signoff_bank_mutants_ci'], 2400)],
+                       '--out', 'build/signoff_bank_mutants_ci'], 3600)],
     [('synthesis', ['make', 'synth'], 600),
      ('bank_placed', ['make', 'placed-check'], 1200),
      ('bank_floorplan', ['make', 'floorplan-check'], 600),
