@@ -89,3 +89,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the bypass multiplexers take the pin straight to every reset; the tester drives it with the clock and holds it inactive while the chains shift"
+
+# The kit's main DRC rules, without its extra ones, as sign-off's release bars run them on a block of
+# over 10,000 cells. With the extra rules, the top's whole run (3,170 x 2,540 um) ran out of this
+# machine's memory inside DRC and LVS at commit c9d831b (runs/signoff_top.rst). The bank runs them.
+[decks]
+extra_rules = false
