@@ -18,18 +18,19 @@ PACKAGES = {'make': 'make', 'md5sum': 'coreutils', 'cmp': 'diffutils', 'sed': 's
 
 # the function checks with coverage; the bank's mutants run in a lane of their own. The three sign-off
 # lanes run side by side and each took 38 to 40 minutes in CI at commit 71e7f35, where the mutants lane
-# reached its earlier limit of 40 minutes; each now has an hour
+# reached its earlier limit of 40 minutes; the mutants check alone then took 54 minutes here beside the
+# bank's whole sign-off. Each sign-off lane has 90 minutes
 FUNCTION_CHECKS = 'lock,design,bench,coverage'
 
 # each lane runs in order, the lanes side by side
 LANES = [
     [('validate', ['make', 'validate'], 60),
      ('bank_function', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', FUNCTION_CHECKS,
-                        '--out', 'build/signoff_bank_ci'], 3600)],
+                        '--out', 'build/signoff_bank_ci'], 5400)],
     [('top_function', ['signoff', 'run', 'signoff/fdb_top.toml', '--only', FUNCTION_CHECKS,
-                       '--out', 'build/signoff_top_ci'], 3600)],
+                       '--out', 'build/signoff_top_ci'], 5400)],
     [('bank_mutants', ['signoff', 'run', 'signoff/fdb_bank.toml', '--only', 'mutants',
-                       '--out', 'build/signoff_bank_mutants_ci'], 3600)],
+                       '--out', 'build/signoff_bank_mutants_ci'], 5400)],
     [('synthesis', ['make', 'synth'], 600),
      ('bank_placed', ['make', 'placed-check'], 1200),
      ('bank_floorplan', ['make', 'floorplan-check'], 600),

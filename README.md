@@ -68,7 +68,7 @@ testbench, documents and records only.
 | Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.781), hold +0.056 ns (top's own +0.099) | `make flat-timing`, `runs/checks.rst` | c9d831b |
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
-| CI (`.ci/run`, empty HOME) | passes | passed at c9d831b (10 lanes, 2,053 s); failed at 71e7f35, the bank's mutants lane over its 40-minute limit; limits now an hour a sign-off lane | fresh clone | c9d831b, 71e7f35 |
+| CI (`.ci/run`, empty HOME) | passes | passed at c9d831b (10 lanes, 2,053 s); failed at 71e7f35, the bank's mutants lane over its 40-minute limit; limits now 90 minutes a sign-off lane (the mutants check alone took 54 minutes beside the bank's whole sign-off) | fresh clone | c9d831b, 71e7f35 |
 
 ## What is closed and what is open
 
