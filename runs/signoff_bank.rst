@@ -1,6 +1,35 @@
 Whole sign-off of the bank
 ==========================
 
+Rebuilt from committed files at commit 8d263f3
+----------------------------------------------
+
+Both levels were rebuilt to GDS from the committed files of commit 8d263f3
+in an empty build folder (``make THREADS=8 layout``, 21 minutes for both),
+with sign-off version 1.6d. The bank's whole run (``signoff run
+signoff/fdb_bank.toml -j 6 --record``, 21:54 to 01:07, 3 hours 13 minutes,
+beside the project's own checks and a run of the mutants check alone) gave
+**SIGNOFF PASS**, 28 checks passed. Its recorded figures equal those of the
+run of 4166cd8 to the last digit (setup +0.23695 ns, hold +0.12616 ns,
+11.712 mW, 432,421 um2 of cells), so the record left ``runs/signoff.csv``
+unchanged.
+
+::
+
+  PASS  drc          3 of 3 items passed, 8768 s
+  PASS  gatesim      20 of 20 items passed, 9856 s
+  PASS  mutants      2 of 2 items passed, 10600 s
+  PASS  power        3 of 3 items passed, 11532 s
+  PASS  ir           2 of 2 items passed, 11588 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fdb_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The mutants check alone (``--only mutants``, as CI's lane runs it) took 54
+minutes beside that run and passed.
+
 Bench of ten runs, layouts of commit 1d54444
 --------------------------------------------
 

@@ -11,7 +11,9 @@ process image sit in four identical bank partitions (`fdb_bank`, three
 The bank is signed off: its whole sign-off at commit 4166cd8, on the
 layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 `--record`, which wrote its figures to `runs/signoff.csv`;
-`runs/signoff_bank.rst`). The top is **not signed off**. Its whole run on
+`runs/signoff_bank.rst`). Rebuilt from the committed files of commit 8d263f3
+in an empty build folder, it passed again with sign-off 1.6d, every
+recorded figure equal to the last digit. The top is **not signed off**. Its whole run on
 the layout of commit c9d831b passed all 18 checks that reported, bench,
 equivalence, slack, electrical, antennas, grid and crossings among them, and
 was then killed by the kernel for memory: the sign-off command's own
@@ -43,7 +45,7 @@ testbench, documents and records only.
 | Lookup and image read latency, sustained workload | at most 7 cycles | 6 cycles | `make targets-check` (workload run) | 1d54444 |
 | Ports at line rate, sustained workload | 8 | 8 | same | 1d54444 |
 | Bench runs (10) on RTL | all pass | all pass, in the project's simulator and in sign-off's | `make sim`; bench check of both whole sign-offs | 4166cd8 |
-| Bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank whole sign-off, `runs/signoff_bank.rst` | 4166cd8 |
+| Bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; again after a rebuild from clean, with sign-off 1.6d, same figures | bank whole sign-off, `runs/signoff_bank.rst` | 4166cd8, 8d263f3 |
 | Bank gate-level runs | all pass | 20 of 20 | same | 4166cd8 |
 | Bank static IR drop | at most 2% | 0.061% | same | 4166cd8 |
 | Bank DRC, LVS, antennas, routing | clean | clean | same | 4166cd8 |
