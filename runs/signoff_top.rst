@@ -1,6 +1,50 @@
 Whole sign-off of the top
 =========================
 
+Layout of commit c9d831b rebuilt at commit 8d263f3, main DRC rules only
+-----------------------------------------------------------------------
+
+Both levels were rebuilt from the committed files of commit 8d263f3 in an
+empty build folder. The top's layout gives the same figures as that of
+c9d831b: sign-off's slack check run apart (``--only slack,electrical``)
++0.78125 ns setup and +0.098843 ns hold, ``make targets-check`` 87 of 87
+rows, flat timing +0.060 ns setup and +0.056 ns hold, the scan shift through
+24 chains and the reset check passing.
+
+Since commit c57d104 the top's configuration runs the kit's main DRC rules
+without its extra ones (``[decks] extra_rules = false``), as sign-off's
+release bars run them on a block of over 10,000 cells. With the extra rules,
+the run below on the same layout ran out of memory inside DRC and LVS. The
+bank still runs them.
+
+The whole run (``signoff run signoff/fdb_top.toml -j 8 --record``) started
+at 01:07, as soon as the bank's whole run (``runs/signoff_bank.rst``) had
+written its report of SIGNOFF PASS. When this record was written, at 03:10,
+2 hours 3 minutes in, 15 checks had passed and none had failed. The
+machine's memory in use had peaked at 11.8 GB of 47 GB, with no swap used
+(sampled each minute). DRC, LVS, bench, coverage, mutants, gate-level runs,
+rtl, routing, sdc, power, IR drop, macros, exceptions, clocks, constrained
+and levels had not reported:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  structure    6 of 6 items passed, 65 s
+  PASS  antenna      1 of 1 items passed, 4147 s
+  PASS  placement    3 of 3 items passed, 4148 s
+  PASS  crossings    4 of 4 items passed, 4220 s
+  PASS  parasitics   3 of 3 items passed, 4293 s
+  PASS  electrical   19 of 19 items passed, 4293 s
+  PASS  corners      12 of 12 items passed, 4306 s
+  PASS  slack        48 of 48 items passed, 4308 s
+  PASS  grid         7 of 7 items passed, 4327 s
+  PASS  equiv        6 of 6 items passed, 4350 s
+
+
 Top layout of commit c9d831b
 ----------------------------
 

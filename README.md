@@ -13,16 +13,21 @@ layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 `--record`, which wrote its figures to `runs/signoff.csv`;
 `runs/signoff_bank.rst`). Rebuilt from the committed files of commit 8d263f3
 in an empty build folder, it passed again with sign-off 1.6d, every
-recorded figure equal to the last digit. The top is **not signed off**. Its whole run on
-the layout of commit c9d831b passed all 18 checks that reported, bench,
-equivalence, slack, electrical, antennas, grid and crossings among them, and
-was then killed by the kernel for memory: the sign-off command's own
-process held 44.4 GB with the machine's 48 GB of swap full, while its DRC
-and LVS ran (`runs/signoff_top.rst`). That stands in `signoff/pending` as a
-`tool:` row. The checks it did not reach are run apart with `--only`
-(results below). Nothing of the project's own stands in for DRC and LVS
-yet: the kit's DRC deck, tried as the stand-in, needed about 40 GB within
-16 minutes and was stopped without a result. The one port budget left open before is met since commit
+recorded figure equal to the last digit. The top is **not signed off**. Its whole run on the layout of commit
+c9d831b passed all 18 checks that reported, bench, equivalence, slack,
+electrical, antennas, grid and crossings among them, and was then killed by
+the kernel for memory: the sign-off command's own process held 44.4 GB with
+the machine's 48 GB of swap full, while its DRC and LVS ran
+(`runs/signoff_top.rst`). Since commit c57d104 the top runs the kit's main
+DRC rules without the extra ones, as sign-off's release bars do on a block
+of over 10,000 cells; the bank still runs them. The whole run on that
+configuration, started at 01:07 on the layout rebuilt at 8d263f3, had passed
+15 checks with none failed and under 12 GB in use when this was written
+(2 hours 3 minutes in); DRC, LVS and the simulation checks had not reported.
+The top's sign-off stays in `signoff/pending` as a `tool:` row. Nothing of
+the project's own stands in for DRC and LVS yet: the kit's DRC deck, tried
+as the stand-in, needed about 40 GB within 16 minutes and was stopped
+without a result. The one port budget left open before is met since commit
 c9d831b.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
@@ -57,7 +62,7 @@ testbench, documents and records only.
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
 | Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
 | Top router violations | 0 | 0 | top 10_finish | c9d831b |
-| Top whole sign-off | SIGNOFF PASS | not reached: 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS | top whole sign-off, `runs/signoff_top.rst` | c9d831b |
+| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed 2 h 3 min in, no verdict when this was written | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
 | Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` run apart from 18:55 had no result when stopped at 20:50 | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
@@ -81,12 +86,15 @@ the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
 1.25:1 with every bank port budget met, every check of the top's whole run
 that reported, flat timing across both levels, the scan shift through all
-24 chains, the reset check, and CI.
+24 chains, and the reset check. CI passed at c9d831b; at 71e7f35 its
+bank mutants lane ran over its 40-minute limit, now 90 minutes, and CI has
+not been run again since.
 
-Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. The
-sign-off command's own process needs more than this machine's 47 GB of
-memory and 48 GB of swap for the top's whole run (a `tool:` row), so the
-checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
+Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. With
+the kit's extra DRC rules, the sign-off command's own process needed more
+than this machine's 47 GB of memory and 48 GB of swap for the top's whole
+run; without them, the run had not ended 2 hours 3 minutes in (a `tool:`
+row). The checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
 sdc, power, IR drop, DRC, LVS, levels) have no result on the layout of
 c9d831b unless the table above gives one from a run of its own.
 
@@ -108,10 +116,14 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets |
 
 Run the bank's whole sign-off to its end before the top's: the top's power,
-IR, DRC, LVS and levels checks read the bank's report. The top's whole run
-needs a machine with more than 95 GB of memory and swap together: on this
-one (47 GB and 48 GB of swap) the sign-off command's own process was killed
-in its DRC and LVS with both full (`runs/signoff_top.rst`).
+IR, DRC, LVS and levels checks read the bank's report. With the kit's
+extra DRC rules, the top's whole run needed more than 95 GB of memory and
+swap together: on this machine (47 GB and 48 GB of swap) the sign-off
+command's own process was killed in its DRC and LVS with both full
+(`runs/signoff_top.rst`). The top's configuration now leaves them out. The
+bank's whole run took 3 hours 13 minutes here with sign-off 1.6d, and the
+top's takes longer: start the top's as soon as the bank's report is
+written.
 
 `build/` may be a link to a folder outside the checkout. Every stage reruns
 when the content of its inputs changes.
