@@ -19,8 +19,8 @@ bank still runs them.
 
 The whole run (``signoff run signoff/fdb_top.toml -j 8 --record``) started
 at 01:07, as soon as the bank's whole run (``runs/signoff_bank.rst``) had
-written its report of SIGNOFF PASS. When this record was written, at 03:10,
-2 hours 3 minutes in, 15 checks had passed and none had failed. The
+written its report of SIGNOFF PASS. When this record was written, at 03:04,
+1 hour 57 minutes in, 15 checks had passed and none had failed. The
 machine's memory in use had peaked at 11.8 GB of 47 GB, with no swap used
 (sampled each minute). DRC, LVS, bench, coverage, mutants, gate-level runs,
 rtl, routing, sdc, power, IR drop, macros, exceptions, clocks, constrained

@@ -23,7 +23,7 @@ DRC rules without the extra ones, as sign-off's release bars do on a block
 of over 10,000 cells; the bank still runs them. The whole run on that
 configuration, started at 01:07 on the layout rebuilt at 8d263f3, had passed
 15 checks with none failed and under 12 GB in use when this was written
-(2 hours 3 minutes in); DRC, LVS and the simulation checks had not reported.
+(1 hour 57 minutes in); DRC, LVS and the simulation checks had not reported.
 The top's sign-off stays in `signoff/pending` as a `tool:` row. Nothing of
 the project's own stands in for DRC and LVS yet: the kit's DRC deck, tried
 as the stand-in, needed about 40 GB within 16 minutes and was stopped
@@ -62,7 +62,7 @@ testbench, documents and records only.
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
 | Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
 | Top router violations | 0 | 0 | top 10_finish | c9d831b |
-| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed 2 h 3 min in, no verdict when this was written | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
+| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed 1 h 57 min in, no verdict when this was written | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
 | Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` run apart from 18:55 had no result when stopped at 20:50 | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
@@ -93,7 +93,7 @@ not been run again since.
 Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. With
 the kit's extra DRC rules, the sign-off command's own process needed more
 than this machine's 47 GB of memory and 48 GB of swap for the top's whole
-run; without them, the run had not ended 2 hours 3 minutes in (a `tool:`
+run; without them, the run had not ended 1 hour 57 minutes in (a `tool:`
 row). The checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
 sdc, power, IR drop, DRC, LVS, levels) have no result on the layout of
 c9d831b unless the table above gives one from a run of its own.
