@@ -24,7 +24,10 @@ written its report of SIGNOFF PASS. When this record was written, at 03:04,
 machine's memory in use had peaked at 11.8 GB of 47 GB, with no swap used
 (sampled each minute). DRC, LVS, bench, coverage, mutants, gate-level runs,
 rtl, routing, sdc, power, IR drop, macros, exceptions, clocks, constrained
-and levels had not reported:
+and levels had not reported. At 05:11, 4 hours 4 minutes in, no further
+check had reported; DRC's folder had been made at 02:22 and was still empty,
+LVS had none, and memory in use had stayed under 17 GB. The session's end
+stops the run before its verdict. The 15 checks that had reported:
 
 ::
 

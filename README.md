@@ -22,8 +22,9 @@ the machine's 48 GB of swap full, while its DRC and LVS ran
 DRC rules without the extra ones, as sign-off's release bars do on a block
 of over 10,000 cells; the bank still runs them. The whole run on that
 configuration, started at 01:07 on the layout rebuilt at 8d263f3, had passed
-15 checks with none failed and under 12 GB in use when this was written
-(1 hour 57 minutes in); DRC, LVS and the simulation checks had not reported.
+15 checks with none failed and under 17 GB in use 4 hours 4 minutes in; DRC,
+LVS and the simulation checks had not reported, and the session's end stops
+it before its verdict.
 The top's sign-off stays in `signoff/pending` as a `tool:` row. Nothing of
 the project's own stands in for DRC and LVS yet: the kit's DRC deck, tried
 as the stand-in, needed about 40 GB within 16 minutes and was stopped
