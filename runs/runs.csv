@@ -26,4 +26,4 @@ top grouped budgets whole sign-off (power ir drc lvs levels errors),fdb_top,3,si
 top request pins held to bank budgets routed,fdb_top,3,10_finish,0.781,0.000,0.099,,0,,runs/fdb_bank_budgets.rst
 top whole sign-off (killed for memory after 18 checks),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst
 bank whole sign-off rebuilt from clean (sign-off 1.6d),fdb_bank,3,signoff all checks,0.237,0.000,0.126,,0,432421,runs/signoff_bank.rst
-top whole sign-off main DRC rules (15 checks passed at 1 h 57 min; no verdict at landing),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst
+top whole sign-off main DRC rules (15 checks passed in 4 h 4 min; stopped by the session's end),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst

@@ -63,7 +63,7 @@ testbench, documents and records only.
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
 | Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
 | Top router violations | 0 | 0 | top 10_finish | c9d831b |
-| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed 1 h 57 min in, no verdict when this was written | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
+| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed in 4 h 4 min, no verdict before the session ended | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
 | Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` run apart from 18:55 had no result when stopped at 20:50 | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
@@ -76,7 +76,7 @@ testbench, documents and records only.
 | Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.781), hold +0.056 ns (top's own +0.099) | `make flat-timing`, `runs/checks.rst` | c9d831b |
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
-| CI (`.ci/run`, empty HOME) | passes | passed at c9d831b (10 lanes, 2,053 s); failed at 71e7f35, the bank's mutants lane over its 40-minute limit; limits now 90 minutes a sign-off lane (the mutants check alone took 54 minutes beside the bank's whole sign-off) | fresh clone | c9d831b, 71e7f35 |
+| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,348 s (beside the top's whole sign-off); it had failed at 71e7f35, the bank's mutants lane over its former 40-minute limit, now 90 minutes | fresh clone | 751e093 |
 
 ## What is closed and what is open
 
@@ -87,14 +87,13 @@ the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
 1.25:1 with every bank port budget met, every check of the top's whole run
 that reported, flat timing across both levels, the scan shift through all
-24 chains, and the reset check. CI passed at c9d831b; at 71e7f35 its
-bank mutants lane ran over its 40-minute limit, now 90 minutes, and CI has
-not been run again since.
+24 chains, the reset check, and CI (passed again at 751e093 with its
+sign-off lanes given 90 minutes).
 
 Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. With
 the kit's extra DRC rules, the sign-off command's own process needed more
 than this machine's 47 GB of memory and 48 GB of swap for the top's whole
-run; without them, the run had not ended 1 hour 57 minutes in (a `tool:`
+run; without them, the run had no verdict after 4 hours 4 minutes (a `tool:`
 row). The checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
 sdc, power, IR drop, DRC, LVS, levels) have no result on the layout of
 c9d831b unless the table above gives one from a run of its own.
