@@ -1,5 +1,7 @@
 include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
+# the top holds four banks: every tool's time-out is three times its default
+patience = 3
 
 [vars]
 bank_views = "build/fdb_bank/views"
