@@ -28,9 +28,9 @@ check-views-%:
 	fi
 
 .PHONY: checks check-cases scan-check scan-check-case reset-x-check reset-x-check-case flat-timing flat-timing-case \
-  targets-check targets-check-case
-checks: scan-check reset-x-check flat-timing targets-check
-check-cases: scan-check-case reset-x-check-case flat-timing-case targets-check-case
+  targets-check targets-check-case antenna-check antenna-check-case
+checks: scan-check reset-x-check flat-timing targets-check antenna-check
+check-cases: scan-check-case reset-x-check-case flat-timing-case targets-check-case antenna-check-case
 
 # scan shift through every chain of both levels
 # $(1) folder, $(2) case
@@ -137,3 +137,40 @@ targets-check-case: flat-sessions $(WORKLOAD_LOG) floorplan-def-fdb_bank floorpl
 	    && grep -q '^access_latency_max .* FAIL' $(CHECKS)/targets_case/result.txt \
 	    && grep '^fbs_in to fbs_out\|^access_latency_max\|^TARGETS' $(CHECKS)/targets_case/result.txt \
 	  || { cat $(CHECKS)/targets_case/result.txt; echo "the targets check passed the case"; exit 1; }
+
+# antennas in the order the metals are made, on the top's merged GDS (both levels, every bank copy);
+# the deck is built at run time from the kit's own (scripts/antenna_strict.py)
+ANTENNA_THREADS ?= 2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# $(1) deck, $(2) GDS, $(3) top cell, $(4) report
+# (the deck reads a relative report path from the GDS's folder)
+antenna_run = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) -rd threads=$(ANTENNA_THREADS) \
+  > $(4).log 2>&1 || { tail -5 $(4).log; echo "ANTENNA FAIL: the deck stopped on $(2)"; exit 1; }
+
+$(CHECKS)/antenna/strict.drc: scripts/antenna_strict.py
+	python3 scripts/antenna_strict.py deck --out $(CHECKS)/antenna
+
+# like the other checks, it reads what is built and builds nothing
+ANTENNA_GDS ?= $(fdb_top_FINAL).gds
+antenna-check: $(CHECKS)/antenna/strict.drc
+	@test -s $(ANTENNA_GDS) || { echo "ANTENNA FAIL: $(ANTENNA_GDS) is not built"; exit 1; }
+	@echo "$(ANTENNA_GDS), top cell fdb_top, $(ANTENNA_THREADS) threads"
+	@rm -f $(CHECKS)/antenna/fdb_top.lyrdb
+	@$(call antenna_run,$<,$(ANTENNA_GDS),fdb_top,$(CHECKS)/antenna/fdb_top.lyrdb)
+	@python3 scripts/antenna_strict.py judge --report $(CHECKS)/antenna/fdb_top.lyrdb
+
+# three small layouts: no diode (both decks fail it), a diode on Metal1 (both pass it) and a diode
+# that only a Metal3 jumper reaches (the kit's deck passes it, this check must fail it)
+ANTENNA_KIT_DECK := $(PDK)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna-check-case: $(CHECKS)/antenna/strict.drc
+	@mkdir -p $(CHECKS)/antenna_case; cd $(CHECKS)/antenna_case && rm -f *.lyrdb
+	@set -e; for case in none:fail metal1:pass metal3:fail; do \
+	  name=$${case%:*}; gds=$(CHECKS)/antenna_case/$$name.gds; \
+	  $(KLAYOUT_PYTHON) scripts/antenna_strict.py fixture --case $$name --out $$gds > /dev/null; \
+	  echo "fixture $$name, stricter deck:"; \
+	  $(call antenna_run,$<,$$gds,fixture,$(CHECKS)/antenna_case/$$name.lyrdb); \
+	  python3 scripts/antenna_strict.py judge --report $(CHECKS)/antenna_case/$$name.lyrdb --expect $${case#*:}; \
+	done; \
+	echo "fixture metal3, the kit's deck (passes it):"; \
+	$(call antenna_run,$(ANTENNA_KIT_DECK),$(CHECKS)/antenna_case/metal3.gds,fixture,$(CHECKS)/antenna_case/metal3.kit.lyrdb); \
+	python3 scripts/antenna_strict.py judge --report $(CHECKS)/antenna_case/metal3.kit.lyrdb --expect pass
