@@ -148,3 +148,27 @@ Worst margin of each budget over the four banks:
   scan_in          setup  +2.065 ns  u_bank1
   scan_out         hold   +0.117 ns  u_bank2
   scan_out         setup  +2.999 ns  u_bank1
+
+Antennas in the order the metals are made
+-----------------------------------------
+
+``make antenna-check`` at commit 76de604, on the top's merged GDS of the
+layout of commit c9d831b (rebuilt unchanged at 8d263f3), both levels and all
+four bank copies flat: 47 minutes on two threads, 4.4 GB. The deck is the
+kit's antenna deck, changed at run time so that a diode protects a net only
+from the layer on which it joins it and every gate is held to the
+unprotected ratios (``scripts/antenna_strict.py``). It looks for the
+antennas that neither the router nor sign-off's antenna check can see: the
+gates behind the bank's input pins, since the bank's abstract has no
+antenna values, and nets whose diode only a higher metal reaches.
+
+::
+
+  build/fdb_top/10_finish.gds, top cell fdb_top, 2 threads
+  ANTENNA PASS: no marker in 31 rules
+
+``make antenna-check-case`` runs the same deck on three small layouts, a
+gate of 0.1 um2 on a Metal2 wire of 40 um2: with no diode it must fail, with
+a diode joined on Metal1 pass, and with a diode that only a Metal3 jumper
+reaches fail, which the kit's own deck passes. It did all three, and the
+kit's deck passed the third.

@@ -76,6 +76,7 @@ testbench, documents and records only.
 | Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.781), hold +0.056 ns (top's own +0.099) | `make flat-timing`, `runs/checks.rst` | c9d831b |
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
+| Antennas in metal order, top's merged GDS (all four bank copies) | no marker | no marker in 31 rules | `make antenna-check`, `runs/checks.rst` | c9d831b, 76de604 |
 | CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,348 s (beside the top's whole sign-off); it had failed at 71e7f35, the bank's mutants lane over its former 40-minute limit, now 90 minutes | fresh clone | 751e093 |
 
 ## What is closed and what is open
@@ -113,7 +114,7 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make layout` | both levels to GDS |
 | `make signoff` | every level rebuilt to GDS and the sign-off command run on each |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
-| `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets |
+| `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets, antennas in metal order on the top's GDS |
 
 Run the bank's whole sign-off to its end before the top's: the top's power,
 IR, DRC, LVS and levels checks read the bank's report. With the kit's
@@ -137,7 +138,7 @@ when the content of its inputs changes.
 | `model/` | Murphi models and the arbiter's cycle model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, by level |
-| `scripts/` | checks of the project's own (floorplan, scan shift, unknowns after reset, flat timing, targets) |
+| `scripts/` | checks of the project's own (floorplan, scan shift, unknowns after reset, flat timing, targets, antennas in metal order) |
 | `signoff/` | sign-off configuration, the locked limits and `pending` |
 | `runs/` | the runs table, run records, pictures |
 | `doc/` | plan, interface, integration notes, design review |
