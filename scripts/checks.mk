@@ -28,9 +28,10 @@ check-views-%:
 	fi
 
 .PHONY: checks check-cases scan-check scan-check-case reset-x-check reset-x-check-case flat-timing flat-timing-case \
-  targets-check targets-check-case antenna-check antenna-check-case
-checks: scan-check reset-x-check flat-timing targets-check antenna-check
-check-cases: scan-check-case reset-x-check-case flat-timing-case targets-check-case antenna-check-case
+  targets-check targets-check-case antenna-check antenna-check-case \
+  route-metal-check route-metal-check-case
+checks: scan-check reset-x-check flat-timing targets-check antenna-check route-metal-check
+check-cases: scan-check-case reset-x-check-case flat-timing-case targets-check-case antenna-check-case route-metal-check-case
 
 # scan shift through every chain of both levels
 # $(1) folder, $(2) case
@@ -174,3 +175,29 @@ antenna-check-case: $(CHECKS)/antenna/strict.drc
 	echo "fixture metal3, the kit's deck (passes it):"; \
 	$(call antenna_run,$(ANTENNA_KIT_DECK),$(CHECKS)/antenna_case/metal3.gds,fixture,$(CHECKS)/antenna_case/metal3.kit.lyrdb); \
 	python3 scripts/antenna_strict.py judge --report $(CHECKS)/antenna_case/metal3.kit.lyrdb --expect pass
+
+# metal width, space and notch of the routed top, read from its DEF with the cells', SRAM's and bank's LEF
+ROUTE_METAL_DEF ?= $(fdb_top_FINAL).def
+route_metal_run = $(KLAYOUT_PYTHON) scripts/route_metal_check.py --def $(1) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+  --lef $(SRAM_LEF) --lef $(BANK_LEF) --report $(2).tsv --nets $(2).nets
+
+route-metal-check:
+	@test -s $(ROUTE_METAL_DEF) || { echo "METAL FAIL: $(ROUTE_METAL_DEF) is not built"; exit 1; }
+	@mkdir -p $(CHECKS)/route_metal
+	@echo "$(ROUTE_METAL_DEF)"
+	@$(call route_metal_run,$(ROUTE_METAL_DEF),$(CHECKS)/route_metal/fdb_top)
+
+# a via taken out of one net, which leaves a hole in its Metal2 (tests/cases/route_metal_hole.txt)
+route-metal-check-case:
+	@test -s $(ROUTE_METAL_DEF) || { echo "METAL FAIL: $(ROUTE_METAL_DEF) is not built"; exit 1; }
+	@mkdir -p $(CHECKS)/route_metal_case
+	@python3 -c 'import sys; \
+	  cut = [l.rstrip("\n") for l in open(sys.argv[1]) if l.strip() and not l.startswith("#")]; \
+	  lines = open(sys.argv[2]).read().split("\n"); \
+	  [sys.exit(f"{c!r} is found {lines.count(c)} times in {sys.argv[2]}") for c in cut if lines.count(c) != 1]; \
+	  open(sys.argv[3], "w").write("\n".join(l for l in lines if l not in cut))' \
+	  tests/cases/route_metal_hole.txt $(ROUTE_METAL_DEF) $(CHECKS)/route_metal_case/hole.def
+	@$(call route_metal_run,$(CHECKS)/route_metal_case/hole.def,$(CHECKS)/route_metal_case/hole) --window 100 1150 200 1250 || true
+	@grep -q '^Metal2	space	151\.780 1196\.260 151\.915 1196\.305	0\.045	u_port3\.u_issue\.ticket_age\[23\]$$' \
+	  $(CHECKS)/route_metal_case/hole.tsv && grep '^Metal2' $(CHECKS)/route_metal_case/hole.tsv \
+	  || { cat $(CHECKS)/route_metal_case/hole.tsv; echo "the metal check passed the case"; exit 1; }
