@@ -172,3 +172,57 @@ gate of 0.1 um2 on a Metal2 wire of 40 um2: with no diode it must fail, with
 a diode joined on Metal1 pass, and with a diode that only a Metal3 jumper
 reaches fail, which the kit's own deck passes. It did all three, and the
 kit's deck passed the third.
+
+Metal width, space and notch of the routed top
+----------------------------------------------
+
+The top's whole sign-off at commit 60ec7da, on the layout of commit c9d831b
+(rebuilt unchanged at 8d263f3), runs the router's checker on the DEF in two
+halves of the die, with gcells of 5.285 um. Its reports marked 62 places in
+the west half and 33 in the east, on nets of the band's ports and stations:
+92 metal spacing and 3 minimum width markers, on Metal1 to Metal4. The
+first of them, from its report::
+
+  violation type: Metal Spacing
+          srcs: net:u_port3.u_issue.ticket_age\[23\]
+          bbox = (151.5800, 1196.2600) - (152.2600, 1196.3050) on Layer Metal2
+
+The route stage's own check had found none. The net's Metal2 there is two
+wires 45 nm apart, joined by a via's enclosure and a patch of the router
+that together fill the gap between them. The same checker on the same DEF,
+run apart on a box of 30 x 30 um around that place, marks nothing when the
+layout is read in the global router's gcells of 7.2 um and marks this place
+in gcells of 5.285 um; the layout tool's own checker, in gcells of 5.285 um,
+marks nothing there.
+
+``make route-metal-check`` at commit dd7e6d3 (``scripts/route_metal_check.py``,
+8 minutes) reads the top's DEF with the LEF of the cells, the SRAM and the
+bank, merges each layer's wires, via metal and pins in tiles of 100 um
+with a border of 5 um, and checks the merged metal against the kit's
+minimum width and "space or notch" values, measured as the kit's DRC deck
+measures them. With ``ROUTE_METAL_MARKERS`` naming the checker's two reports
+it also looks at each marked place:
+
+::
+
+  Metal1: 265941 merged polygons in tiles, 0 markers
+  Metal2: 264418 merged polygons in tiles, 0 markers
+  Metal3: 188955 merged polygons in tiles, 0 markers
+  Metal4: 90746 merged polygons in tiles, 0 markers
+  Metal5: 57017 merged polygons in tiles, 0 markers
+  TopMetal1: 10813 merged polygons in tiles, 0 markers
+  TopMetal2: 3232 merged polygons in tiles, 0 markers
+  95 places marked by the router's checker in 2 reports: 95 are metal all through with no fault of this check within 0.1 um, 0 are not
+  METAL PASS: no width, space or notch marker; checked Metal1 width 0.16 space 0.18, Metal2 width 0.2 space 0.21, [...]
+
+``make route-metal-check-case`` takes the via of that first place out of a
+copy of the DEF (``tests/cases/route_metal_hole.txt``), which leaves a hole
+of 0.135 x 0.045 um in the net's Metal2. The check then failed with that
+net, and judged the checker's marked place there not to be metal all
+through; the other 94 stayed sound.
+
+What this check leaves out: the wider spacings that the kit asks of wide
+metal, metal inside the cells that their LEF does not show, and vias and
+cut layers. Those are the DRC deck's, which sign-off's drc check runs on the
+GDS. The 95 markers are listed in ``signoff/pending`` as a tool row, with this
+check standing in for the routing check's rules item.
