@@ -176,8 +176,10 @@ antenna-check-case: $(CHECKS)/antenna/strict.drc
 	$(call antenna_run,$(ANTENNA_KIT_DECK),$(CHECKS)/antenna_case/metal3.gds,fixture,$(CHECKS)/antenna_case/metal3.kit.lyrdb); \
 	python3 scripts/antenna_strict.py judge --report $(CHECKS)/antenna_case/metal3.kit.lyrdb --expect pass
 
-# metal width, space and notch of the routed top, read from its DEF with the cells', SRAM's and bank's LEF
+# metal width, space and notch of the routed top, read from its DEF with the cells', SRAM's and bank's LEF;
+# ROUTE_METAL_MARKERS may name reports of the router's checker whose marked places are looked at too
 ROUTE_METAL_DEF ?= $(fdb_top_FINAL).def
+ROUTE_METAL_MARKERS ?=
 route_metal_run = $(KLAYOUT_PYTHON) scripts/route_metal_check.py --def $(1) --lef $(TECH_LEF) --lef $(CELL_LEF) \
   --lef $(SRAM_LEF) --lef $(BANK_LEF) --report $(2).tsv --nets $(2).nets
 
@@ -185,7 +187,7 @@ route-metal-check:
 	@test -s $(ROUTE_METAL_DEF) || { echo "METAL FAIL: $(ROUTE_METAL_DEF) is not built"; exit 1; }
 	@mkdir -p $(CHECKS)/route_metal
 	@echo "$(ROUTE_METAL_DEF)"
-	@$(call route_metal_run,$(ROUTE_METAL_DEF),$(CHECKS)/route_metal/fdb_top)
+	@$(call route_metal_run,$(ROUTE_METAL_DEF),$(CHECKS)/route_metal/fdb_top) $(if $(ROUTE_METAL_MARKERS),--markers $(ROUTE_METAL_MARKERS))
 
 # a via taken out of one net, which leaves a hole in its Metal2 (tests/cases/route_metal_hole.txt)
 route-metal-check-case:
