@@ -195,7 +195,7 @@ layout is read in the global router's gcells of 7.2 um and marks this place
 in gcells of 5.285 um; the layout tool's own checker, in gcells of 5.285 um,
 marks nothing there.
 
-``make route-metal-check`` at commit dd7e6d3 (``scripts/route_metal_check.py``,
+``make route-metal-check`` at commit dbc3a82 (``scripts/route_metal_check.py``,
 8 minutes) reads the top's DEF with the LEF of the cells, the SRAM and the
 bank, merges each layer's wires, via metal and pins in tiles of 100 um
 with a border of 5 um, and checks the merged metal against the kit's
@@ -218,8 +218,10 @@ it also looks at each marked place:
 ``make route-metal-check-case`` takes the via of that first place out of a
 copy of the DEF (``tests/cases/route_metal_hole.txt``), which leaves a hole
 of 0.135 x 0.045 um in the net's Metal2. The check then failed with that
-net, and judged the checker's marked place there not to be metal all
-through; the other 94 stayed sound.
+net. Run by hand on the same copy, in a window of 100 x 100 um around it,
+with the checker's two reports given (``--markers``), it judged the marked
+place there not to be metal all through and failed; the other 94 stayed
+sound.
 
 What this check leaves out: the wider spacings that the kit asks of wide
 metal, metal inside the cells that their LEF does not show, and vias and

@@ -1,8 +1,59 @@
 Whole sign-off of the top
 =========================
 
-Layout of commit c9d831b rebuilt at commit 8d263f3, main DRC rules only
------------------------------------------------------------------------
+Layout of commit c9d831b, run at commit 60ec7da
+-----------------------------------------------
+
+The whole run (``signoff run signoff/fdb_top.toml -j 14 --record``) started
+at 06:07 on the layout rebuilt at commit 8d263f3 (the same as c9d831b's),
+with the bank's report of its SIGNOFF PASS from the run at 8d263f3 still in
+place. Commit 60ec7da gives the top's tools three times their default
+time-outs (``patience = 3``). The checks that had reported at 11:40,
+5 hours 33 minutes in, all passed:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  placement    3 of 3 items passed, 31 s
+  PASS  structure    6 of 6 items passed, 62 s
+  PASS  grid         7 of 7 items passed, 408 s
+  PASS  antenna      1 of 1 items passed, 408 s
+  PASS  bench        13 of 13 items passed, 4164 s
+  PASS  macros       7 of 7 items passed, 4165 s
+  PASS  crossings    4 of 4 items passed, 4190 s
+  PASS  equiv        6 of 6 items passed, 4217 s
+  PASS  parasitics   3 of 3 items passed, 4274 s
+  PASS  electrical   19 of 19 items passed, 4276 s
+  PASS  corners      12 of 12 items passed, 4315 s
+  PASS  slack        48 of 48 items passed, 4350 s
+  PASS  coverage     3 of 3 items passed, 4460 s
+  PASS  exceptions   3 of 3 items passed, 8077 s
+  PASS  clocks       10 of 10 items passed, 8079 s
+  PASS  constrained  19 of 19 items passed, 8079 s
+  PASS  rtl          6 of 6 items passed, 8080 s
+  PASS  sdc          22 of 22 items passed, 8081 s
+  PASS  gatesim      20 of 20 items passed, 15407 s
+  PASS  power        3 of 3 items passed, 15883 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: each fdb_bank counts with the 11.71 mW of its own run
+
+Still running then: routing, DRC, LVS, IR drop, mutants and activity. The
+routing check's two reports, written at 07:28 and 08:23, mark 95
+places (62 and 33) that are metal all through; they stand in
+``signoff/pending`` as a tool row, with the project's metal check in their
+place (``runs/checks.rst``), so the rules item of the routing check will
+fail. DRC's folder was made at 07:21 and was still empty: two samples of the
+command's own process (at 10:00 and 11:05) found it building the layout for
+DRC and LVS, the routing's shorts and opens and the IR drop's grid inside
+its own interpreter, one thread at a time, with the other checks' threads
+waiting for it, and one core busy. The machine's memory in use peaked at
+18.2 GB of 47 GB, the project's own checks beside it included (sampled each
+minute).
+
+Layout of commit c9d831b rebuilt at commit 8d263f3, main DRC rules only, first run
+----------------------------------------------------------------------------------
 
 Both levels were rebuilt from the committed files of commit 8d263f3 in an
 empty build folder. The top's layout gives the same figures as that of

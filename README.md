@@ -13,23 +13,21 @@ layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 `--record`, which wrote its figures to `runs/signoff.csv`;
 `runs/signoff_bank.rst`). Rebuilt from the committed files of commit 8d263f3
 in an empty build folder, it passed again with sign-off 1.6d, every
-recorded figure equal to the last digit. The top is **not signed off**. Its whole run on the layout of commit
-c9d831b passed all 18 checks that reported, bench, equivalence, slack,
-electrical, antennas, grid and crossings among them, and was then killed by
-the kernel for memory: the sign-off command's own process held 44.4 GB with
-the machine's 48 GB of swap full, while its DRC and LVS ran
-(`runs/signoff_top.rst`). Since commit c57d104 the top runs the kit's main
-DRC rules without the extra ones, as sign-off's release bars do on a block
-of over 10,000 cells; the bank still runs them. The whole run on that
-configuration, started at 01:07 on the layout rebuilt at 8d263f3, had passed
-15 checks with none failed and under 17 GB in use 4 hours 4 minutes in; DRC,
-LVS and the simulation checks had not reported, and the session's end stops
-it before its verdict.
-The top's sign-off stays in `signoff/pending` as a `tool:` row. Nothing of
-the project's own stands in for DRC and LVS yet: the kit's DRC deck, tried
-as the stand-in, needed about 40 GB within 16 minutes and was stopped
-without a result. The one port budget left open before is met since commit
-c9d831b.
+recorded figure equal to the last digit. The top is **not signed off**. Its whole run at commit 60ec7da, started at
+06:07 on the layout of commit c9d831b (rebuilt unchanged at 8d263f3), had
+passed 23 checks and failed none at 11:40, 5 hours 33 minutes in, the
+gate-level runs, power, bench, coverage, equivalence and slack among them
+(`runs/signoff_top.rst`). Routing, DRC, LVS, IR drop and mutants had not
+reported: the command's own process spends hours building the layout for
+DRC and LVS in its interpreter, one thread at a time, with the other checks
+waiting for it. The routing check's reports mark 95 places as metal spacing
+or width faults; each is metal all through, with no fault in the project's
+own metal check (`runs/checks.rst`), so its rules item stands in
+`signoff/pending` as a `tool:` row and the best verdict this run can give
+is SIGNOFF OPEN. Since commit c57d104 the top runs the kit's main DRC rules
+without the extra ones, as sign-off's release bars do on a block of over
+10,000 cells; with them, an earlier whole run ran out of memory. The bank
+still runs them.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
 
@@ -61,13 +59,15 @@ testbench, documents and records only.
 | Bank hold, slow and fast | slack >= 0 | +0.126 ns | same | 1d54444 |
 | Bank utilization at the floorplan | 52% | 52.0% (core 1,555.68 x 952.56 um) | `make targets-check` | 1d54444 |
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
-| Top electrical, antennas, grid, equivalence, crossings | clean | clean | the top's whole run (these checks reported before it was killed) | c9d831b |
-| Top router violations | 0 | 0 | top 10_finish | c9d831b |
-| Top whole sign-off | SIGNOFF PASS | not reached: at c9d831b 18 checks passed, none failed, then the sign-off command was killed for memory (44.4 GB, swap full) in its DRC and LVS; rerun with the main DRC rules only, 15 checks passed and none failed in 4 h 4 min, no verdict before the session ended | top whole sign-off, `runs/signoff_top.rst` | c9d831b, c57d104 |
-| Top power, IR drop, DRC, LVS, levels | pass | no result: the whole run was killed in DRC and LVS; `--only drc` run apart from 18:55 had no result when stopped at 20:50 | `runs/signoff_top.rst` | c9d831b |
+| Top electrical, antennas, grid, equivalence, crossings, bench, coverage, clocks, sdc, rtl | clean | clean | the top's whole run at 60ec7da | c9d831b |
+| Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check marks 95 places, each metal all through (a `tool:` row) | top 10_finish; `make route-metal-check`, `runs/checks.rst` | c9d831b |
+| Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that sign-off marks are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
+| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 33 min of the run at 60ec7da; routing, DRC, LVS, IR drop and mutants had not reported; the routing check's 95 markers are a `tool:` row, so the best verdict is OPEN | top whole sign-off, `runs/signoff_top.rst` | c9d831b, 60ec7da |
+| Top power | pass | pass (3 of 3) | the top's whole run at 60ec7da | c9d831b |
+| Top IR drop, DRC, LVS, levels | pass | no result yet: the run at 60ec7da had not reached them 5 h 33 min in | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
-| Top gate-level runs | all pass | 20 of 20 on the netlists of 1d54444; on c9d831b's, run apart from 18:55, no result when stopped at 20:50 | top whole sign-off of 4166cd8; `--only` run | 4166cd8 |
+| Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
 | Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | c9d831b |
 | Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | c9d831b |
 | Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | c9d831b |
@@ -86,18 +86,18 @@ the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
 the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
-1.25:1 with every bank port budget met, every check of the top's whole run
-that reported, flat timing across both levels, the scan shift through all
+1.25:1 with every bank port budget met, every check that the top's whole run
+had reported, the top's metal and antenna checks, flat timing across both levels, the scan shift through all
 24 chains, the reset check, and CI (passed again at 751e093 with its
 sign-off lanes given 90 minutes).
 
-Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS. With
-the kit's extra DRC rules, the sign-off command's own process needed more
-than this machine's 47 GB of memory and 48 GB of swap for the top's whole
-run; without them, the run had no verdict after 4 hours 4 minutes (a `tool:`
-row). The checks it did not reach (coverage, mutants, gate-level runs, rtl, routing,
-sdc, power, IR drop, DRC, LVS, levels) have no result on the layout of
-c9d831b unless the table above gives one from a run of its own.
+Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS (a
+`tool:` row: the whole run takes longer than the eight hours of a session
+on this machine, and its verdict was not reached), and the routing check's
+rules item on the top (a `tool:` row: 95 marked places that are metal all
+through, with the project's metal check standing in). On the layout of
+c9d831b, IR drop, DRC, LVS, levels and mutants have no result yet from the
+top's whole run; the bank's are clean.
 
 ## Building
 
@@ -123,8 +123,9 @@ swap together: on this machine (47 GB and 48 GB of swap) the sign-off
 command's own process was killed in its DRC and LVS with both full
 (`runs/signoff_top.rst`). The top's configuration now leaves them out. The
 bank's whole run took 3 hours 13 minutes here with sign-off 1.6d, and the
-top's takes longer: start the top's as soon as the bank's report is
-written.
+top's more than 5 hours 33 minutes with 14 cores given: start the top's as
+soon as the bank's report is written, or keep the bank's report of an
+unchanged bank.
 
 `build/` may be a link to a folder outside the checkout. Every stage reruns
 when the content of its inputs changes.
