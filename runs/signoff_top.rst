@@ -8,8 +8,8 @@ The whole run (``signoff run signoff/fdb_top.toml -j 14 --record``) started
 at 06:07 on the layout rebuilt at commit 8d263f3 (the same as c9d831b's),
 with the bank's report of its SIGNOFF PASS from the run at 8d263f3 still in
 place. Commit 60ec7da gives the top's tools three times their default
-time-outs (``patience = 3``). The checks that had reported at 11:40,
-5 hours 33 minutes in, all passed:
+time-outs (``patience = 3``). The checks that had reported at 11:07,
+5 hours in, all passed:
 
 ::
 

@@ -15,7 +15,7 @@ layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 in an empty build folder, it passed again with sign-off 1.6d, every
 recorded figure equal to the last digit. The top is **not signed off**. Its whole run at commit 60ec7da, started at
 06:07 on the layout of commit c9d831b (rebuilt unchanged at 8d263f3), had
-passed 23 checks and failed none at 11:40, 5 hours 33 minutes in, the
+passed 23 checks and failed none at 11:07, 5 hours in, the
 gate-level runs, power, bench, coverage, equivalence and slack among them
 (`runs/signoff_top.rst`). Routing, DRC, LVS, IR drop and mutants had not
 reported: the command's own process spends hours building the layout for
@@ -62,9 +62,9 @@ testbench, documents and records only.
 | Top electrical, antennas, grid, equivalence, crossings, bench, coverage, clocks, sdc, rtl | clean | clean | the top's whole run at 60ec7da | c9d831b |
 | Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check marks 95 places, each metal all through (a `tool:` row) | top 10_finish; `make route-metal-check`, `runs/checks.rst` | c9d831b |
 | Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that sign-off marks are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
-| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 33 min of the run at 60ec7da; routing, DRC, LVS, IR drop and mutants had not reported; the routing check's 95 markers are a `tool:` row, so the best verdict is OPEN | top whole sign-off, `runs/signoff_top.rst` | c9d831b, 60ec7da |
+| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; routing, DRC, LVS, IR drop and mutants had not reported; the routing check's 95 markers are a `tool:` row, so the best verdict is OPEN | top whole sign-off, `runs/signoff_top.rst` | c9d831b, 60ec7da |
 | Top power | pass | pass (3 of 3) | the top's whole run at 60ec7da | c9d831b |
-| Top IR drop, DRC, LVS, levels | pass | no result yet: the run at 60ec7da had not reached them 5 h 33 min in | `runs/signoff_top.rst` | c9d831b |
+| Top IR drop, DRC, LVS, levels | pass | no result yet: the run at 60ec7da had not reached them 5 h 0 min in | `runs/signoff_top.rst` | c9d831b |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
 | Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
@@ -123,7 +123,7 @@ swap together: on this machine (47 GB and 48 GB of swap) the sign-off
 command's own process was killed in its DRC and LVS with both full
 (`runs/signoff_top.rst`). The top's configuration now leaves them out. The
 bank's whole run took 3 hours 13 minutes here with sign-off 1.6d, and the
-top's more than 5 hours 33 minutes with 14 cores given: start the top's as
+top's more than 5 hours with 14 cores given: start the top's as
 soon as the bank's report is written, or keep the bank's report of an
 unchanged bank.
 
