@@ -52,6 +52,12 @@ waiting for it, and one core busy. The machine's memory in use peaked at
 18.2 GB of 47 GB, the project's own checks beside it included (sampled each
 minute).
 
+From 11:15 the command's own process grew by about 2 GB a minute, to 47 GB
+resident with the machine's memory full; a second swap file of 30 GB was
+added at 11:35. At 14:14, 8 hours 7 minutes in, it held 44.9 GB resident
+with 68.7 GB of swap in use, no further check had reported and no tool of
+its own was running. The session's end stops it before its verdict.
+
 Layout of commit c9d831b rebuilt at commit 8d263f3, main DRC rules only, first run
 ----------------------------------------------------------------------------------
 

@@ -77,7 +77,7 @@ testbench, documents and records only.
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
 | Antennas in metal order, top's merged GDS (all four bank copies) | no marker | no marker in 31 rules | `make antenna-check`, `runs/checks.rst` | c9d831b, 76de604 |
-| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,348 s (beside the top's whole sign-off); it had failed at 71e7f35, the bank's mutants lane over its former 40-minute limit, now 90 minutes | fresh clone | 751e093 |
+| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,223 s (beside the top's whole sign-off) | fresh clone | 20c6e45 |
 
 ## What is closed and what is open
 
@@ -88,8 +88,7 @@ the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
 1.25:1 with every bank port budget met, every check that the top's whole run
 had reported, the top's metal and antenna checks, flat timing across both levels, the scan shift through all
-24 chains, the reset check, and CI (passed again at 751e093 with its
-sign-off lanes given 90 minutes).
+24 chains, the reset check, and CI (passed again at 20c6e45).
 
 Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS (a
 `tool:` row: the whole run takes longer than the eight hours of a session
