@@ -5,6 +5,8 @@ patience = 3
 
 [vars]
 bank_views = "build/fdb_bank/views"
+# the bank's whole run; a run of some of its checks may stand in with -D bank_run=FOLDER
+bank_run = "build/signoff_bank"
 
 [files]
 synth = "build/fdb_top/1_synth.v"
@@ -32,7 +34,7 @@ name = "fdb_bank"
 lef = "$bank_views/fdb_bank.lef"
 gds = "$bank_views/fdb_bank.gds"
 lib = { slow = "$bank_views/fdb_bank_slow.lib", typical = "$bank_views/fdb_bank_typ.lib", fast = "$bank_views/fdb_bank_fast.lib" }
-report = "build/signoff_bank/report.json"
+report = "$bank_run/report.json"
 
 # functional ports keep their budgets in shift
 [[timing.port]]
