@@ -1,6 +1,46 @@
 Whole sign-off of the top
 =========================
 
+Layout of commit c9d831b rebuilt at commit 4828ea1, checks run one at a time
+----------------------------------------------------------------------------
+
+Both levels were rebuilt from the committed files of commit 4828ea1 in an
+empty build folder (``make THREADS=8 layout``, 15:26 to 15:47). The top's
+checks that its whole runs had not reached were then run as runs of their
+own, each with its own ``--out``, so that each builds its layout in a
+process of its own.
+
+Routing (``signoff run signoff/fdb_top.toml --only routing -j 2``, 15:47 to
+16:01) passed. The router's checker ran in two tilings of the die (its
+scripts' tile sizes of 37 and 46.3, gcells of 5.285 and 6.614 um). The
+first tiling's reports mark the same 95 places as before (62 and 33), the
+second's 69 others (34 and 35); no place is marked in both, and the check's
+list of violations is empty. Sign-off asks for the pending row to be
+removed, and it was:
+
+::
+
+  PASS  routing      6 of 6 items passed, 821 s
+          note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+          note: nothing fails under the pending row fdb_top:routing:rules in signoff 1.6d: remove the row if its fault is mended
+  figures: wire_length_um=6.8214e+06
+
+The top's DRC, LVS, power and IR drop read the bank's report. For these
+runs the bank's report came from a run of the bank's four checks that read
+the layout (``signoff run signoff/fdb_bank.toml --only drc,lvs,power,ir -j
+6``, 15:48 to 16:41, named to the top with ``-D
+bank_run=build/signoff_bank_part``), on the same bank GDS and RTL:
+
+::
+
+  PASS  lvs          10 of 10 items passed, 1523 s
+  PASS  drc          3 of 3 items passed, 2372 s
+  PASS  power        3 of 3 items passed, 3152 s
+  PASS  ir           2 of 2 items passed, 3156 s
+  figures: power_mw=11.712
+
+
 Layout of commit c9d831b, run at commit 60ec7da
 -----------------------------------------------
 
