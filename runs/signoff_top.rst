@@ -40,6 +40,50 @@ bank_run=build/signoff_bank_part``), on the same bank GDS and RTL:
   PASS  ir           2 of 2 items passed, 3156 s
   figures: power_mw=11.712
 
+The top's power and IR drop (``--only power,ir -D
+bank_run=build/signoff_bank_part -j 4``, 16:46 to 17:47) passed, with
+114.07 mW on the workload (each bank counted with the 11.71 mW of its own
+run) and 0.169% (2.0 mV) of static drop:
+
+::
+
+  PASS  power        3 of 3 items passed, 3320 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: each fdb_bank counts with the 11.71 mW of its own run
+  PASS  ir           2 of 2 items passed, 3632 s
+          note: static, with ideal supplies: VDD over its 126 pin shapes on TopMetal2; VSS over its 126 pin shapes on TopMetal2
+  figures: power_mw=114.07
+
+The mutants check (``--only mutants -j 4``, 15:48 to 16:52) passed with 27
+of 30 (90%) and 17 of 20 of the control draw (85%), the figures of the run
+on the layout of 1d54444. Its first draw's survivors are 13, 20 and 23, as
+listed below; the control draw's are 94, 98 and 106 (two single bits of an
+arbiter's grant as the clear of one dependency bit, and one port's ticket
+busy reduction stuck at 0):
+
+::
+
+  PASS  mutants      2 of 2 items passed, 3847 s
+          note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+  figures: mutants_percent=90.0, control_mutants_percent=85.0
+
+DRC (``--only drc``) and LVS (``--only lvs``), each with ``-D
+bank_run=build/signoff_bank_part -j 4``, started at 16:46. Stack samples
+of each process at 17:00 and 18:30 found it in the command's own step that
+copies the GDS's loose shapes, layer by layer, into one cell, with all
+placed cells left out; each run builds that copy more than once (first to
+hold the GDS to the database, then for the black boxes' origins). KLayout's
+recursive shape iterator, timed by hand on a copy of the top's GDS in the
+same way (the database's cells left out), took 328 s for Metal2, 101 s for
+Metal3 and 2.3 s for Metal4; with all cells left out, Metal2 still took
+262 s. With the three SRAM instances taken out of the copy's bank cell it
+took 2.0 s; with the bank's 232,538 via or 74,169 cell instances taken out
+instead, it still took 251 to 253 s. On the bank's own GDS, with the same
+SRAMs one level lower, it took 1.2 s. The time therefore comes from the
+kit's SRAM hierarchy (seven levels) below the four unselected bank
+instances, not from the size of the top's own routing, and is paid in each
+layer of each copy.
+
 
 Layout of commit c9d831b, run at commit 60ec7da
 -----------------------------------------------
