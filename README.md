@@ -13,21 +13,23 @@ layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
 `--record`, which wrote its figures to `runs/signoff.csv`;
 `runs/signoff_bank.rst`). Rebuilt from the committed files of commit 8d263f3
 in an empty build folder, it passed again with sign-off 1.6d, every
-recorded figure equal to the last digit. The top is **not signed off**. Its whole run at commit 60ec7da, started at
-06:07 on the layout of commit c9d831b (rebuilt unchanged at 8d263f3), had
-passed 23 checks and failed none at 11:07, 5 hours in, the
-gate-level runs, power, bench, coverage, equivalence and slack among them
-(`runs/signoff_top.rst`). Routing, DRC, LVS, IR drop and mutants had not
-reported: the command's own process spends hours building the layout for
-DRC and LVS in its interpreter, one thread at a time, with the other checks
-waiting for it. The routing check's reports mark 95 places as metal spacing
-or width faults; each is metal all through, with no fault in the project's
-own metal check (`runs/checks.rst`), so its rules item stands in
-`signoff/pending` as a `tool:` row and the best verdict this run can give
-is SIGNOFF OPEN. Since commit c57d104 the top runs the kit's main DRC rules
-without the extra ones, as sign-off's release bars do on a block of over
-10,000 cells; with them, an earlier whole run ran out of memory. The bank
-still runs them.
+recorded figure equal to the last digit. The top is **not signed off**:
+no whole run of it has reached a verdict. Its whole run at commit 60ec7da,
+on the layout of commit c9d831b, had passed 23 checks and failed none 5
+hours in, the gate-level runs, bench, coverage, equivalence and slack among
+them, and had nothing more 8 hours in. After a rebuild from clean at commit
+4828ea1 (the same layout: setup +0.78125 ns and hold +0.098843 ns again),
+the checks that the whole run had not reached were run one at a time:
+routing, power, IR drop and mutants passed (`runs/signoff_top.rst`), with
+the bank's DRC, LVS, power and IR drop run again for the bank's report that
+the top's checks read. The top's DRC and LVS spend hours in the command's
+own step that copies the GDS's loose shapes into one cell, layer by layer,
+and take that step three times each; timed by hand, KLayout pays most of it
+in the kit's SRAM hierarchy below the four banks (`runs/signoff_top.rst`).
+Since commit c57d104 the top runs the kit's main DRC rules without the
+extra ones, as sign-off's release bars do on a block of over 10,000 cells;
+with them, an earlier whole run ran out of memory. The bank still runs
+them.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
 
@@ -60,13 +62,14 @@ testbench, documents and records only.
 | Bank utilization at the floorplan | 52% | 52.0% (core 1,555.68 x 952.56 um) | `make targets-check` | 1d54444 |
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
 | Top electrical, antennas, grid, equivalence, crossings, bench, coverage, clocks, sdc, rtl | clean | clean | the top's whole run at 60ec7da | c9d831b |
-| Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check marks 95 places, each metal all through (a `tool:` row) | top 10_finish; `make route-metal-check`, `runs/checks.rst` | c9d831b |
-| Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that sign-off marks are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
-| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; routing, DRC, LVS, IR drop and mutants had not reported; the routing check's 95 markers are a `tool:` row, so the best verdict is OPEN | top whole sign-off, `runs/signoff_top.rst` | c9d831b, 60ec7da |
-| Top power | pass | pass (3 of 3) | the top's whole run at 60ec7da | c9d831b |
-| Top IR drop, DRC, LVS, levels | pass | no result yet: the run at 60ec7da had not reached them 5 h 0 min in | `runs/signoff_top.rst` | c9d831b |
+| Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check passes, 6 of 6 | top 10_finish; top routing check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that the router's checker marks in one tiling are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
+| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; of the rest, routing, power, IR drop and mutants passed in runs of their own; DRC and LVS have no result (a `tool:` row) | top whole sign-off and runs of single checks, `runs/signoff_top.rst` | c9d831b, 60ec7da, 4828ea1 |
+| Top power | pass | pass (3 of 3), 114.07 mW on the workload | the top's whole run at 60ec7da; power check run alone | c9d831b, 4828ea1 |
+| Top static IR drop | at most 2% | 0.169% (2.0 mV) | IR check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top DRC, LVS, levels | pass | no result yet: DRC and LVS run alone had not reached the kit's decks 2 h 45 min in; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
-| Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444 | 4166cd8 |
+| Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444; mutants check run alone | 4166cd8, 4828ea1 |
 | Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
 | Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | c9d831b |
 | Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | c9d831b |
@@ -77,7 +80,7 @@ testbench, documents and records only.
 | Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
 | No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
 | Antennas in metal order, top's merged GDS (all four bank copies) | no marker | no marker in 31 rules | `make antenna-check`, `runs/checks.rst` | c9d831b, 76de604 |
-| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,223 s (beside the top's whole sign-off) | fresh clone | 20c6e45 |
+| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,205 s (beside the top's DRC and LVS runs) | fresh clone | 68d43a3 |
 
 ## What is closed and what is open
 
@@ -88,15 +91,16 @@ the RTL of every unit at full size (frozen), the testbench with ten runs,
 the bank's layout with SIGNOFF PASS, the top routed with no violation at
 1.25:1 with every bank port budget met, every check that the top's whole run
 had reported, the top's metal and antenna checks, flat timing across both levels, the scan shift through all
-24 chains, the reset check, and CI (passed again at 20c6e45).
+24 chains, the reset check, and CI (passed again at 68d43a3).
 
 Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS (a
 `tool:` row: the whole run takes longer than the eight hours of a session
-on this machine, and its verdict was not reached), and the routing check's
-rules item on the top (a `tool:` row: 95 marked places that are metal all
-through, with the project's metal check standing in). On the layout of
-c9d831b, IR drop, DRC, LVS, levels and mutants have no result yet from the
-top's whole run; the bank's are clean.
+on this machine, and its verdict was not reached). On the layout of
+c9d831b, the top's DRC and LVS have no result yet, and levels is judged
+only in a whole run; routing, power, IR drop and mutants passed in runs of
+their own, and the bank's are all clean. The routing check's 95 marked
+places, a `tool:` row until then, are no longer counted by sign-off 1.6d,
+and the row was removed as the command asked.
 
 ## Building
 
@@ -116,15 +120,20 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets, antennas in metal order on the top's GDS |
 
 Run the bank's whole sign-off to its end before the top's: the top's power,
-IR, DRC, LVS and levels checks read the bank's report. With the kit's
+IR, DRC, LVS and levels checks read the bank's report. A run of the bank's
+DRC, LVS, power and IR drop alone can stand in for all but levels, named
+with `-D bank_run=FOLDER` (`signoff run signoff/fdb_bank.toml --only
+drc,lvs,power,ir --out build/signoff_bank_part`, 53 minutes here). With the kit's
 extra DRC rules, the top's whole run needed more than 95 GB of memory and
 swap together: on this machine (47 GB and 48 GB of swap) the sign-off
 command's own process was killed in its DRC and LVS with both full
 (`runs/signoff_top.rst`). The top's configuration now leaves them out. The
 bank's whole run took 3 hours 13 minutes here with sign-off 1.6d, and the
-top's more than 5 hours with 14 cores given: start the top's as
-soon as the bank's report is written, or keep the bank's report of an
-unchanged bank.
+top's more than 8 hours with 14 cores given, without a verdict: start the
+top's as soon as the bank's report is written, or keep the bank's report of
+an unchanged bank. The top's checks can also be run one at a time, each
+with its own `--out`, as `runs/signoff_top.rst` records; that gives
+figures, not a verdict.
 
 `build/` may be a link to a folder outside the checkout. Every stage reruns
 when the content of its inputs changes.
