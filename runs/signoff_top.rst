@@ -84,6 +84,26 @@ kit's SRAM hierarchy (seven levels) below the four unselected bank
 instances, not from the size of the top's own routing, and is paid in each
 layer of each copy.
 
+LVS passed at 20:06, 3 hours 20 minutes after its start, the kit's
+extraction and comparison taking the last part of it:
+
+::
+
+  PASS  lvs          10 of 10 items passed, 11972 s
+          note: black boxes, not checked inside: fdb_bank (passed in build/signoff_bank_part/report.json)
+
+  gds/wires      0 shapes of the database are missing from the GDS
+  gds/cells      0 cells differ between the GDS and the database
+  gds/macros     0 macros differ from their own GDS files
+  macro/fdb_bank 0 faults at the macro's edge
+  opens          0 opens
+  shorts         0 shorts
+  top/fdb_top    compared 143671 instances, 56089 nets and 904 ports
+
+At 20:15 DRC was still in the command's own preparation of its layout
+(merging the black boxes' shapes), its folder empty and its process at
+4.0 GB; its kit deck had not started.
+
 
 Layout of commit c9d831b, run at commit 60ec7da
 -----------------------------------------------

@@ -20,7 +20,7 @@ hours in, the gate-level runs, bench, coverage, equivalence and slack among
 them, and had nothing more 8 hours in. After a rebuild from clean at commit
 4828ea1 (the same layout: setup +0.78125 ns and hold +0.098843 ns again),
 the checks that the whole run had not reached were run one at a time:
-routing, power, IR drop and mutants passed (`runs/signoff_top.rst`), with
+routing, LVS, power, IR drop and mutants passed (`runs/signoff_top.rst`), with
 the bank's DRC, LVS, power and IR drop run again for the bank's report that
 the top's checks read. The top's DRC and LVS spend hours in the command's
 own step that copies the GDS's loose shapes into one cell, layer by layer,
@@ -64,10 +64,11 @@ testbench, documents and records only.
 | Top electrical, antennas, grid, equivalence, crossings, bench, coverage, clocks, sdc, rtl | clean | clean | the top's whole run at 60ec7da | c9d831b |
 | Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check passes, 6 of 6 | top 10_finish; top routing check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that the router's checker marks in one tiling are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
-| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; of the rest, routing, power, IR drop and mutants passed in runs of their own; DRC and LVS have no result (a `tool:` row) | top whole sign-off and runs of single checks, `runs/signoff_top.rst` | c9d831b, 60ec7da, 4828ea1 |
+| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; of the rest, routing, LVS, power, IR drop and mutants passed in runs of their own; DRC has no result (a `tool:` row) | top whole sign-off and runs of single checks, `runs/signoff_top.rst` | c9d831b, 60ec7da, 4828ea1 |
 | Top power | pass | pass (3 of 3), 114.07 mW on the workload | the top's whole run at 60ec7da; power check run alone | c9d831b, 4828ea1 |
 | Top static IR drop | at most 2% | 0.169% (2.0 mV) | IR check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top DRC, LVS, levels | pass | no result yet: DRC and LVS run alone had not reached the kit's decks 2 h 45 min in; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top LVS | pass | pass, 10 of 10: 143,671 instances, 56,089 nets and 904 ports compared, no open or short, the banks black boxes on their own pass | LVS check run alone (3 h 20 min), `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top DRC, levels | pass | no result yet: DRC run alone had not started the kit's deck 3 h 29 min in; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444; mutants check run alone | 4166cd8, 4828ea1 |
 | Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
@@ -96,8 +97,8 @@ had reported, the top's metal and antenna checks, flat timing across both levels
 Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS (a
 `tool:` row: the whole run takes longer than the eight hours of a session
 on this machine, and its verdict was not reached). On the layout of
-c9d831b, the top's DRC and LVS have no result yet, and levels is judged
-only in a whole run; routing, power, IR drop and mutants passed in runs of
+c9d831b, the top's DRC has no result yet, and levels is judged only in a
+whole run; routing, LVS, power, IR drop and mutants passed in runs of
 their own, and the bank's are all clean. The routing check's 95 marked
 places, a `tool:` row until then, are no longer counted by sign-off 1.6d,
 and the row was removed as the command asked.
