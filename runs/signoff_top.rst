@@ -100,9 +100,15 @@ extraction and comparison taking the last part of it:
   shorts         0 shorts
   top/fdb_top    compared 143671 instances, 56089 nets and 904 ports
 
-At 20:15 DRC was still in the command's own preparation of its layout
-(merging the black boxes' shapes), its folder empty and its process at
-4.0 GB; its kit deck had not started.
+DRC had no result when this record was written. At 20:15 it was still in
+the command's own preparation of its layout (merging shapes around the
+black boxes), its folder empty and its process at 4.0 GB. From 20:35 that
+process grew by 2 to 5 GB a minute, to the machine's 47 GB at 20:43, and
+then into swap: at 21:38, 4 hours 52 minutes in, it held 43.6 GB resident
+with 63 GB of swap in use, in the same step, and the kit's deck had not
+started. This is the growth that the whole run at 60ec7da showed from
+11:15 on. Sign-off's DRC of the top has therefore not been seen to start
+its deck on this machine, with 94 GB of swap given.
 
 
 Layout of commit c9d831b, run at commit 60ec7da

@@ -25,7 +25,9 @@ the bank's DRC, LVS, power and IR drop run again for the bank's report that
 the top's checks read. The top's DRC and LVS spend hours in the command's
 own step that copies the GDS's loose shapes into one cell, layer by layer,
 and take that step three times each; timed by hand, KLayout pays most of it
-in the kit's SRAM hierarchy below the four banks (`runs/signoff_top.rst`).
+in the kit's SRAM hierarchy below the four banks. DRC then grows past the
+machine's memory while it prepares its layout, and its deck has not been
+seen to start (`runs/signoff_top.rst`).
 Since commit c57d104 the top runs the kit's main DRC rules without the
 extra ones, as sign-off's release bars do on a block of over 10,000 cells;
 with them, an earlier whole run ran out of memory. The bank still runs
@@ -68,7 +70,7 @@ testbench, documents and records only.
 | Top power | pass | pass (3 of 3), 114.07 mW on the workload | the top's whole run at 60ec7da; power check run alone | c9d831b, 4828ea1 |
 | Top static IR drop | at most 2% | 0.169% (2.0 mV) | IR check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top LVS | pass | pass, 10 of 10: 143,671 instances, 56,089 nets and 904 ports compared, no open or short, the banks black boxes on their own pass | LVS check run alone (3 h 20 min), `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top DRC, levels | pass | no result yet: DRC run alone had not started the kit's deck 3 h 29 min in; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top DRC, levels | pass | no result: DRC run alone had not started the kit's deck 4 h 52 min in, its process at 43.6 GB with 63 GB of swap; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
 | Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444; mutants check run alone | 4166cd8, 4828ea1 |
 | Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
