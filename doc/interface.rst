@@ -68,25 +68,28 @@ Signal                 Dir    Width     Meaning
 =====================  =====  ========  ==========================================
 
 A word moves on a host stream in a cycle in which valid and ready are both
-high at the rising edge.
+high at the rising edge. Once ``host_out_valid`` is high, it stays high and
+``host_out_data`` and ``host_out_last`` stay unchanged until the word moves
+or reset asserts.
 
 Receive and transmit streams
 ----------------------------
 
 A frame arrives one byte per cycle from the first byte of the destination
-address to the last payload byte. Preamble and frame check sequence are
-handled by the MACs. ``rx_valid`` must stay high from the first byte of a
-frame through the byte with ``rx_last``, so a frame has no gaps. A new frame
-may start in the cycle after the previous frame's last byte. ``rx_error`` is
-read only together with ``rx_last``.
+address to the last payload byte, and it may be of any length. Preamble and
+frame check sequence are handled by the MACs. ``rx_valid`` must stay high
+from the first byte of a frame through the byte with ``rx_last``, so a frame
+has no gaps. A new frame may start in the cycle after the previous frame's
+last byte. ``rx_error`` is read only together with ``rx_last``.
 
 Every frame that is accepted leaves on the same port exactly ``DELAY`` (15)
 cycles later: the byte at the receive pins in cycle ``t`` is at the transmit
 pins in cycle ``t + 15``, with ``tx_valid`` and ``tx_last`` equal to the
-receive signals of cycle ``t``, and ``tx_error`` equal to ``rx_error`` on the
-byte with ``rx_last`` and 0 on every other byte. Only the data of spliced bytes
-and working counters differ, as stated below. The stream is never stopped,
-so every port carries line rate.
+receive signals of cycle ``t``, and ``tx_error`` equal to ``rx_error`` on
+the byte with ``rx_last`` and 0 on every other byte. ``tx_last``,
+``tx_error`` and ``tx_data`` carry meaning only while ``tx_valid`` is high.
+Only the data of spliced bytes and working counters differ, as stated below.
+The stream is never stopped, so every port carries line rate.
 
 In the cycle of the frame's last transmit byte, ``egress_valid`` is high and
 ``egress_mask`` holds the egress port mask of the frame. At all other times
@@ -138,8 +141,9 @@ Offset     Bytes   Field
 The next datagram follows if the more flag is set. The header length field
 is not checked. Datagrams with other commands are passed unchanged and
 issue no lookup. A datagram that the end of the frame cuts short is
-processed as far as it arrived; a word whose bytes did not all arrive is not
-written.
+processed as far as it arrived, and a word whose bytes did not all arrive is
+not written. Whether the reads of words whose bytes did not arrive are sent,
+and so their share of ``LATE`` and the latency counters, is free.
 
 Lookup and processing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,6 +206,11 @@ same word by the same datagram, and a read is never sent ahead of an older
 write of the same port to the same word. Requests of one port to one bank
 are served in the order sent.
 
+The request register of a word's write is loaded no earlier than the edge
+``t(k) + 6``, with ``k`` the datagram's last data byte in that word, or
+``t(k) + 10`` when the response to the datagram's lookup was captured after
+the edge ``t(d) + 4`` (``t`` and ``d`` as in "Deadlines").
+
 Deadlines
 ~~~~~~~~~
 
@@ -254,22 +263,29 @@ at which it is inactive. In ``test_mode`` the two registers are bypassed and
 
 While the internal reset is active:
 
-- ``rx_`` bytes are dropped and ``host_in_ready`` is low.
-- ``tx_valid``, ``egress_valid`` and ``host_out_valid`` are low, with one
-  exception: a transmit port that was inside a frame (its last transmitted
-  byte did not carry ``tx_last``) presents one closing byte in the cycle
-  after the first reset edge, with ``tx_valid``, ``tx_last`` and ``tx_error``
-  high, ``tx_data`` 0, and ``egress_valid`` high with the reset value of its
-  ``DEFAULT_MASK``.
+- ``rx_`` bytes are dropped, and ``host_in_ready`` and ``host_out_valid``
+  are low.
 - ``fbs_`` and ``fbn_`` keep passing data.
+
+At the transmit ports:
+
+- The transmit output registers follow the internal reset one edge later.
+  The byte loaded at the first reset edge is transmitted normally, and a
+  port whose byte then does not carry ``tx_last`` presents one closing byte
+  in the next cycle, with ``tx_valid``, ``tx_last`` and ``tx_error`` high,
+  ``tx_data`` 0, and ``egress_valid`` high with the reset value of its
+  ``DEFAULT_MASK``. After that ``tx_valid`` and ``egress_valid`` stay low
+  until the first frame accepted after reset leaves.
 
 After reset:
 
-- A receive frame whose first byte arrived during reset is dropped whole,
-  including its bytes after reset, and counted in ``DROPPED``. A frame whose
-  first byte arrives in the first cycle after reset is accepted. The port
-  tells the two apart by one register without reset per port, which holds
-  whether the previous cycle carried a byte without ``rx_last``.
+- A receive frame under way when reset ends, whether it began before or
+  during the reset, is dropped through its last byte and counted once in
+  ``DROPPED``. A frame that begins and ends during reset is dropped and not
+  counted. A frame whose first byte arrives in the first cycle after reset
+  is accepted. The port tells it from a frame under way by one register
+  without reset per port, which holds whether the previous cycle carried a
+  byte without ``rx_last``.
 - A host request packet that was cut by the reset (some words accepted, the
   last not) is discarded through its last word, which the block accepts. The
   mgmt unit tells this apart by one register without reset, which follows
@@ -339,6 +355,9 @@ Code    Status           Meaning
 0x5     BAD_ADDRESS      no register at the address, nothing done, no data words
 ======  ===============  ================================================
 
+The operation is checked first, then the length, then the address, and the
+first check that fails gives the status.
+
 Host table and image accesses go through the crossbar as requester 8 of
 their bank, at the lowest priority (see "Bank ordering").
 
@@ -354,7 +373,8 @@ Address            Name              Access  Reset                  Meaning
 0x0100 + c         counter           RO      0                      block counter ``c``, writing clears it
 =================  ================  ======  =====================  ==========================================
 
-Unused bits read as 0. The counters count the events of all eight ports
+Unused bits read as 0. A ``REG_WRITE`` to ``INFO`` is answered OK and
+changes nothing. The counters count the events of all eight ports
 together. They are 24 bits wide and stop at 0xFFFFFF, except ``LAT_MAX``,
 which is 5 bits wide.
 
@@ -369,7 +389,7 @@ c     Counter              Counts
 5     ``LENGTH``           hits not processed because of a length rule
 6     ``LATE``             late or cancelled accesses
 7     ``RX_ERROR_WRITE``   frames with ``rx_error`` that sent at least one write
-8     ``DROPPED``          frames dropped because they started during reset
+8     ``DROPPED``          frames under way when reset ended, dropped through their last byte
 9     ``LAT_4``            lookups and reads answered in 4 cycles or fewer
 10    ``LAT_5``            lookups and reads answered in 5 cycles
 11    ``LAT_6``            lookups and reads answered in 6 cycles
