@@ -227,6 +227,25 @@ handoff: $(BANK_VIEWS) $(TOP_VIEWS) $(foreach level,$(LEVELS),$($(level)_FINAL).
 	  cp $($(level)_FINAL).gds $(HANDOFF)/$(level).gds; cp $(BUILD)/$(level)/pins.rst $(HANDOFF)/$(level)_pins.rst; \
 	  cp constraints/$(level).sdc constraints/$(level).shift.sdc $(HANDOFF)/;)
 
+# each hand-off view read back: the level's own library and cell names, and the pins of its netlist
+.PHONY: handoff-check handoff-check-case
+handoff_run = status=0; for level in $(LEVELS); do \
+  HANDOFF_DIR=$(1) HANDOFF_LEVEL=$$level $(call PNR,$(1)/check_$$level.log) scripts/check_handoff.tcl \
+    > $(1)/check_$$level.txt 2>&1 || status=1; \
+  grep '^ok\|^FAIL\|^HANDOFF' $(1)/check_$$level.txt || { tail -5 $(1)/check_$$level.txt; status=1; }; done
+
+handoff-check: handoff
+	@$(call handoff_run,$(HANDOFF)); exit $$status
+
+# the top's slow view named as the bank's, as the views script once wrote it
+handoff-check-case: handoff
+	@rm -rf $(BUILD)/handoff_case; cp -r $(HANDOFF) $(BUILD)/handoff_case
+	@sed -i -e 's/^library (fdb_top_slow)/library (fdb_bank_slow)/' -e 's/^  cell ("fdb_top")/  cell ("fdb_bank")/' \
+	  $(BUILD)/handoff_case/fdb_top_slow.lib
+	@$(call handoff_run,$(BUILD)/handoff_case) > $(BUILD)/handoff_case/result.txt; \
+	  grep '^HANDOFF FAIL: fdb_top' $(BUILD)/handoff_case/result.txt && ! grep -q '^HANDOFF FAIL: fdb_bank' $(BUILD)/handoff_case/result.txt \
+	  || { cat $(BUILD)/handoff_case/result.txt; echo "the hand-off check passed the top's view named as the bank"; exit 1; }
+
 .PHONY: layout layout-fdb_bank layout-fdb_top views
 layout: layout-fdb_bank layout-fdb_top
 layout-fdb_bank: $(fdb_bank_FINAL).def $(fdb_bank_FINAL).gds

@@ -41,8 +41,12 @@ File                        Contents
 ``stations.rst``            locations of the frame-buffer stations
 ==========================  ================================================
 
-Each timing model is written in a session of its own from its corner's
-Liberty, with parasitics extracted from the routed layout and scaled to the
+Each timing model holds one library named after its level and corner
+(``fdb_top_slow``, ``fdb_bank_fast`` and so on) with one cell of the level's
+name (``fdb_top`` or ``fdb_bank``). ``make handoff-check`` reads every
+abstract and timing model back and compares its cell's pins with the ports
+of the level's netlist. Each timing model is written in a session of its
+own from its corner's Liberty, with parasitics extracted from the routed layout and scaled to the
 corner (capacitance 1.12 times at the slow corner and 0.88 times at the fast
 one). The constraints source the sign-off command's SDC helper
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which turns each port

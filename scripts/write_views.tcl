@@ -65,5 +65,6 @@ if {[info exists ::env(VIEW_LIB)]} {
     puts "views of an unrouted layout: wire parasitics are estimates"
     estimate_parasitics -placement
   }
-  write_timing_model -library_name fdb_bank_$corner -cell_name fdb_bank $::env(VIEW_LIB)
+  set level [[ord::get_db_block] getName]
+  write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEW_LIB)
 }
