@@ -198,7 +198,10 @@ module fdb_port_context
   // the word count from the first lane and L - 1 alone, ahead of the full sum
   assign start_two_words = length_less[10:3] != 8'd0 || {1'b0, length_less[2:0]} + {1'b0, entry_offset[2:0]} > 4'd7;
   assign start_three_words = length_less[10:4] != 7'd0 || {1'b0, length_less[3:0]} + {2'b0, entry_offset[2:0]} > 5'd15;
-  assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0 && !length_zero;
+  // a lookup can answer in the cycle in which a frame cut before the datagram's data ends it; such a
+  // datagram has nothing left to read or write, so it starts nothing
+  assign start_valid = match && hit && length_ok && !profinet[owner] && command[owner] != 2'd0 && !length_zero
+                       && !(end_valid && end_context == owner);
 
   assign mask_set = match && hit && first[owner];
   assign mask_value = entry[ENTRY_MASK_HIGH-5:ENTRY_MASK_LOW-5];

@@ -167,7 +167,9 @@ module fdb_port_readbuf
   logic        allocate_b;
   logic        generate_step;
 
-  assign generate_step = !reads_now && generate_left && !skip && slot_free[generate_word[1:0]];
+  // the end of a datagram frees its slots in the same cycle, so the generator places nothing for it then
+  assign generate_step = !reads_now && generate_left && !skip && slot_free[generate_word[1:0]]
+                         && !(end_valid && end_context == generate_context);
 
   always_comb begin
     allocate_a = 1'b0;
@@ -312,6 +314,16 @@ module fdb_port_readbuf
     end
 
     assign slot_data[b] = word_data;
+  end
+
+  // nothing is left open for a datagram that has ended
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   end_valid |=> !(generate_left && generate_context == $past(end_context)));
+
+  for (genvar b = 0; b < 4; b++) begin : g_ended
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) end_valid |=>
+                     owner[b] != $past(end_context)
+                     || !(state[b] == SLOT_PENDING || state[b] == SLOT_SENT || state[b] == SLOT_READY));
   end
 
   // the reads of a datagram are all placed, and its slots free, before the next datagram starts
