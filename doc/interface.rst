@@ -301,8 +301,8 @@ After reset:
 - Writes that were in flight in a bank when reset asserted are either
   applied whole or not at all.
 
-The banks take their reset from one register per bank, so they leave reset
-one cycle after the top. A request that a port or the host sends in the
+The banks take their reset from one register per bank, so they enter and
+leave reset one cycle after the top. A request that a port or the host sends in the
 first cycle after reset reaches its bank after the bank has left reset.
 
 Host packets

@@ -218,9 +218,12 @@ module fdb_bank_pipe
   // SRAM inputs: a write-back holds its SRAM, the arbiter's row drives the others.
   // The enable comes from the eligible heads ahead of the grant, so an SRAM may be read for
   // nothing in a cycle that grants another one; its capture register is not used then.
+  // The bank's reset changes only at clock edges, so it holds the SRAMs idle through the cycles in
+  // which the registers behind these pins are cleared, with no clear timed: a write-back loaded
+  // before the reset is written whole.
   for (genvar s = 0; s < 3; s++) begin : g_sram
-    assign sram_enable[s] = write_back_q[s] || request_sram[s];
-    assign sram_write[s] = write_back_q[s];
+    assign sram_enable[s] = rst_n && (write_back_q[s] || request_sram[s]);
+    assign sram_write[s] = rst_n && write_back_q[s];
     assign sram_address[s] = write_back_q[s] ? reply_row_q : sram_row[s];
   end
 

@@ -72,17 +72,10 @@ module fdb_port_output
     end
   end
 
-  // output registers, which close an open frame once while the port is in reset
-  logic running;
+  // output registers, which close an open frame once while the port is in reset. The port's reset
+  // changes only at clock edges and chooses the closing byte as timed data, because the registers
+  // that feed the other branch are cleared in the same cycle.
   logic closing;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-    end
-  end
 
   assign closing = tx_valid && !tx_last;
 
@@ -94,7 +87,7 @@ module fdb_port_output
       tx_error <= 1'b0;
       egress_valid <= 1'b0;
       egress_mask <= '0;
-    end else if (!running) begin
+    end else if (!rst_n) begin
       tx_valid <= closing;
       tx_data <= '0;
       tx_last <= closing;

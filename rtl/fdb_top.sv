@@ -113,14 +113,12 @@ module fdb_top
     .reset_late_n(reset_late_n)
   );
 
-  // one register per bank releases the bank a cycle after the top; in scan test the pin
-  // bypasses it, because a scanned register would reset the bank's chains during shift
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bank_reset_q <= '0;
-    end else begin
-      bank_reset_q <= '1;
-    end
+  // one register per bank takes the bank into and out of reset a cycle after the top. It has no
+  // reset of its own, so the bank's reset changes only at clock edges and the bank can gate its
+  // SRAMs with it as timed data. In scan test the pin bypasses it, because a scanned register
+  // would reset the bank's chains during shift.
+  always_ff @(posedge clk) begin
+    bank_reset_q <= {BANKS{reset_n}};
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank_reset
