@@ -28,10 +28,10 @@ check-views-%:
 	fi
 
 .PHONY: checks check-cases scan-check scan-check-case reset-x-check reset-x-check-case flat-timing flat-timing-case \
-  targets-check targets-check-case antenna-check antenna-check-case \
+  flat-timing-reset-case targets-check targets-check-case antenna-check antenna-check-case \
   route-metal-check route-metal-check-case
 checks: scan-check reset-x-check flat-timing targets-check antenna-check route-metal-check
-check-cases: scan-check-case reset-x-check-case flat-timing-case targets-check-case antenna-check-case route-metal-check-case
+check-cases: scan-check-case reset-x-check-case flat-timing-case flat-timing-reset-case targets-check-case antenna-check-case route-metal-check-case
 
 # scan shift through every chain of both levels
 # $(1) folder, $(2) case
@@ -75,7 +75,8 @@ reset-x-check-case:
 	  grep '^RESET X FAIL: [1-9]' $(CHECKS)/reset_x_netlist_case/result.txt \
 	  || { cat $(CHECKS)/reset_x_netlist_case/result.txt; echo "the netlist run passed the case"; exit 1; }
 
-# flat timing: four sessions, one a corner and mode; the bank's netlist and parasitics stand in each bank instance
+# flat timing: four sessions, one a corner and mode; the bank's netlist and parasitics stand in each bank instance;
+# the slow function session also proves that the resets hold the SRAM enables and choose the closing byte
 # $(1) folder, $(2) case
 flat_sessions = python3 scripts/flat_timing.py prepare --out $(1) \
     --bank-stage $(CHECK_STAGE_fdb_bank) --bank-final $(call check_final,fdb_bank) --bank-netlist $(CHECK_NETLIST_fdb_bank) \
@@ -104,6 +105,20 @@ flat-timing-case: check-views-fdb_bank check-views-fdb_top
 	  python3 scripts/flat_timing.py judge --out $(CHECKS)/flat_case > $(CHECKS)/flat_case/result.txt || true; \
 	  grep '^FLAT TIMING FAIL: setup -.*hold -' $(CHECKS)/flat_case/result.txt || { cat $(CHECKS)/flat_case/result.txt; \
 	  echo "flat timing passed a clock with 2 ns of uncertainty"; exit 1; }
+
+# four planted faults, each of which the reset pass must report: an ungated SRAM enable in u_bank1, a slow
+# reset wire to u_bank3, a transmit bit of u_port2 fed from a cleared register and a slow cell in u_port6
+FLAT_RESET_MISSES := 'u_bank1: 1 of 9 enables not held at 0' 'u_bank1: no ordinary path from [^;]* to 1 of 9 pins' \
+  'u_bank3: reset setup -' 'u_port2: D pins not constant under' 'u_port2: no ordinary path from [^;]* to 1 of 20 pins' \
+  'u_port6: reset setup -'
+flat-timing-reset-case: check-views-fdb_bank check-views-fdb_top
+	@$(call flat_sessions,$(CHECKS)/flat_reset_case,tests/cases/flat_timing_reset_gating.tcl); \
+	  result=$(CHECKS)/flat_reset_case/result.txt; \
+	  python3 scripts/flat_timing.py judge --out $(CHECKS)/flat_reset_case > $$result || true; \
+	  for miss in $(FLAT_RESET_MISSES); do \
+	    grep -q "^FLAT TIMING FAIL: .*$$miss" $$result || { cat $$result; echo "flat timing did not report: $$miss"; exit 1; }; \
+	  done; \
+	  grep -E '^(bank|port|u_bank[0-9]|u_port[0-9]) ' $$result
 
 # targets that sign-off does not measure
 WORKLOAD_LOG := $(CHECKS)/workload/sim.log

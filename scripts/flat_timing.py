@@ -8,10 +8,17 @@ import sys
 
 LEVELS = ('fdb_bank', 'fdb_top')
 BANKS = ('u_bank0', 'u_bank1', 'u_bank2', 'u_bank3')
+PORTS = tuple(f'u_port{port}' for port in range(8))
 SESSIONS = (('func', 'slow'), ('shift', 'slow'), ('func', 'fast'), ('shift', 'fast'))
 CORNER_NAMES = {'slow': 'slow_1p08V_125C', 'fast': 'fast_1p32V_m40C'}
 TREE_STAGES = re.compile(r'_(cts|clock_tree|route|finish)$')
 ROUTED_STAGES = re.compile(r'_(route|finish)$')
+
+# reset assertion groups and their sizes: the A_MEN, A_WEN and A_REN pins of three SRAMs a bank, and
+# a port's tx_valid, tx_data, tx_last, tx_error, egress_valid and egress_mask registers
+RESET_SESSION = ('func', 'slow')
+RESET_BANK = (3, 9)
+RESET_PORT = (20, 20)
 
 
 class FlatError(Exception):
@@ -55,7 +62,8 @@ def prepare(arguments):
     json.dump({'levels': levels, 'tree': tree, 'signoff': {'fdb_bank': arguments.bank_signoff, 'fdb_top': arguments.top_signoff}},
               open(os.path.join(arguments.out, 'inputs.json'), 'w'), indent=1)
     for mode, corner in SESSIONS:
-        for path in (session_file(arguments.out, mode, corner), session_file(arguments.out, mode, corner) + '.bank.sdc'):
+        base = session_file(arguments.out, mode, corner)
+        for path in (base, base + '.bank.sdc', base + '.reset.rpt'):
             if os.path.exists(path):
                 os.remove(path)
 
@@ -72,7 +80,9 @@ def read_session(folder, mode, corner):
     if not os.path.exists(path):
         raise FlatError(f'the {corner} {mode} session wrote no results ({path})')
     session = {'paths': {'setup': [], 'hold': []}, 'registers': {}, 'levels': {}, 'port_registers': {},
-               'inputs': {}, 'outputs': {}, 'notes': []}
+               'inputs': {}, 'outputs': {}, 'notes': [],
+               'reset': {'start': None, 'groups': {}, 'registers': {}, 'paths': {}, 'held': {},
+                         'closing': {}, 'sources': {}}}
     ended = False
     for line in open(path):
         words = line.rstrip('\n').split('\t')
@@ -97,6 +107,8 @@ def read_session(folder, mode, corner):
         elif kind == 'port_register':
             key = words[1] if len(words) < 4 else f'{words[1]}/{words[3]}'
             session['port_registers'].setdefault(key, set()).add(words[2])
+        elif kind.startswith('reset_'):
+            read_reset(session['reset'], kind, words, path, line)
         elif kind in ('pin_input', 'pin_output'):
             table = session['inputs'] if kind == 'pin_input' else session['outputs']
             table[(words[1], words[2])] = (number(words[3]), number(words[4]))
@@ -109,6 +121,35 @@ def read_session(folder, mode, corner):
         raise FlatError(f'the {corner} {mode} session wrote no bank constraints ({sdc})')
     session['budgets'] = read_budgets(sdc)
     return session
+
+
+def read_reset(reset, kind, words, path, line):
+    try:
+        if kind == 'reset_start':
+            reset['start'], reset['start_pin'] = words[1], words[2]
+        elif kind == 'reset_group':
+            reset['groups'][words[2]] = (words[1], int(words[3]), int(words[4]))
+        elif kind == 'reset_register':
+            reset['registers'][words[1]] = words[2]
+        elif kind == 'reset_path':
+            slack = number(words[3])
+            if slack is None and words[3] != 'none':
+                raise ValueError
+            reset['paths'].setdefault(words[1], []).append((words[2], slack))
+        elif kind == 'reset_held':
+            reset['held'].setdefault(words[1], []).append((words[2], words[3], words[4]))
+        elif kind == 'reset_closing':
+            if len(words) != 9:
+                raise ValueError
+            reset['closing'][words[1]] = tuple(int(word) for word in words[2:])
+        elif kind == 'reset_source':
+            if words[3] not in ('inside', 'outside'):
+                raise ValueError
+            reset['sources'].setdefault(words[1], []).append((words[2], words[3]))
+        else:
+            raise ValueError
+    except (IndexError, ValueError):
+        raise FlatError(f'{path}: unparsed line: {line.strip()}') from None
 
 
 # port delays and uncertainty from the bank's constraints as written back by the timer
@@ -215,12 +256,114 @@ def judge(arguments):
             if slack < 0:
                 negative.append(f'{side} {slack:+.3f} ns in {mode} at {corner}')
     print()
-    failures = negative + problems
+    reset_lines, reset_failures = judge_reset(arguments.out, sessions[RESET_SESSION])
+    for line in reset_lines:
+        print(line)
+    print()
+    failures = negative + reset_failures + problems
     if failures:
         print('FLAT TIMING FAIL: ' + '; '.join(failures))
         return 1
     print('FLAT TIMING PASS: no negative slack across both levels')
     return 0
+
+
+# the resets held at 0 by case analysis, and their ordinary setup paths to the same pins
+def judge_reset(folder, session):
+    reset = session['reset']
+    mode, corner = RESET_SESSION
+    if reset['start'] is None:
+        return [], [f'the {corner} {mode} session has no reset assertion results']
+    lines = [f'reset assertion in {mode} at {corner}: case analysis 0 on each bank\'s rst_n and on {reset["start_pin"]}, '
+             f'paths in {session_file(folder, mode, corner)}.reset.rpt']
+    failures = []
+    groups = {'bank': [], 'port': []}
+    for group, (kind, cells, pins) in reset['groups'].items():
+        if kind not in groups:
+            failures.append(f'unexpected reset assertion group {group}')
+            continue
+        groups[kind].append(group)
+    for kind, names in (('bank', BANKS), ('port', PORTS)):
+        unexpected = sorted(set(groups[kind]) - set(names))
+        if unexpected:
+            failures.append(f'unexpected reset assertion groups: {", ".join(unexpected)}')
+
+    lines.append(f'{"bank":8} {"macros":>6} {"enables":>7} {"held 0":>6} {"timed":>5} {"slack":>8}  worst endpoint')
+    for bank in BANKS:
+        if bank not in reset['groups']:
+            failures.append(f'no reset assertion result for {bank}')
+            continue
+        _, macros, pins = reset['groups'][bank]
+        if (macros, pins) != RESET_BANK:
+            failures.append(f'{bank} has {macros} SRAMs and {pins} enables, not {RESET_BANK[0]} and {RESET_BANK[1]}')
+        held = reset['held'].get(bank, [])
+        loose = [f'{pin} {value}' for pin, _, value in held if value != '0']
+        fixed = [f'{pin} {value}' for pin, value, _ in held if value in ('0', '1')]
+        if len(held) != pins:
+            failures.append(f'{bank}: {len(held)} of {pins} enables evaluated with rst_n at 0')
+        if loose:
+            failures.append(f'{bank}: {len(loose)} of {pins} enables not held at 0 by rst_n ({shortened(loose)})')
+        if fixed:
+            failures.append(f'{bank}: {len(fixed)} enables constant without the case analysis ({shortened(fixed)})')
+        register = reset['registers'].get(bank, 'none')
+        if register == 'none':
+            failures.append(f'{bank}: no bank_reset_q register found')
+        timed, row = reset_timing(bank, register, pins, reset['paths'].get(bank, []), failures)
+        lines.append(f'{bank:8} {macros:6} {pins:7} {len(held) - len(loose):6} {timed:5} {row}')
+
+    lines.append(f'{"port":8} {"registers":>9} {"D pins":>6} {"paths":>5} {"sources":>7} {"outside":>7} '
+                 f'{"own":>3} {"constant":>8} {"timed":>5} {"slack":>8}  worst endpoint')
+    for port in PORTS:
+        if port not in reset['groups']:
+            failures.append(f'no reset assertion result for {port}')
+            continue
+        _, registers, pins = reset['groups'][port]
+        if (registers, pins) != RESET_PORT:
+            failures.append(f'{port} has {registers} transmit output registers and {pins} D pins, '
+                            f'not {RESET_PORT[0]} and {RESET_PORT[1]}')
+        if port not in reset['closing']:
+            failures.append(f'{port}: no startpoints evaluated with the reset at 0')
+            continue
+        endpoints, paths, limited, outside_free, own, assignments, constant = reset['closing'][port]
+        sources = reset['sources'].get(port, [])
+        outside = [name for name, place in sources if place == 'outside']
+        if endpoints != pins:
+            failures.append(f'{port}: {endpoints} of {pins} D pins evaluated with the reset at 0')
+        if not assignments:
+            failures.append(f'{port}: {own} outputs of its own registers in the fan-in are too many to enumerate, '
+                            f'so the D pins with the reset at 0 were not decided')
+        elif constant != assignments:
+            failures.append(f'{port}: D pins not constant under {assignments - constant} of {assignments} assignments '
+                            f'of its own registers with the reset at 0 (startpoints outside: {shortened(outside) or "none"})')
+        if not paths:
+            failures.append(f'{port}: no path to the D pins with the reset at 0')
+        if limited:
+            failures.append(f'{port}: the paths with the reset at 0 reached the search limit at an endpoint')
+        if not outside_free:
+            failures.append(f'{port}: no startpoint outside the transmit output registers even without the case analysis')
+        timed, row = reset_timing(port, reset['start'], pins, reset['paths'].get(port, []), failures)
+        lines.append(f'{port:8} {registers:9} {endpoints:6} {paths:5} {len(sources):7} {len(outside):7} '
+                     f'{own:3} {f"{constant}/{assignments}":>8} {timed:5} {row}')
+    return lines, failures
+
+
+def shortened(names):
+    return ', '.join(names[:3] + (['...'] if len(names) > 3 else []))
+
+
+# ordinary setup slack from the group's reset register to each of its pins
+def reset_timing(group, register, pins, paths, failures):
+    found = [(slack, pin) for pin, slack in paths if slack is not None]
+    if len(paths) != pins:
+        failures.append(f'{group}: {len(paths)} of {pins} pins timed from {register}')
+    if len(found) != len(paths):
+        failures.append(f'{group}: no ordinary path from {register} to {len(paths) - len(found)} of {pins} pins')
+    if not found:
+        return 0, f'{"none":>8}  -'
+    slack, pin = min(found)
+    if slack < 0:
+        failures.append(f'{group}: reset setup {slack:+.3f} ns at {pin}')
+    return len(found), f'{slack:+8.3f}  {pin}'
 
 
 def main():

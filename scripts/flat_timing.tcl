@@ -149,5 +149,206 @@ foreach bank $banks {
   }
 }
 
+# Reset assertion. The bank's reset and the ports' reset change only at clock
+# edges, and as timed data they hold the SRAM enables low and choose the
+# closing byte while the registers behind those pins are cleared. Their
+# ordinary paths to these pins are timed, then each reset is held at 0 by
+# case analysis to show that it alone decides the pins. The pass comes last
+# and removes its case analysis, so no figure above depends on it.
+if {$mode eq "func" && $corner eq "slow"} {
+  set synchronizer [get_pins -of_objects [get_nets u_reset_sync.sync_second_q] -filter "direction == output"]
+  if {[llength $synchronizer] != 1} {
+    error "u_reset_sync.sync_second_q has [llength $synchronizer] drivers"
+  }
+  set reset_start [get_cells -of_objects $synchronizer]
+  result reset_start [get_full_name $reset_start] [get_full_name $synchronizer]
+
+  # groups: the enables of each bank's SRAMs, the transmit output registers of each port
+  set sram_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  set enables {}
+  foreach bank $banks {
+    set macros [get_cells -filter "ref_name == $sram_macro" $bank/*]
+    set pins {}
+    foreach macro $macros {
+      foreach name {A_MEN A_WEN A_REN} {
+        lappend pins {*}[get_pins -of_objects $macro -filter "lib_pin_name == $name"]
+      }
+    }
+    result reset_group bank $bank [llength $macros] [llength $pins]
+    dict set enables $bank $pins
+  }
+  set transmit {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^(u_port[0-9]+)\.u_output\.(tx_|egress_)} [get_full_name $cell] -> port]} {
+      dict lappend transmit $port $cell
+    }
+  }
+  set ports [lsort -dictionary [dict keys $transmit]]
+  foreach port $ports {
+    set cells [dict get $transmit $port]
+    result reset_group port $port [llength $cells] [llength [get_pins -of_objects $cells -filter "lib_pin_name == D"]]
+  }
+
+  set bank_registers {}
+  foreach cell [get_cells bank_reset_q*] {
+    if {[regexp {^bank_reset_q\[([0-9]+)\]} [get_full_name $cell] -> index]} {
+      dict set bank_registers u_bank$index $cell
+    }
+  }
+
+  # ordinary setup from each reset register, the worst path to every pin
+  set report $::env(FLAT_RESULTS).reset.rpt
+  close [open $report w]
+  proc reset_paths {group from pins} {
+    set worst {}
+    if {[llength $pins]} {
+      foreach path [find_timing_paths -from $from -to $pins -path_delay max \
+          -group_path_count [expr {4 * [llength $pins]}] -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin $slack
+        }
+      }
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      result reset_path $group $name [expr {[dict exists $worst $name] ? [dict get $worst $name] : "none"}]
+    }
+    if {[dict size $worst]} {
+      set file [open $::report a]
+      puts $file $group
+      close $file
+      report_checks -from $from -to $pins -path_delay max -format full -fields {fanout} -digits 3 >> $::report
+    }
+  }
+  foreach bank $banks {
+    if {![dict exists $bank_registers $bank]} {
+      result reset_register $bank none
+      continue
+    }
+    set register [dict get $bank_registers $bank]
+    result reset_register $bank [get_full_name $register]
+    reset_paths $bank $register [dict get $enables $bank]
+  }
+  foreach port $ports {
+    reset_paths $port $reset_start [get_pins -of_objects [dict get $transmit $port] -filter "lib_pin_name == D"]
+  }
+
+  # each bank's rst_n held at 0
+  foreach bank $banks {
+    set values {}
+    foreach pin [dict get $enables $bank] {
+      lappend values [sta::pin_sim_logic_value $pin]
+    }
+    set_case_analysis 0 [get_pins $bank/rst_n]
+    foreach pin [dict get $enables $bank] value $values {
+      result reset_held $bank [get_full_name $pin] $value [sta::pin_sim_logic_value $pin]
+    }
+    unset_case_analysis [get_pins $bank/rst_n]
+  }
+
+  # Startpoints come from the paths and from the fan-in, which stops at
+  # constant pins and also finds startpoints without a clock. A fan-in that
+  # ends at a D pin itself has found that pin constant.
+  proc startpoint_name {object} {
+    set cell [get_cells -quiet -of_objects $object]
+    if {[llength $cell]} {
+      return [get_full_name $cell]
+    }
+    return [get_full_name $object]
+  }
+  proc fanin_sources {pins} {
+    set ends [lmap pin $pins {get_full_name $pin}]
+    set sources {}
+    foreach start [get_fanin -to $pins -startpoints_only] {
+      if {[get_full_name $start] ni $ends} {
+        dict set sources [startpoint_name $start] 1
+      }
+    }
+    return [dict keys $sources]
+  }
+  set unheld {}
+  foreach port $ports {
+    set cells [dict get $transmit $port]
+    set inside [lmap cell $cells {get_full_name $cell}]
+    set outside 0
+    foreach name [fanin_sources [get_pins -of_objects $cells -filter "lib_pin_name == D"]] {
+      if {$name ni $inside} {
+        incr outside
+      }
+    }
+    dict set unheld $port $outside
+  }
+
+  # the ports' reset held at 0 at the synchronizer
+  set_case_analysis 0 $synchronizer
+  set path_limit 50
+  set own_limit 8
+  foreach port $ports {
+    set cells [dict get $transmit $port]
+    set inside [lmap cell $cells {get_full_name $cell}]
+    set pins [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+    set sources [fanin_sources $pins]
+    set paths [find_timing_paths -to $pins -path_delay max -unconstrained \
+      -group_path_count [expr {$path_limit * [llength $pins]}] -endpoint_path_count $path_limit]
+    set counts {}
+    foreach path $paths {
+      dict incr counts [get_full_name [get_property $path endpoint]]
+      set name [startpoint_name [get_property $path startpoint]]
+      if {$name ni $sources} {
+        lappend sources $name
+      }
+    }
+    set limited 0
+    foreach count [dict values $counts] {
+      if {$count >= $path_limit} {
+        set limited 1
+      }
+    }
+
+    # Reconvergent gates can leave a startpoint on a path to a D pin whose value
+    # it can't change, which constant propagation alone does not see. So each
+    # assignment of the port's own registers in the fan-in is set in turn, with
+    # every other startpoint left unknown, and every D pin must then be constant.
+    set outputs {}
+    foreach cell $cells {
+      if {[get_full_name $cell] in $sources} {
+        lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+    set assignments 0
+    set constant 0
+    if {[llength $outputs] <= $own_limit} {
+      set assignments [expr {1 << [llength $outputs]}]
+      for {set value 0} {$value < $assignments} {incr value} {
+        set bit 0
+        foreach output $outputs {
+          set_case_analysis [expr {($value >> $bit) & 1}] $output
+          incr bit
+        }
+        set unknown 0
+        foreach pin $pins {
+          if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+            incr unknown
+          }
+        }
+        if {!$unknown} {
+          incr constant
+        }
+      }
+      if {[llength $outputs]} {
+        unset_case_analysis $outputs
+      }
+    }
+    result reset_closing $port [llength $pins] [llength $paths] $limited [dict get $unheld $port] \
+      [llength $outputs] $assignments $constant
+    foreach name $sources {
+      result reset_source $port $name [expr {$name in $inside ? "inside" : "outside"}]
+    }
+  }
+  unset_case_analysis $synchronizer
+}
+
 result end
 close $results
