@@ -45,7 +45,8 @@
       "+test=host",
       "+test=errors",
       "+test=conflict",
-      "+test=stagger"
+      "+test=stagger",
+      "+test=cuts"
     ]
   },
   "spec": "doc/interface.rst",

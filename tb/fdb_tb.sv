@@ -1067,6 +1067,146 @@ module fdb_tb;
     return words.size();
   endfunction
 
+  // shared image plan: the segments of all ports lie end to end in one area, so that the words at
+  // their borders hold lanes of two or more ports. Every lane has one writer (its port, or the host
+  // in lanes that no segment covers), so each read byte has one value whatever the arrival order.
+  localparam int SHARED_BASE = 256;
+  localparam int HOST_WORDS = 16;
+
+  logic [7:0] port_lanes [IMAGE_WORDS];
+  logic [7:0] word_ports [IMAGE_WORDS];
+  int shared_last;
+  int host_target [$];
+  logic [7:0] host_target_lanes [$];
+
+  task automatic plan_shared_image();
+    int order [$];
+    int offset;
+    int last_byte;
+    int by_ports [4];
+
+    for (int w = 0; w < IMAGE_WORDS; w++) begin
+      port_lanes[w] = '0;
+      word_ports[w] = '0;
+    end
+
+    // segments of all ports in random order
+    for (int i = 0; i < PORTS * SEGMENTS; i++) order.push_back(i);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+
+    // segments end to end, gaps left to the host
+    offset = SHARED_BASE * 8 + random_range(0, 7);
+    foreach (order[i]) begin
+      int p;
+      int s;
+      p = order[i] / SEGMENTS;
+      s = order[i] % SEGMENTS;
+      segment_address[p][s] = new_address();
+      segment_length[p][s] = s < 2 ? random_range(1, 8) : random_range(8, 40);
+      segment_offset[p][s] = offset;
+      void'(install(segment_address[p][s], 1'b1, random_mask(p), offset, segment_length[p][s], random_range(1, 3)));
+      for (int b = offset; b < offset + segment_length[p][s]; b++) begin
+        port_lanes[b / 8][b % 8] = 1'b1;
+        word_ports[b / 8][p] = 1'b1;
+      end
+      last_byte = offset + segment_length[p][s] - 1;
+      offset = last_byte + 1 + (random_chance(50) ? 0 : random_range(1, 3));
+    end
+    shared_last = last_byte / 8;
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        profinet_id[p][k] = new_frame_id();
+        void'(install(profinet_id[p][k], 1'b0, random_mask(p), 0, 0, 0));
+      end
+      profinet_miss[p] = new_frame_id();
+      void'(install_empty(key_hash(profinet_miss[p], 1'b0)));
+    end
+    for (int w = SHARED_BASE; w <= shared_last + HOST_WORDS; w++) void'(image_post(w, random64()));
+
+    // host targets: free lanes of the shared words, then words of the host alone
+    host_target.delete();
+    host_target_lanes.delete();
+    for (int b = 0; b < 4; b++) by_ports[b] = 0;
+    for (int w = SHARED_BASE; w <= shared_last; w++) begin
+      by_ports[$countones(word_ports[w]) < 3 ? $countones(word_ports[w]) : 3]++;
+      if (port_lanes[w] != 8'hFF) begin
+        host_target.push_back(w);
+        host_target_lanes.push_back(~port_lanes[w]);
+      end
+    end
+    for (int w = shared_last + 1; w <= shared_last + HOST_WORDS; w++) begin
+      host_target.push_back(w);
+      host_target_lanes.push_back(8'hFF);
+    end
+    $display("image plan: ports in words 0x%03x to 0x%03x, %0d words of one port, %0d of two, %0d of three or more, %0d with host lanes, %0d host words after them",
+             SHARED_BASE, shared_last, by_ports[1], by_ports[2], by_ports[3], host_target.size() - HOST_WORDS, HOST_WORDS);
+    if (by_ports[0] != 0) fail(-1, $sformatf("bench plan: %0d word(s) of the shared area without a segment", by_ports[0]));
+  endtask
+
+  // host image writes, kept queued for as long as host_writing is set
+  bit host_writing;
+  HostOp host_writes [$];
+
+  task automatic host_image_writes();
+    host_writes.delete();
+    while (host_writing) begin
+      if (host_queue.size() < 2) begin
+        int i;
+        logic [7:0] lanes;
+        i = random_range(0, host_target.size() - 1);
+        lanes = host_target_lanes[i] & 8'(random32());
+        if (lanes == 0) lanes = host_target_lanes[i];
+        host_writes.push_back(image_post(host_target[i], random64(), lanes));
+      end
+      if (cycle - host_progress > 1000 && !host_stuck) begin
+        fail(-1, "host image writes: the host streams stopped for 1000 cycles");
+        host_stuck = 1'b1;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // words that the frames read or wrote from more than one port
+  function automatic void report_sharing(int first_serial);
+    logic [7:0] readers [IMAGE_WORDS];
+    logic [7:0] writers [IMAGE_WORDS];
+    int read_shared;
+    int write_shared;
+    int read_and_written;
+    for (int w = 0; w < IMAGE_WORDS; w++) begin
+      readers[w] = '0;
+      writers[w] = '0;
+    end
+    foreach (sent_frames[i]) begin
+      if (sent_frames[i].serial < first_serial || sent_frames[i].outcomes.size() == 0) continue;
+      foreach (sent_frames[i].outcomes[0].datagrams[k]) begin
+        Datagram datagram;
+        datagram = sent_frames[i].outcomes[0].datagrams[k];
+        foreach (datagram.read_word[r]) readers[datagram.read_word[r]][sent_frames[i].port] = 1'b1;
+        foreach (datagram.write_word[r]) writers[datagram.write_word[r]][sent_frames[i].port] = 1'b1;
+      end
+    end
+    read_shared = 0;
+    write_shared = 0;
+    read_and_written = 0;
+    for (int w = 0; w < IMAGE_WORDS; w++) begin
+      if ($countones(readers[w]) > 1) read_shared++;
+      if ($countones(writers[w]) > 1) write_shared++;
+      if (writers[w] != 0 && readers[w] != 0 && !(writers[w] == readers[w] && $countones(readers[w]) == 1))
+        read_and_written++;
+    end
+    $display("image words read by two or more ports %0d, written by two or more %0d, written by one port and read by another %0d",
+             read_shared, write_shared, read_and_written);
+  endfunction
+
   // frame generators
   Builder builder = new();
 
@@ -1230,18 +1370,53 @@ module fdb_tb;
     int duration;
     int latency_max;
     int at_line_rate;
+    int first_serial;
+    int start_cycle;
+    int end_cycle;
+    int in_window;
+    int in_shared;
+    int reply_max;
     watchdog_cycles = 40000;
     if (!$value$plusargs("duration=%d", duration)) duration = 6000;
-    plan_workload();
+    plan_shared_image();
     check_banks_used();
     host_drain();
     for (int p = 0; p < PORTS; p++) set_default_mask(p, random_mask(p));
     set_enable(1'b1);
     $display("FIGURE workload_start_ns %0d", int'($realtime));
+    start_cycle = cycle;
+    first_serial = serial;
     for (int p = 0; p < PORTS; p++) queue_traffic(p, duration, random_range(0, 200));
+    host_writing = 1'b1;
+    fork
+      host_image_writes();
+    join_none
     wait_ports_idle();
+    host_writing = 1'b0;
+    end_cycle = cycle;
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    void'(area_words(words));
+    host_drain();
+
+    // host writes that the block took during the traffic
+    in_window = 0;
+    in_shared = 0;
+    reply_max = 0;
+    foreach (host_writes[i]) begin
+      HostOp op;
+      op = host_writes[i];
+      if (!op.done) continue;
+      if (op.reply_cycle - op.last_cycle > reply_max) reply_max = op.reply_cycle - op.last_cycle;
+      if (op.last_cycle < start_cycle || op.last_cycle > end_cycle) continue;
+      in_window++;
+      if (port_lanes[op.words[0][11:0]] != 0) in_shared++;
+    end
+    $display("host image writes during the traffic %0d, %0d of them in words of the ports, longest reply %0d cycles after the last request word",
+             in_window, in_shared, reply_max);
+    if (in_window == 0 || in_shared == 0)
+      fail(-1, $sformatf("host image writes during the traffic %0d, in words of the ports %0d", in_window, in_shared));
+    report_sharing(first_serial);
+
+    for (int w = SHARED_BASE; w <= shared_last + HOST_WORDS; w++) words.push_back(w);
     check_image(words);
     check_counters();
     latency_max = lat_max_seen;
@@ -1249,6 +1424,7 @@ module fdb_tb;
     for (int p = 0; p < PORTS; p++) if (port_errors[p] == 0) at_line_rate++;
     if (late_seen != 0) at_line_rate = 0;
     print_latency();
+    $display("LATE %0d", late_seen);
     $display("FIGURE access_latency_max %0d", latency_max);
     $display("FIGURE ports_at_line_rate %0d", at_line_rate);
   endtask
@@ -3111,13 +3287,12 @@ module fdb_tb;
       model.default_mask[p] = mask;
     end
 
-    // INFO is read-only; the status of a write to it is not stated, so only its value is checked
+    // a write to INFO is answered OK and changes nothing
     begin
       HostOp op;
       op = host_post({header(HOST_REG_WRITE, 16'h0001), 32'h0000_0000}, "INFO write", no_words, 1'b0);
       host_wait(op);
-      if (op.reply.size() != 1 || !(is_any(op.reply[0], {status(HOST_REG_WRITE, STATUS_OK, 16'h0001),
-                                                        status(HOST_REG_WRITE, STATUS_BAD_ADDRESS, 16'h0001)})))
+      if (op.reply.size() != 1 || op.reply[0] != status(HOST_REG_WRITE, STATUS_OK, 16'h0001))
         fail(-1, $sformatf("INFO write: reply %08x of %0d word(s)", op.reply.size() > 0 ? op.reply[0] : 0, op.reply.size()));
       check_register(16'h0001, INFO_VALUE, "INFO after a write");
     end
@@ -3694,6 +3869,7 @@ module fdb_tb;
 
   `include "fdb_tb_bank_cases.svh"
   `include "fdb_tb_port_cases.svh"
+  `include "fdb_tb_cut_cases.svh"
   initial begin
     initialize_bench();
     void'($value$plusargs("test=%s", test_name));
@@ -3713,6 +3889,7 @@ module fdb_tb;
       "errors": run_errors();
       "conflict": run_conflict();
       "stagger": run_stagger();
+      "cuts": run_cuts();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
