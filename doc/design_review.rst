@@ -153,12 +153,21 @@ failing case first. The models and the port's own unit test found these.
        fast as it can, two writes granted on consecutive edges hold one
        image SRAM for two write-back edges, and a read behind them is
        answered in 8 cycles (one read in 375,000 in the arbiter's cycle
-       model). With the host idle every lookup and read stays within 7.
+       model, which reaches 7 only with the host idle). The RTL shows the
+       same tail: the workload run, with host image writes during the
+       traffic and image words shared between ports, answers a lookup or
+       read in 8 cycles on seeds 12 and 14 of 1 to 24. A probe of the same
+       run with the host writes left out, which is not kept as a run, gave
+       8 cycles on the same two seeds, so words shared between ports give
+       the tail too.
      - minor
-     - Open. A posted write-back (a two-entry buffer per image SRAM that
-       writes back at a free edge, with forwarding from it) removed the
-       tail in the cycle model, as an estimate. Not built.
-     - arbiter cycle model (``model/README.rst``)
+     - Open, and the 7-cycle target is not met on this workload
+       (``signoff/pending``, row ``workload_latency``). A posted write-back
+       (a two-entry buffer per image SRAM that writes back at a free edge,
+       with forwarding from it) removed the tail in the cycle model, as an
+       estimate. Not built.
+     - arbiter cycle model (``model/README.rst``), ``test=workload`` at 24
+       seeds (``make targets-check``)
    * - A3
      - Reads go before writes, so a stream of reads from four ports held a
        write for 13 edges in the cycle model, and writes took up to 16

@@ -121,11 +121,13 @@ flat-timing-reset-case: check-views-fdb_bank check-views-fdb_top
 	  grep -E '^(bank|port|u_bank[0-9]|u_port[0-9]) ' $$result
 
 # targets that sign-off does not measure
-WORKLOAD_LOG := $(CHECKS)/workload/sim.log
+# the sustained workload at 24 seeds, since its latency tail shows on few of them
+WORKLOAD_SEEDS := $(shell seq 1 24)
+WORKLOAD_LOGS := $(foreach seed,$(WORKLOAD_SEEDS),$(CHECKS)/workload/seed_$(seed).log)
 
-$(WORKLOAD_LOG): $(call hashes,$(TOP_RTL) $(TB))
+$(CHECKS)/workload/seed_%.log: $(call hashes,$(TOP_RTL) $(TB))
 	@mkdir -p $(@D)
-	$(call SIM,$(SIM_MODELS) $(TOP_RTL) $(TB),fdb_tb,+test=workload) > $@.part 2>&1 || true
+	$(call SIM,$(SIM_MODELS) $(TOP_RTL) $(TB),fdb_tb,+test=workload +seed=$*) > $@.part 2>&1 || true
 	mv $@.part $@
 
 floorplan-def-%:
@@ -136,17 +138,17 @@ floorplan-def-%:
 	fi
 
 # $(1) folder, $(2) case
-targets_run = python3 scripts/targets.py --out $(1) $(if $(2),--case $(2)) --workload $(WORKLOAD_LOG) \
+targets_run = python3 scripts/targets.py --out $(1) $(if $(2),--case $(2)) --workload $(WORKLOAD_LOGS) \
   --top-netlist $(CHECK_NETLIST_fdb_top) --bank-netlist $(CHECK_NETLIST_fdb_bank) \
   --bank-floorplan $(CHECKS)/views/fdb_bank/2_floorplan.def --top-floorplan $(CHECKS)/views/fdb_top/2_floorplan.def \
   --bank-lef $(BANK_LEF) --lef $(CELL_LEF) $(SRAM_LEF) --tech-lef $(TECH_LEF) --flat $(CHECKS)/flat > $(1)/result.txt
 
-targets-check: flat-sessions $(WORKLOAD_LOG) floorplan-def-fdb_bank floorplan-def-fdb_top
+targets-check: flat-sessions $(WORKLOAD_LOGS) floorplan-def-fdb_bank floorplan-def-fdb_top
 	@mkdir -p $(CHECKS)/targets
 	@status=0; $(call targets_run,$(CHECKS)/targets,) || status=$$?; cat $(CHECKS)/targets/result.txt; exit $$status
 
-# a third register in one bit of the southbound bus, and a workload that reports 8 cycles
-targets-check-case: flat-sessions $(WORKLOAD_LOG) floorplan-def-fdb_bank floorplan-def-fdb_top
+# a third register in one bit of the southbound bus, and a first workload seed that reports 8 cycles
+targets-check-case: flat-sessions $(WORKLOAD_LOGS) floorplan-def-fdb_bank floorplan-def-fdb_top
 	@mkdir -p $(CHECKS)/targets_case
 	@$(call targets_run,$(CHECKS)/targets_case,tests/cases/targets_misses.txt) || true; \
 	  grep -q '^fbs_in to fbs_out.* FAIL' $(CHECKS)/targets_case/result.txt \

@@ -40,11 +40,11 @@ class Table:
         return sum(row[3] == 'FAIL' for row in self.rows)
 
 
-# workload
-def workload(table, path):
+# workload, one log a seed; the target holds for the worst seed
+def workload_figures(table, path):
     if not os.path.exists(path):
         table.fail('workload run', f'no log {path}')
-        return
+        return None
     figures = {}
     verdict = None
     for line in open(path, errors='replace'):
@@ -55,17 +55,53 @@ def workload(table, path):
             verdict = words[1]
     if verdict != 'PASS':
         table.fail('workload run', f'the bench ended with {verdict or "no verdict"} ({path})')
-    for name, limit, passed in (('access_latency_max', f'<= {LATENCY_MAX} cycles', lambda value: value <= LATENCY_MAX),
-                                ('ports_at_line_rate', f'== {PORTS}', lambda value: value == PORTS)):
+    values = {}
+    for name in ('access_latency_max', 'ports_at_line_rate'):
         if name not in figures:
             table.fail(name, f'no FIGURE line in {path}')
             continue
         try:
-            value = int(figures[name])
+            values[name] = int(figures[name])
         except ValueError:
-            table.fail(name, f'unparsed figure {figures[name]!r}')
+            table.fail(name, f'unparsed figure {figures[name]!r} in {path}')
+    return values
+
+
+def workload(table, paths):
+    latencies = {}
+    ports = {}
+    for path in paths:
+        values = workload_figures(table, path)
+        if values is None:
             continue
-        table.add(name, str(value), limit, passed(value))
+        if 'access_latency_max' in values:
+            latencies[path] = values['access_latency_max']
+        if 'ports_at_line_rate' in values:
+            ports[path] = values['ports_at_line_rate']
+    if latencies:
+        worst = max(latencies.values())
+        over = [os.path.basename(path) for path, value in latencies.items() if value > LATENCY_MAX]
+        note = f'{len(latencies)} seeds' + (f'; over the bound: {" ".join(over)}' if over else '')
+        table.add('access_latency_max', str(worst), f'<= {LATENCY_MAX} cycles', worst <= LATENCY_MAX, note)
+    if ports:
+        fewest = min(ports.values())
+        table.add('ports_at_line_rate', str(fewest), f'== {PORTS}', fewest == PORTS, f'{len(ports)} seeds')
+
+
+# a load that reaches only scan inputs, directly or through buffers and inverters (the router's
+# hold repair on the chains puts inverter pairs there)
+def scan_only(design, load, depth=0):
+    cell, pin = load
+    if cell == 'port':
+        return pin.startswith('scan_')
+    master, connections = design.cells[cell]
+    if pin == 'SCD':
+        return True
+    if depth > 8 or not (netlist.BUFFER.match(master) or netlist.INVERTER.match(master)):
+        return False
+    outputs = [bit_net for pin_name, bit_net in connections.items() if pin_name.split('[')[0] in design.outputs[master]]
+    loads = [next_load for net in outputs for next_load in design.loads.get(net, [])]
+    return bool(loads) and all(scan_only(design, next_load, depth + 1) for next_load in loads)
 
 
 # frame-buffer bus: bit i of each input reaches bit i of its output through exactly two registers and buffers
@@ -83,7 +119,7 @@ def bus(table, design, name_in, name_out):
                 problems.append(f'bit {bit}: no end')
                 break
             loads = design.loads.get(net, [])
-            scan = [load for load in loads if load[1] == 'SCD' or (load[0] == 'port' and load[1].startswith('scan_'))]
+            scan = [load for load in loads if scan_only(design, load)]
             scan_loads += len(scan)
             loads = [load for load in loads if load not in scan]
             ports = [pin for cell, pin in loads if cell == 'port']
@@ -414,12 +450,12 @@ def apply_case(arguments):
     for words in netlist.read_case(arguments.case):
         if words[0] == 'figure' and len(words) == 3:
             copy = os.path.join(folder, 'workload.log')
-            text = open(arguments.workload).read()
+            text = open(arguments.workload[0]).read()
             text, count = re.subn(r'^FIGURE ' + re.escape(words[1]) + r' .*$', f'FIGURE {words[1]} {words[2]}', text, flags=re.M)
             if count != 1:
                 raise netlist.NetlistError(f'the workload log has {count} figures {words[1]}')
             open(copy, 'w').write(text)
-            arguments.workload = copy
+            arguments.workload[0] = copy
         elif words[0] == 'extra_register' and len(words) == 3:
             copy = os.path.join(folder, 'fdb_top.case.v')
             text = open(arguments.top_netlist).read()
@@ -447,7 +483,7 @@ def apply_case(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--workload', required=True)
+    parser.add_argument('--workload', nargs='+', required=True)
     parser.add_argument('--top-netlist', required=True)
     parser.add_argument('--bank-netlist', required=True)
     parser.add_argument('--bank-floorplan', required=True)
