@@ -3870,6 +3870,13 @@ module fdb_tb;
   `include "fdb_tb_bank_cases.svh"
   `include "fdb_tb_port_cases.svh"
   `include "fdb_tb_cut_cases.svh"
+  // Each run has a process of its own, started once the reset notice is seen. With all runs in
+  // one process, Verilator made one C++ function of 260,000 lines of them, which took longer to
+  // compile than sign-off's time-out.
+  string run_names [$] = {"workload", "instep", "ordering", "pairs", "short", "reset", "host", "errors", "conflict", "stagger", "cuts"};
+  int run_selected = -1;
+  bit run_finished = 1'b0;
+
   initial begin
     initialize_bench();
     void'($value$plusargs("test=%s", test_name));
@@ -3878,21 +3885,83 @@ module fdb_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     power_on();
     wait_notice();
-    case (test_name)
-      "workload": run_workload();
-      "instep": run_instep();
-      "ordering": run_ordering();
-      "pairs": run_pairs();
-      "short": run_short();
-      "reset": run_reset();
-      "host": run_host();
-      "errors": run_errors();
-      "conflict": run_conflict();
-      "stagger": run_stagger();
-      "cuts": run_cuts();
-      default: fail(-1, $sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_names[i]) begin
+      if (run_names[i] == test_name) begin
+        run_selected = i;
+      end
+    end
+    if (run_selected < 0) begin
+      fail(-1, $sformatf("unknown test %s", test_name));
+    end else begin
+      wait (run_finished);
+    end
     finish_run();
+  end
+
+  initial begin
+    wait (run_selected == 0);
+    run_workload();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 1);
+    run_instep();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 2);
+    run_ordering();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 3);
+    run_pairs();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 4);
+    run_short();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 5);
+    run_reset();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 6);
+    run_host();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 7);
+    run_errors();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 8);
+    run_conflict();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 9);
+    run_stagger();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == 10);
+    run_cuts();
+    run_finished = 1'b1;
   end
 
 endmodule
