@@ -155,14 +155,16 @@ failing case first. The models and the port's own unit test found these.
        answered in 8 cycles (one read in 375,000 in the arbiter's cycle
        model, which reaches 7 only with the host idle). The RTL shows the
        same tail: the workload run, with host image writes during the
-       traffic and image words shared between ports, answers a lookup or
-       read in 8 cycles on seeds 12 and 14 of 1 to 24. A probe of the same
-       run with the host writes left out, which is not kept as a run, gave
-       8 cycles on the same two seeds, so words shared between ports give
-       the tail too.
+       traffic and image words shared between ports, answered a lookup or
+       read in 8 cycles on seeds 12 and 14 of 1 to 24 at commit 8cee5db. A
+       probe of that run with the host writes left out, which is not kept
+       as a run, gave 8 cycles on the same two seeds, so words shared
+       between ports give the tail too. With each run in its own process
+       (commit f1b6c72, another stimulus for each seed), seed 1 ends with a
+       late LWR write (LATE 1) and seeds 2 to 24 stay within 7 cycles.
      - minor
      - Open, and the 7-cycle target is not met on this workload
-       (``signoff/pending``, row ``workload_latency``). A posted write-back
+       (``signoff/pending``, row ``sustained_workload``). A posted write-back
        (a two-entry buffer per image SRAM that writes back at a free edge,
        with forwarding from it) removed the tail in the cycle model, as an
        estimate. Not built.

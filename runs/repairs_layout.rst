@@ -84,4 +84,13 @@ Targets (``make THREADS=4 targets-check``), one row missed:
 
 The latency miss comes from the workload's new host image writes and
 shared words, not from this layout, and stands in ``signoff/pending``
-(``workload_latency``).
+(``sustained_workload``). These rows come from the bench of commit 8cee5db.
+With each run in its own process (commit f1b6c72), the same check gives
+at most 7 cycles on every seed but fails seed 1, whose workload ends with a
+late LWR write:
+
+::
+
+  workload run            -  -             FAIL  the bench ended with FAIL (build/checks/workload/seed_1.log)
+  ports_at_line_rate      0  == 8          FAIL  24 seeds
+  TARGETS FAIL: 88 rows, 2 missed
