@@ -1,6 +1,63 @@
 Whole sign-off of the top
 =========================
 
+Layout of commit b0e695f, checks run one at a time
+--------------------------------------------------
+
+Both levels were laid out from the RTL of commit b0e695f
+(``runs/repairs_layout.rst``). The top's checks were run in four runs of
+single checks, each with its own ``--out``, beside the bank's whole run.
+The first bench of these layouts was built from one Verilator function of
+260,000 lines and did not compile within sign-off's time-out, so the
+bench-based checks were run again on the bench of commit f1b6c72, in which
+each run has its own process.
+
+==========================================  =====================  =======  =========================
+Run                                         Checks                 Time     Result
+==========================================  =====================  =======  =========================
+``--only slack,electrical -j 2``            2                      8 min    pass
+``--only lock,design,...,sdc -j 3``         18                     37 min   pass
+``--only bench,goals,coverage,mutants,``    5                      37 min   goals fail, 4 pass
+``gatesim -j 4`` (bench of f1b6c72)
+``power``, ``ir``, ``drc``, ``lvs``         not run                         bank report needed first
+``levels``                                  only in a whole run
+==========================================  =====================  =======  =========================
+
+::
+
+  PASS  slack        48 of 48 items passed, 482 s
+  figures: period_ns=8 setup_slack_ns=0.69193 hold_slack_ns=0.099694
+  PASS  coverage     3 of 3 items passed, 852 s
+  PASS  bench        14 of 14 items passed, 868 s
+  PASS  gatesim      22 of 22 items passed, 1282 s
+  PASS  mutants      2 of 2 items passed, 2229 s
+  FAIL  goals        1 of 2 items passed, 0 s
+          fail bench_access_latency_max: 8 (at most 7)
+  figures: synth_cells=44142 die_area_um2=8.0533e+06 core_area_um2=1.9175e+06 cell_area_um2=1.1322e+06 wire_length_um=6.8538e+06
+
+The goal fails on the sustained workload, which now has host image writes
+during the traffic and image words shared between ports. Sign-off's run of
+it (seed 1, Verilator) answers one lookup or read in 8 cycles with LATE 0.
+The row ``fdb_top:goals:bench_access_latency_max`` in ``signoff/pending``
+lists it; it was added after this run had started, so the run reports FAIL
+where it would now report the goal as pending. Coverage is 97.4% of lines
+and 95.1% of branches, mutants 27 of 30 and 17 of 20. No better test was
+written for the six survivors in this session, so they stand as misses of
+the bench:
+
+::
+
+  survivor 13 (all): rtl/fdb_port.sv:379: u_port6.u_context.check_last stuck at 0 [...] u_port6.u_readbuf.check_last
+  survivor 20 (all): rtl/fdb_port_context.sv:212: u_port3.u_context.pending_tag[11] stuck at 0
+  survivor 23 (all): rtl/fdb_bank_queue.sv:239: u_bank1.u_queue7.head_target_q is never reset
+  survivor 95 (control): rtl/fdb_bank_queue.sv:191: u_bank3.u_arbiter.grant_slot[7] stuck at 1 [...] depend_q
+  survivor 99 (control): rtl/fdb_port_issue.sv:101: '&ticket_busy' stuck at 0, in the logic of u_port7.u_issue.id_free
+  survivor 108 (control): rtl/fdb_bank_queue.sv:191: u_bank2.u_arbiter.grant_slot[0] inverted [...] depend_q
+
+Survivor 13 is the read buffer's view of the frame's end: the ``cuts`` run
+does not catch it, because the datagram's end at the same byte releases the
+same slots.
+
 Layout of commit c9d831b rebuilt at commit 4828ea1, checks run one at a time
 ----------------------------------------------------------------------------
 
