@@ -1,21 +1,16 @@
 name,figure,value
-fdb_bank,bench_access_latency_max,6
-fdb_bank,bench_cycles,13275
-fdb_bank,bench_ports_at_line_rate,8
-fdb_bank,bench_workload_end_ns,80872
-fdb_bank,bench_workload_start_ns,32000
-fdb_bank,cell_area_um2,432421
+fdb_bank,cell_area_um2,435340
 fdb_bank,core_area_um2,1.48188e+06
 fdb_bank,die_area_um2,1.51206e+06
 fdb_bank,excepted_endpoints,0
 fdb_bank,exceptions,2
-fdb_bank,hold_slack_ns,0.126165
+fdb_bank,hold_slack_ns,0.133155
 fdb_bank,period_ns,8
-fdb_bank,power_mw,11.7115
-fdb_bank,setup_slack_ns,0.236946
-fdb_bank,synth_cells,16829
+fdb_bank,power_mw,12.4306
+fdb_bank,setup_slack_ns,0.190274
+fdb_bank,synth_cells,16881
 fdb_bank,timed_endpoints,24238
-fdb_bank,wire_length_um,2.17622e+06
+fdb_bank,wire_length_um,2.18587e+06
 fdb_top,bench_access_latency_max,6
 fdb_top,bench_cycles,13275
 fdb_top,bench_ports_at_line_rate,8

@@ -1,6 +1,58 @@
 Whole sign-off of the bank
 ==========================
 
+Layout of commit b0e695f
+------------------------
+
+The bank was laid out again from the RTL of commit b0e695f, which gates
+every SRAM enable with the bank's reset (``runs/repairs_layout.rst``). Its
+whole run (``signoff run signoff/fdb_bank.toml -j 6 --record``, 07:29 to
+09:48, beside the top's checks) gave **SIGNOFF FAIL**: 24 checks passed,
+and bench, coverage, mutants and gate-level runs failed because the
+bench did not compile. Verilator made one C++ function of about 260,000
+lines from the bench, and its compile ran past sign-off's 60-minute
+time-out while four other such compiles shared the machine (one of them,
+the gate-level build of the synthesized netlist, was stopped by hand after
+29 minutes). The record wrote the layout's figures to ``runs/signoff.csv``
+and, with the bench failed, no bench figures.
+
+::
+
+  PASS  slack        42 of 42 items passed, 180 s
+  ERROR mutants      0 of 1 items passed, 3691 s
+          error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
+  ERROR bench        0 of 1 items passed, 3747 s
+  PASS  lvs          10 of 10 items passed, 4618 s
+  PASS  routing      6 of 6 items passed, 6810 s
+  PASS  drc          3 of 3 items passed, 7843 s
+  PASS  power        3 of 3 items passed, 7876 s
+  PASS  ir           2 of 2 items passed, 7954 s
+  ERROR gatesim      11 of 12 items passed, 7993 s
+  ERROR coverage     1 of 2 items passed, 8211 s
+  figures: synth_cells=16881 cell_area_um2=4.3534e+05 power_mw=12.431 setup_slack_ns=0.19027 hold_slack_ns=0.13315
+  SIGNOFF FAIL fdb_bank (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim
+
+Commit f1b6c72 gives each bench run a process of its own, and the bench
+then compiles in minutes. The four checks that need it were run alone on
+that bench (``--only bench,coverage,mutants,gatesim -j 4``, 32 minutes), on
+the same layout, and passed:
+
+::
+
+  PASS  bench        14 of 14 items passed, 877 s
+  PASS  coverage     3 of 3 items passed, 1019 s
+  PASS  gatesim      22 of 22 items passed, 1251 s
+  PASS  mutants      2 of 2 items passed, 1926 s
+  figures: bench_access_latency_max=8 bench_ports_at_line_rate=8 bench_cycles=10152
+
+Coverage is 96.3% of lines and 94.3% of branches, mutants 26 of 30 (86.7%)
+and 14 of 20 in control logic (70%, the bar). Among the survivors,
+``u_pipe.sram_enable[1]`` held at 1 only adds reads whose captured words
+are not used, which no run can see. IR drop is 0.055% on VDD (0.662 mV)
+and 0.042% on VSS, against the bank's 2%. Every check of the bank has
+passed on this layout, but in two runs, so the bank is not signed off by
+one whole run. A whole run on the bench of f1b6c72 was started at 09:41.
+
 Rebuilt from committed files at commit 8d263f3
 ----------------------------------------------
 

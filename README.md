@@ -8,26 +8,18 @@ every frame on after a fixed delay of 15 cycles. The table and the 32 KB
 process image sit in four identical bank partitions (`fdb_bank`, three
 512x64 SRAMs each) around a crossbar top (`fdb_top`).
 
-The bank is signed off: its whole sign-off at commit 4166cd8, on the
-layouts of commit 1d54444, gave **SIGNOFF PASS** (28 checks passed, run with
-`--record`, which wrote its figures to `runs/signoff.csv`;
-`runs/signoff_bank.rst`). Rebuilt from the committed files of commit 8d263f3
-in an empty build folder, it passed again with sign-off 1.6d, every
-recorded figure equal to the last digit. The top is **not signed off**:
-no whole run of it has reached a verdict. Its whole run at commit 60ec7da,
-on the layout of commit c9d831b, had passed 23 checks and failed none 5
-hours in, the gate-level runs, bench, coverage, equivalence and slack among
-them, and had nothing more 8 hours in. After a rebuild from clean at commit
-4828ea1 (the same layout: setup +0.78125 ns and hold +0.098843 ns again),
-the checks that the whole run had not reached were run one at a time:
-routing, LVS, power, IR drop and mutants passed (`runs/signoff_top.rst`), with
-the bank's DRC, LVS, power and IR drop run again for the bank's report that
-the top's checks read. The top's DRC and LVS spend hours in the command's
-own step that copies the GDS's loose shapes into one cell, layer by layer,
-and take that step three times each; timed by hand, KLayout pays most of it
-in the kit's SRAM hierarchy below the four banks. DRC then grows past the
-machine's memory while it prepares its layout, and its deck has not been
-seen to start (`runs/signoff_top.rst`).
+Both levels were laid out again from the RTL of commit b0e695f, which mends a
+read slot left behind by a frame cut inside a datagram and makes the reset
+hold the SRAM enables and choose the closing byte as timed data
+(`runs/repairs_layout.rst`). The figures below come from that layout unless
+a row names another commit. The bank's whole sign-off on it is recorded in
+`runs/signoff_bank.rst`. The top is **not signed off**: no whole run of it
+has reached a verdict on this machine, because its DRC and LVS spend hours
+in the command's own step that copies the GDS's loose shapes into one cell,
+and its DRC then grew past the machine's memory before the kit's deck
+started (`runs/signoff_top.rst`). Its checks are run one at a time instead.
+The sustained workload misses the 7-cycle latency target on two of 24
+seeds (8 cycles), which stands in `signoff/pending`.
 Since commit c57d104 the top runs the kit's main DRC rules without the
 extra ones, as sign-off's release bars do on a block of over 10,000 cells;
 with them, an earlier whole run ran out of memory. The bank still runs
@@ -35,75 +27,81 @@ them.
 
 ![Routed top: four mirrored banks around the band of ports, crossbar and management unit, with the frame-buffer bus on TopMetal1 over the bank columns](runs/fdb_top_route.png)
 
-The picture is the routed top of commit c9d831b (made by `make
+The picture is the routed top of commit b0e695f (made by `make
 build/fdb_top/10_finish.png`), 3,170.40 x 2,540.16 um, with the band's
 placement density; the bus runs in the corridors over the west and east bank
 columns.
 
 ## Targets and results
 
-The RTL is frozen at commit bf0504f (`doc/plan.rst`, "RTL freeze"). The
-bank's layout comes from commit 1d54444 (`runs/fdb_bank_budgets.rst`), the
-top's from commit c9d831b, which reran only its route and finish stages to
-hold the bank request pins to their budgets; later commits change the
-testbench, documents and records only.
+The RTL was frozen at commit bf0504f and changed twice since, each time for a
+failing test or check (`doc/plan.rst`, "RTL freeze"). Both levels' layouts
+come from commit b0e695f.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookup and image read latency, sustained workload | at most 7 cycles | 6 cycles | `make targets-check` (workload run) | 1d54444 |
-| Ports at line rate, sustained workload | 8 | 8 | same | 1d54444 |
-| Bench runs (10) on RTL | all pass | all pass, in the project's simulator and in sign-off's | `make sim`; bench check of both whole sign-offs | 4166cd8 |
-| Bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; again after a rebuild from clean, with sign-off 1.6d, same figures | bank whole sign-off, `runs/signoff_bank.rst` | 4166cd8, 8d263f3 |
-| Bank gate-level runs | all pass | 20 of 20 | same | 4166cd8 |
-| Bank static IR drop | at most 2% | 0.061% | same | 4166cd8 |
-| Bank DRC, LVS, antennas, routing | clean | clean | same | 4166cd8 |
-| Bank coverage | 90% of lines and branches | 96.3% of lines, 94.3% of branches | same | 4166cd8 |
-| Bank mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 15 of 20 (75%) | same | 4166cd8 |
-| Bank setup, slow corner, 8.0 ns, 5% OCV, 240 ps | slack >= 0 | +0.237 ns | bank sign-off slack check | 1d54444 |
-| Bank hold, slow and fast | slack >= 0 | +0.126 ns | same | 1d54444 |
-| Bank utilization at the floorplan | 52% | 52.0% (core 1,555.68 x 952.56 um) | `make targets-check` | 1d54444 |
-| Top setup and hold, routed, sign-off | slack >= 0 | +0.781 ns setup, +0.099 ns hold | top sign-off slack check, and the slack check of the top's whole run | c9d831b |
-| Top electrical, antennas, grid, equivalence, crossings, bench, coverage, clocks, sdc, rtl | clean | clean | the top's whole run at 60ec7da | c9d831b |
-| Top router violations | 0 | 0 by the route stage's own check; sign-off's routing check passes, 6 of 6 | top 10_finish; top routing check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2; the 95 places that the router's checker marks in one tiling are sound | `make route-metal-check`, `runs/checks.rst` | c9d831b, dbc3a82 |
-| Top whole sign-off | SIGNOFF PASS | not reached: 23 checks passed and none failed in the first 5 h 0 min of the run at 60ec7da; of the rest, routing, LVS, power, IR drop and mutants passed in runs of their own; DRC has no result (a `tool:` row) | top whole sign-off and runs of single checks, `runs/signoff_top.rst` | c9d831b, 60ec7da, 4828ea1 |
-| Top power | pass | pass (3 of 3), 114.07 mW on the workload | the top's whole run at 60ec7da; power check run alone | c9d831b, 4828ea1 |
-| Top static IR drop | at most 2% | 0.169% (2.0 mV) | IR check run alone, `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top LVS | pass | pass, 10 of 10: 143,671 instances, 56,089 nets and 904 ports compared, no open or short, the banks black boxes on their own pass | LVS check run alone (3 h 20 min), `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top DRC, levels | pass | no result: DRC run alone had not started the kit's deck 4 h 52 min in, its process at 43.6 GB with 63 GB of swap; levels is judged only in a whole run | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
-| Top coverage | 90% of lines and branches | 97.5% of lines, 95.2% of branches | top whole sign-off on the layout of 1d54444 (same RTL and bench) | 4166cd8 |
-| Top mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | top whole sign-off on the layout of 1d54444; mutants check run alone | 4166cd8, 4828ea1 |
-| Top gate-level runs | all pass | 20 of 20 | the top's whole run at 60ec7da | c9d831b |
-| Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | c9d831b |
-| Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | c9d831b |
-| Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | c9d831b |
-| Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.210 ns slow, 0.068 ns fast (across levels) | `make targets-check` | c9d831b |
-| Port budgets per bank | the top within the bank's budgets | 87 of 87 rows; worst margins +0.537 ns (request payload), +0.064 ns (req_credit hold) | `make targets-check`, `runs/checks.rst` | c9d831b |
-| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.060 ns (bank's own +0.237, top's +0.781), hold +0.056 ns (top's own +0.099) | `make flat-timing`, `runs/checks.rst` | c9d831b |
-| Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | c9d831b |
-| No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | c9d831b |
-| Antennas in metal order, top's merged GDS (all four bank copies) | no marker | no marker in 31 rules | `make antenna-check`, `runs/checks.rst` | c9d831b, 76de604 |
-| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 3,205 s (beside the top's DRC and LVS runs) | fresh clone | 68d43a3 |
+| Lookup and image read latency, sustained workload with host image writes and shared words | at most 7 cycles | **not met**: 8 cycles in sign-off's workload run (seed 1, Verilator); in the project's simulator 6 or 7 cycles on seeds 1 to 24, and 8 on seeds 12 and 14 with the bench of 8cee5db; `signoff/pending` rows `sustained_workload` and `fdb_top:goals:bench_access_latency_max`, design review A2 | top bench and goals checks run alone; `make targets-check` (workload at 24 seeds) | f1b6c72 |
+| Ports at line rate, sustained workload | 8 | **not met** on seed 1 in the project's simulator: a late LWR write (LATE 1, figure 0); 8 on seeds 2 to 24 and in sign-off's run | same | f1b6c72 |
+| Size (the requirement's estimate: about 72,000 placed cells and 12 SRAMs) | estimate | synthesized: bank 16,881 cells and 3 SRAMs, top 44,142 of its own; placed (fill, decap and antenna cells apart): bank 23,327, top 56,818 of its own, 150,126 in all with 12 SRAMs | netlists of `1_synth` and `10_finish` | b0e695f |
+| Bench runs (11) on RTL | all pass | all pass in sign-off's bench at both levels (14 of 14 items); in the project's simulator all but the workload's seed 1 (above) | bench checks run alone; `make sim` | f1b6c72 |
+| Cut datagrams (`test=cuts`) | fails before the mend, passes after | fails on the RTL before 815100f (assertion, 216 mismatches), passes after | `make sim PLUSARGS=+test=cuts` | 815100f |
+| Bank whole sign-off | SIGNOFF PASS | **not reached in one run**: the whole run failed bench, coverage, mutants and gate-level runs because the bench did not compile within the time-out, and passed the other 24 checks; those four passed in a run of their own on the bench of f1b6c72 | bank whole sign-off and a run of four checks, `runs/signoff_bank.rst` | b0e695f, f1b6c72 |
+| Bank gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% of all, 70% of control | 22 of 22; 96.3% of lines, 94.3% of branches; 26 of 30 (86.7%), 14 of 20 (70%) | the run of four checks | f1b6c72 |
+| Bank setup and hold, slow corner, 8.0 ns, 5% OCV, 240 ps; hold also fast | slack >= 0 | +0.190 ns setup, +0.133 ns hold | bank whole sign-off | b0e695f |
+| Bank static IR drop | at most 2% | 0.055% (0.662 mV) | same | b0e695f |
+| Bank DRC (with the kit's extra rules), LVS, antennas, routing, power | clean | clean; 12.43 mW on the workload | same | b0e695f |
+| Bank utilization at the floorplan | 52% | 52.0% | `make targets-check` | b0e695f |
+| Top setup and hold, routed, sign-off | slack >= 0 | +0.692 ns setup, +0.100 ns hold | top slack and electrical checks run alone | b0e695f |
+| Top gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% of all, 70% of control | 22 of 22; 97.4% of lines, 95.1% of branches; 27 of 30 (90%), 17 of 20 (85%) | top bench, coverage, gatesim, mutants and goals run alone | f1b6c72 |
+| Top equivalence, RTL, crossings, placement, macros, grid, routing, antennas, parasitics, corners, clocks, SDC, exceptions, electrical | pass | pass, 19 checks | two runs of single checks | b0e695f, f1b6c72 |
+| Top router violations | 0 | 0 by the route stage's own check | top 10_finish | b0e695f |
+| Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2 | `make route-metal-check` | b0e695f |
+| Top whole sign-off | SIGNOFF PASS | not reached (a `tool:` row): no whole run fits a session on this machine; on this layout the checks below were run one at a time, DRC, LVS, power, IR drop and levels not | runs of single checks | b0e695f |
+| Top power, IR drop (at most 1%), LVS, DRC, levels | pass | not run on this layout; on the layout of c9d831b power passed (114.07 mW), IR drop 0.169%, LVS 10 of 10, DRC no result | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | b0e695f |
+| Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | b0e695f |
+| Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | b0e695f |
+| Clock skew at port registers, each level and across | within 0.5 ns of the mean | 0.244 ns slow, 0.101 ns fast (across levels) | `make targets-check` | b0e695f |
+| Port budgets per bank | the top within the bank's budgets | 64 of 64 rows; worst margin +0.045 ns (scan_out hold) | `make targets-check` | b0e695f |
+| Flat timing across both levels, extracted, both modes | slack >= 0 | setup +0.017 ns, hold +0.092 ns slow and +0.029 ns fast | `make flat-timing`, `runs/checks.rst` | b0e695f |
+| Reset assertion: SRAM enables held and closing byte chosen by timed reset paths | every enable and transmit register, slack >= 0 | held in every bank and port; reset path slack +1.616 ns (SRAM enables), +1.023 ns (transmit registers) | `make flat-timing`, `runs/checks.rst` | b0e695f |
+| Hand-off views named and pinned as their level | every view | 5 of 5 views of each level: fdb_bank 895 pins, fdb_top 902 | `make handoff-check` | b0e695f |
+| Scan shift through all 24 chains, final netlists | all pass | all pass | `make scan-check` | b0e695f |
+| No unknown control output after reset | none | none, RTL and netlists | `make reset-x-check` | b0e695f |
+| Antennas in metal order, top's merged GDS (all four bank copies) | no marker | no marker in 31 rules | `make antenna-check` | b0e695f |
+| CI (`.ci/run`, empty HOME) | passes | passes, 10 lanes in 734 s | fresh clone | d8b0769 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
-the RTL of every unit at full size (frozen), the testbench with ten runs,
-the bank's layout with SIGNOFF PASS, the top routed with no violation at
-1.25:1 with every bank port budget met, every check that the top's whole run
-had reported, the top's metal and antenna checks, flat timing across both levels, the scan shift through all
-24 chains, the reset check, and CI (passed again at 68d43a3).
+the RTL of every unit at full size, the testbench with eleven runs, both
+levels laid out from the RTL of b0e695f with no router violation, the top's
+sign-off slack and electrical checks, flat timing across both levels with
+the proof that the resets hold the SRAM enables and choose the closing byte,
+the hand-off views and their read-back check, the scan shift through all 24
+chains, the reset check and the top's metal check.
 
-Open, in `signoff/pending` with its figures: the top's SIGNOFF PASS (a
-`tool:` row: the whole run takes longer than the eight hours of a session
-on this machine, and its verdict was not reached). On the layout of
-c9d831b, the top's DRC has no result yet, and levels is judged only in a
-whole run; routing, LVS, power, IR drop and mutants passed in runs of
-their own, and the bank's are all clean. The routing check's 95 marked
-places, a `tool:` row until then, are no longer counted by sign-off 1.6d,
-and the row was removed as the command asked.
+Open, in `signoff/pending` with their figures:
+
+- `sustained_workload` and `fdb_top:goals:bench_access_latency_max`: the
+  sustained workload with host image writes and shared words misses the
+  7-cycle bound with all ports at line rate. Sign-off's run answers one
+  lookup or read in 8 cycles, and seed 1 in the project's simulator ends
+  with a late write. The posted write-back that the design review names is
+  not built.
+- `bank_whole_run`: every check of the bank passes on this layout, but in
+  two runs, because the first bench did not compile within sign-off's
+  time-out.
+- `top_signoff` (a `tool:` row): no whole run of the top reaches a verdict
+  within a session on this machine. On the layout of b0e695f the top's
+  DRC, LVS and levels checks were not run; on the layout of c9d831b LVS
+  passed in a run of its own and DRC had no result.
+
+Also open, without a row: six mutants survive at the top and ten at the
+bank (each level still above its bars), and no better test was written for
+them (`runs/signoff_top.rst`, `runs/signoff_bank.rst`).
 
 ## Building
 
@@ -120,7 +118,8 @@ sign-off and is required. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make layout` | both levels to GDS |
 | `make signoff` | every level rebuilt to GDS and the sign-off command run on each |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
-| `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing, targets, antennas in metal order on the top's GDS |
+| `make checks` | the project's own checks: scan shift, unknowns after reset, flat timing with the reset proof, targets (the workload at 24 seeds), antennas in metal order on the top's GDS, metal width and space |
+| `make handoff-check` | every hand-off view read back and matched to its level's name and pins |
 
 Run the bank's whole sign-off to its end before the top's: the top's power,
 IR, DRC, LVS and levels checks read the bank's report. A run of the bank's
