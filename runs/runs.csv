@@ -27,3 +27,6 @@ top request pins held to bank budgets routed,fdb_top,3,10_finish,0.781,0.000,0.0
 top whole sign-off (killed for memory after 18 checks),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst
 bank whole sign-off rebuilt from clean (sign-off 1.6d),fdb_bank,3,signoff all checks,0.237,0.000,0.126,,0,432421,runs/signoff_bank.rst
 top whole sign-off main DRC rules (15 checks passed in 4 h 4 min; stopped by the session's end),fdb_top,3,signoff all checks,0.781,0.000,0.099,,,,runs/signoff_top.rst
+repairs layout routed (RTL of b0e695f),fdb_top,3,10_finish,0.692,0.000,0.100,,0,1132200,runs/repairs_layout.rst
+bank whole sign-off on the repairs layout (bench did not compile in time),fdb_bank,3,signoff all checks,0.190,0.000,0.133,,0,435340,runs/signoff_bank.rst
+top checks one at a time on the repairs layout,fdb_top,3,signoff single checks,0.692,0.000,0.100,,0,1132200,runs/signoff_top.rst
