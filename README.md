@@ -12,14 +12,19 @@ Both levels were laid out again from the RTL of commit b0e695f, which mends a
 read slot left behind by a frame cut inside a datagram and makes the reset
 hold the SRAM enables and choose the closing byte as timed data
 (`runs/repairs_layout.rst`). The figures below come from that layout unless
-a row names another commit. The bank's whole sign-off on it is recorded in
-`runs/signoff_bank.rst`. The top is **not signed off**: no whole run of it
+a row names another commit. Neither level is signed off by one whole run
+on it. The bank's whole run passed 24 checks and failed the four that need
+the bench, which did not compile within sign-off's time-out; on the
+corrected bench those four passed in a run of their own
+(`runs/signoff_bank.rst`). The top is **not signed off**: no whole run of it
 has reached a verdict on this machine, because its DRC and LVS spend hours
 in the command's own step that copies the GDS's loose shapes into one cell,
 and its DRC then grew past the machine's memory before the kit's deck
 started (`runs/signoff_top.rst`). Its checks are run one at a time instead.
-The sustained workload misses the 7-cycle latency target on two of 24
-seeds (8 cycles), which stands in `signoff/pending`.
+The sustained workload, now with host image writes and image words shared
+between ports, misses its target: sign-off's run of it answers one lookup
+or read in 8 cycles, and seed 1 in the project's simulator ends with a late
+write. Both stand in `signoff/pending`.
 Since commit c57d104 the top runs the kit's main DRC rules without the
 extra ones, as sign-off's release bars do on a block of over 10,000 cells;
 with them, an earlier whole run ran out of memory. The bank still runs
@@ -100,7 +105,7 @@ Open, in `signoff/pending` with their figures:
   passed in a run of its own and DRC had no result.
 
 Also open, without a row: six mutants survive at the top and ten at the
-bank (each level still above its bars), and no better test was written for
+bank (each level at or above its bars), and no better test was written for
 them (`runs/signoff_top.rst`, `runs/signoff_bank.rst`).
 
 ## Building
@@ -130,7 +135,8 @@ extra DRC rules, the top's whole run needed more than 95 GB of memory and
 swap together: on this machine (47 GB and 48 GB of swap) the sign-off
 command's own process was killed in its DRC and LVS with both full
 (`runs/signoff_top.rst`). The top's configuration now leaves them out. The
-bank's whole run took 3 hours 13 minutes here with sign-off 1.6d, and the
+bank's whole run took 3 hours 13 minutes here with sign-off 1.6d (2 hours
+19 minutes at b0e695f, with the bench failing to compile), and the
 top's more than 8 hours with 14 cores given, without a verdict: start the
 top's as soon as the bank's report is written, or keep the bank's report of
 an unchanged bank. The top's checks can also be run one at a time, each
