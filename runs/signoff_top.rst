@@ -19,7 +19,8 @@ Run                                         Checks                 Time     Resu
 ``--only lock,design,...,sdc -j 3``         18                     37 min   pass
 ``--only bench,goals,coverage,mutants,``    5                      37 min   goals fail, 4 pass
 ``gatesim -j 4`` (bench of f1b6c72)
-``power``, ``ir``, ``drc``, ``lvs``         not run                         bank report needed first
+``--only power,ir -j 4 -D bank_run=...``    2                      11 min   pass
+``drc``, ``lvs``                            not run
 ``levels``                                  only in a whole run
 ==========================================  =====================  =======  =========================
 
@@ -34,6 +35,14 @@ Run                                         Checks                 Time     Resu
   FAIL  goals        1 of 2 items passed, 0 s
           fail bench_access_latency_max: 8 (at most 7)
   figures: synth_cells=44142 die_area_um2=8.0533e+06 core_area_um2=1.9175e+06 cell_area_um2=1.1322e+06 wire_length_um=6.8538e+06
+
+Power and IR drop read the report of the bank's whole run on the same
+layout (``-D bank_run=build/signoff_bank``), whose power and IR checks
+passed: 118.59 mW for the top with each bank at its own 12.43 mW, and IR
+drop 0.163% on VDD (1.96 mV at ``u_station_south1.port_buffer_43``) and
+0.120% on VSS, against the top's 1%. DRC and LVS were not run: LVS alone
+took 3 h 20 min on the previous layout, and DRC did not start its deck
+there.
 
 The goal fails on the sustained workload, which now has host image writes
 during the traffic and image words shared between ports. Sign-off's run of

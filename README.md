@@ -62,7 +62,9 @@ come from commit b0e695f.
 | Top router violations | 0 | 0 by the route stage's own check | top 10_finish | b0e695f |
 | Top metal width, space and notch, whole top | no marker | no marker on Metal1 to TopMetal2 | `make route-metal-check` | b0e695f |
 | Top whole sign-off | SIGNOFF PASS | not reached (a `tool:` row): no whole run fits a session on this machine; on this layout the checks below were run one at a time, DRC, LVS, power, IR drop and levels not | runs of single checks | b0e695f |
-| Top power, IR drop (at most 1%), LVS, DRC, levels | pass | not run on this layout; on the layout of c9d831b power passed (114.07 mW), IR drop 0.169%, LVS 10 of 10, DRC no result | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
+| Top power | pass | pass (3 of 3), 118.59 mW on the workload | power and IR checks run alone, with the bank's whole run of b0e695f as its report | b0e695f |
+| Top static IR drop | at most 1% | 0.163% (1.96 mV) on VDD, 0.120% on VSS | same | b0e695f |
+| Top LVS, DRC, levels | pass | not run on this layout (LVS alone took 3 h 20 min; DRC never started its deck); on the layout of c9d831b LVS passed, 10 of 10, and DRC had no result | `runs/signoff_top.rst` | c9d831b, 4828ea1 |
 | Top outline | about 1.25:1 | 3,170.40 x 2,540.16 um, 1.248:1 | top 2_floorplan | b0e695f |
 | Channels between bank columns | at most 40 um | 39.84 um | `make targets-check` | b0e695f |
 | Frame-buffer bus | exactly 2 cycles each way | 136 of 136 bits through two registers and buffers only, each way | `make targets-check` | b0e695f |
