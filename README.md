@@ -85,7 +85,7 @@ the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
 the RTL of every unit at full size, the testbench with eleven runs, both
 levels laid out from the RTL of b0e695f with no router violation, the top's
-sign-off slack and electrical checks, flat timing across both levels with
+sign-off slack, electrical, power and IR checks, flat timing across both levels with
 the proof that the resets hold the SRAM enables and choose the closing byte,
 the hand-off views and their read-back check, the scan shift through all 24
 chains, the reset check and the top's metal check.
