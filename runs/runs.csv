@@ -30,3 +30,4 @@ top whole sign-off main DRC rules (15 checks passed in 4 h 4 min; stopped by the
 repairs layout routed (RTL of b0e695f),fdb_top,3,10_finish,0.692,0.000,0.100,,0,1132200,runs/repairs_layout.rst
 bank whole sign-off on the repairs layout (bench did not compile in time),fdb_bank,3,signoff all checks,0.190,0.000,0.133,,0,435340,runs/signoff_bank.rst
 top checks one at a time on the repairs layout,fdb_top,3,signoff single checks,0.692,0.000,0.100,,0,1132200,runs/signoff_top.rst
+bank whole sign-off on the repairs layout with --record (bench of f1b6c72),fdb_bank,3,signoff all checks,0.190,0.000,0.133,,0,435340,runs/signoff_bank.rst

@@ -1,4 +1,9 @@
 name,figure,value
+fdb_bank,bench_access_latency_max,8
+fdb_bank,bench_cycles,10152
+fdb_bank,bench_ports_at_line_rate,8
+fdb_bank,bench_workload_end_ns,68248
+fdb_bank,bench_workload_start_ns,19336
 fdb_bank,cell_area_um2,435340
 fdb_bank,core_area_um2,1.48188e+06
 fdb_bank,die_area_um2,1.51206e+06

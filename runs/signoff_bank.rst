@@ -4,6 +4,9 @@ Whole sign-off of the bank
 Layout of commit b0e695f
 ------------------------
 
+**SIGNOFF PASS** at commit 90abd87, with the bench of f1b6c72 (the last run
+below).
+
 The bank was laid out again from the RTL of commit b0e695f, which gates
 every SRAM enable with the bank's reset (``runs/repairs_layout.rst``). Its
 whole run (``signoff run signoff/fdb_bank.toml -j 6 --record``, 07:29 to
@@ -50,8 +53,30 @@ and 14 of 20 in control logic (70%, the bar). Among the survivors,
 ``u_pipe.sram_enable[1]`` held at 1 only adds reads whose captured words
 are not used, which no run can see. IR drop is 0.055% on VDD (0.662 mV)
 and 0.042% on VSS, against the bank's 2%. Every check of the bank has
-passed on this layout, but in two runs, so the bank is not signed off by
-one whole run. A whole run on the bench of f1b6c72 was started at 09:41.
+passed on this layout, but in two runs.
+
+Two whole runs followed on the bench of f1b6c72, at commit 90abd87 (the
+same RTL, layout and bench; later commits change documents only). The
+first (``-j 6``, 09:41 to 10:19, 38 minutes with the machine nearly idle)
+passed every check but ``record``, because the failed run's record had
+left the bench figures out of ``runs/signoff.csv``. The second, with
+``--record`` (``-j 8``, 10:20 to 10:50), gave **SIGNOFF PASS**:
+
+::
+
+  PASS  bench        14 of 14 items passed, 520 s
+  PASS  coverage     3 of 3 items passed, 949 s
+  PASS  power        3 of 3 items passed, 950 s
+  PASS  gatesim      22 of 22 items passed, 1004 s
+  PASS  ir           2 of 2 items passed, 1007 s
+  PASS  mutants      2 of 2 items passed, 1506 s
+  PASS  drc          3 of 3 items passed, 1531 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: bench_access_latency_max=8 bench_ports_at_line_rate=8 power_mw=12.431 setup_slack_ns=0.19027 hold_slack_ns=0.13315
+  SIGNOFF PASS fdb_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The bank has no goal on the workload's latency; its bench figure of 8
+cycles is the top's goal miss (``signoff/pending``).
 
 Rebuilt from committed files at commit 8d263f3
 ----------------------------------------------

@@ -12,10 +12,8 @@ Both levels were laid out again from the RTL of commit b0e695f, which mends a
 read slot left behind by a frame cut inside a datagram and makes the reset
 hold the SRAM enables and choose the closing byte as timed data
 (`runs/repairs_layout.rst`). The figures below come from that layout unless
-a row names another commit. Neither level is signed off by one whole run
-on it. The bank's whole run passed 24 checks and failed the four that need
-the bench, which did not compile within sign-off's time-out; on the
-corrected bench those four passed in a run of their own
+a row names another commit. The bank is signed off: its whole run at
+commit 90abd87 gave **SIGNOFF PASS**, 28 checks passed, with `--record`
 (`runs/signoff_bank.rst`). The top is **not signed off**: no whole run of it
 has reached a verdict on this machine, because its DRC and LVS spend hours
 in the command's own step that copies the GDS's loose shapes into one cell,
@@ -50,11 +48,11 @@ come from commit b0e695f.
 | Size (the requirement's estimate: about 72,000 placed cells and 12 SRAMs) | estimate | synthesized: bank 16,881 cells and 3 SRAMs, top 44,142 of its own; placed (fill, decap and antenna cells apart): bank 23,327, top 56,818 of its own, 150,126 in all with 12 SRAMs | netlists of `1_synth` and `10_finish` | b0e695f |
 | Bench runs (11) on RTL | all pass | all pass in sign-off's bench at both levels (14 of 14 items); in the project's simulator all but the workload's seed 1 (above) | bench checks run alone; `make sim` | f1b6c72 |
 | Cut datagrams (`test=cuts`) | fails before the mend, passes after | fails on the RTL before 815100f (assertion, 216 mismatches), passes after | `make sim PLUSARGS=+test=cuts` | 815100f |
-| Bank whole sign-off | SIGNOFF PASS | **not reached in one run**: the whole run failed bench, coverage, mutants and gate-level runs because the bench did not compile within the time-out, and passed the other 24 checks; those four passed in a run of their own on the bench of f1b6c72 | bank whole sign-off and a run of four checks, `runs/signoff_bank.rst` | b0e695f, f1b6c72 |
-| Bank gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% of all, 70% of control | 22 of 22; 96.3% of lines, 94.3% of branches; 26 of 30 (86.7%), 14 of 20 (70%) | the run of four checks | f1b6c72 |
-| Bank setup and hold, slow corner, 8.0 ns, 5% OCV, 240 ps; hold also fast | slack >= 0 | +0.190 ns setup, +0.133 ns hold | bank whole sign-off | b0e695f |
-| Bank static IR drop | at most 2% | 0.055% (0.662 mV) | same | b0e695f |
-| Bank DRC (with the kit's extra rules), LVS, antennas, routing, power | clean | clean; 12.43 mW on the workload | same | b0e695f |
+| Bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (an earlier whole run on this layout failed bench, coverage, mutants and gate-level runs, because the bench of 8cee5db did not compile within the time-out) | bank whole sign-off with `--record`, `runs/signoff_bank.rst` | 90abd87 |
+| Bank gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% of all, 70% of control | 22 of 22; 96.3% of lines, 94.3% of branches; 26 of 30 (86.7%), 14 of 20 (70%) | bank whole sign-off | 90abd87 |
+| Bank setup and hold, slow corner, 8.0 ns, 5% OCV, 240 ps; hold also fast | slack >= 0 | +0.190 ns setup, +0.133 ns hold | bank whole sign-off | 90abd87 |
+| Bank static IR drop | at most 2% | 0.055% (0.662 mV) | same | 90abd87 |
+| Bank DRC (with the kit's extra rules), LVS, antennas, routing, power | clean | clean; 12.43 mW on the workload | same | 90abd87 |
 | Bank utilization at the floorplan | 52% | 52.0% | `make targets-check` | b0e695f |
 | Top setup and hold, routed, sign-off | slack >= 0 | +0.692 ns setup, +0.100 ns hold | top slack and electrical checks run alone | b0e695f |
 | Top gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% of all, 70% of control | 22 of 22; 97.4% of lines, 95.1% of branches; 27 of 30 (90%), 17 of 20 (85%) | top bench, coverage, gatesim, mutants and goals run alone | f1b6c72 |
@@ -83,7 +81,8 @@ come from commit b0e695f.
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes (`doc/integration.rst`), the design review table
 (`doc/design_review.rst`), the protocol and pipeline models (`make model`),
-the RTL of every unit at full size, the testbench with eleven runs, both
+the RTL of every unit at full size, the testbench with eleven runs, the
+bank's SIGNOFF PASS on the new layout, both
 levels laid out from the RTL of b0e695f with no router violation, the top's
 sign-off slack, electrical, power and IR checks, flat timing across both levels with
 the proof that the resets hold the SRAM enables and choose the closing byte,
@@ -98,9 +97,6 @@ Open, in `signoff/pending` with their figures:
   lookup or read in 8 cycles, and seed 1 in the project's simulator ends
   with a late write. The posted write-back that the design review names is
   not built.
-- `bank_whole_run`: every check of the bank passes on this layout, but in
-  two runs, because the first bench did not compile within sign-off's
-  time-out.
 - `top_signoff` (a `tool:` row): no whole run of the top reaches a verdict
   within a session on this machine. On the layout of b0e695f the top's
   DRC, LVS and levels checks were not run; on the layout of c9d831b LVS
@@ -137,8 +133,8 @@ extra DRC rules, the top's whole run needed more than 95 GB of memory and
 swap together: on this machine (47 GB and 48 GB of swap) the sign-off
 command's own process was killed in its DRC and LVS with both full
 (`runs/signoff_top.rst`). The top's configuration now leaves them out. The
-bank's whole run took 3 hours 13 minutes here with sign-off 1.6d (2 hours
-19 minutes at b0e695f, with the bench failing to compile), and the
+bank's whole run took 30 to 38 minutes here at commit 90abd87 on an idle
+machine (3 hours 13 minutes before the bench was split into processes), and the
 top's more than 8 hours with 14 cores given, without a verdict: start the
 top's as soon as the bank's report is written, or keep the bank's report of
 an unchanged bank. The top's checks can also be run one at a time, each
